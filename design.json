@@ -1,0 +1,28 @@
+{
+  "top": "tamarack_zc",
+  "files": [
+    "rtl/tamarack_zc_pkg.sv",
+    "rtl/tamarack_zc_clock_gate.sv",
+    "rtl/tamarack_zc_sram.sv",
+    "rtl/tamarack_zc.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "tamarack_zc_tb",
+    "files": ["tb/tamarack_zc_model_pkg.sv", "tb/tamarack_zc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/tamarack_zc_model_pkg.sv",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_lanes", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,254 @@
+Tamarack-ZC specification
+=========================
+
+Tamarack-ZC is the depth-tile compressor of one memory partition of a desktop
+GPU's depth backend. It accepts one depth write per cycle from the depth-test
+unit, keeps 32 resident 8x8 tiles in SRAM, and writes each evicted tile to L2
+as one, two or six 256-bit atoms. It is one flat hard macro on ASAP7, closed
+at 1.0 GHz at the SS corner (0.63 V, 100 C) with hold met at FF. The GPU
+carries 16 instances.
+
+What you can see at the ports, the packet and atom formats and the exact
+arithmetic are in the interface description (``interface.rst``). This page
+covers how the block is built: the pipeline, the memories, the floorplan, the
+clock and the budgets.
+
+Units
+-----
+
+============================ =====================================================
+Module                       Function
+============================ =====================================================
+``tamarack_zc``              top level, reset registers and scan ports
+``tamarack_zc_decoder``      S0 input register, ``dw_ready``, S1 decode and reads
+``tamarack_zc_matcher``      S1 to S4 plane evaluation, LANES lanes
+``tamarack_zc_allocator``    S5 tile state, slot allocation, S6 write-back, status
+``tamarack_zc_config``       enables, CLEAR_DEPTH and counters
+``tamarack_zc_evictor``      eviction buffer, format choice and atom generation
+``tamarack_zc_packer``       six-atom buffer, replies and the L2 skid buffer
+``tamarack_zc_sram``         one 1R1W register file macro with gated clocks
+``tamarack_zc_clock_gate``   integrated clock gate with its test enable
+============================ =====================================================
+
+Pipeline
+--------
+
+A packet accepted at edge *n* is in stage S1 in the cycle after edge *n*, in
+S2 after edge *n+1*, and so on. One packet or one bubble occupies each stage.
+
+===== =====================================================================
+Stage Work
+===== =====================================================================
+S0    input register at the west pins, ``dw_ready``
+S1    decode; read addresses to the plane and selector stores; incoming
+      plane's block term
+S2    macro data into the stored planes' block terms; incoming plane's lane
+      sums
+S3    stored planes' lane sums; incoming plane rounded, clamped and compared
+S4    stored planes rounded, clamped and compared; three LANES-bit match
+      vectors; coefficient compares of the recent-plane rule
+S5    tile state read and written; slot choice; selector, reference and mode
+      update
+S6    store writes; status register at the east edge; counters
+===== =====================================================================
+
+The status of a packet accepted at edge *n* is loaded at edge *n+6* and
+sampled by the status cache at edge *n+7*, one inside the limit of eight.
+
+No accepted packet ever waits. ``dw_ready`` is a register. When the packet
+being accepted is an evict or a configuration packet, ``dw_ready`` is low in
+the next cycle, so the cycle after it is a bubble. The evict or configuration
+packet moves on from S0 only when the eviction unit is idle and the packer's
+atom buffer is empty, and ``dw_ready`` stays low until it has moved on. A
+write or clear never waits.
+
+With LANES = 4 each write passes S2 to S4 in two halves, in two consecutive
+cycles, so ``dw_ready`` is low for one cycle after each write and the status
+leaves one cycle later.
+
+Tile state
+~~~~~~~~~~
+
+Each slot has flip-flops, read and written in S5:
+
+============== ====== ======================================================
+Field          Bits   Meaning
+============== ====== ======================================================
+open           1      the slot holds a tile
+written        8      blocks written since the tile was opened
+clear_ref      8      blocks with a sample selecting clear (unwritten
+                      blocks count)
+slot0_ref      8      blocks with a sample selecting slot 0
+slot1_ref      8      blocks with a sample selecting slot 1
+raw_ref        8      blocks with a raw sample
+clear_depth    24     the tile's clear depth
+============== ====== ======================================================
+
+A plane slot is free when its reference mask is zero. The status code and
+the source count follow from the four masks. The next packet reads the
+updated state one cycle later, so the whole S5 update (a 32-way read, the
+merge, the slot choice and the write) closes in one cycle.
+
+Recent planes and selector merge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plane and selector words are read in S1 and written back in S6. A packet
+in S5 can therefore see a word that up to five packets ahead of it have
+since written, the oldest on the same edge as the read. Two records cover
+this:
+
+* a packet history of the last RECENT_WINDOW (6) packets through S5: for each,
+  whether it filled a plane slot, its slot, the plane slot and the plane. A
+  plane slot of the tile filled by one of them uses the recent-plane rule, so
+  a stale plane word never decides a match.
+* a cycle history of the selector writes of the last five cycles, which
+  overrides the selector word read in S1 for the same slot and block, newest
+  first.
+
+The same-edge read returns unknown bits in simulation, so any use of them
+shows in the testbench.
+
+Eviction
+~~~~~~~~
+
+The eviction unit has one eviction buffer: 64 samples, 64 selectors and two
+planes, each with an override bit. For an evict in S1 in cycle *e*:
+
+========= ==================================================================
+Cycle     Work
+========= ==================================================================
+*e*       read plane word and selector word 0; read sample words 0 of both
+          groups
+*e+1*     bubble in S1: read selector word 1; read sample words 1
+*e+2*     read sample words 2
+*e+3*     read sample words 3
+*e* to    every S6 write to the evicted slot (all from packets ahead of the
+*e+4*     evict) is written into the buffer and sets its override bits; read
+          data never replaces an overridden bit
+*e+4*     evict in S5: the tile state is read and the slot becomes empty
+*e+5*     evict in S6: format choice over the whole buffer in one cycle
+          (eight column lanes, eight rows each)
+*e+6*     bubble in S6: the evict's status and counters
+after     atoms into the packer, one a cycle, on a 256-bit bus
+========= ==================================================================
+
+Unwritten blocks take the clear depth and the clear selector in the buffer.
+Later packets, including a write that reopens the slot, never wait for the
+eviction. The unit is idle again once its last atom is in the packer.
+
+Packer
+~~~~~~
+
+The packer holds up to six atoms in order, and takes a reply from a
+configuration packet in its S6. Its output goes through a two-entry skid
+buffer at the east pins, so ``l2_ready`` loads only that buffer.
+
+Memories
+--------
+
+All ten macros are ASAP7 fakeregfile macros behind ``tamarack_zc_sram``, with
+both clock pins on ``core_clk`` through clock gates enabled by the read and
+write enables. Writes use the bit mask, so no store needs a read-modify-write.
+
+========== ============================= ===================================
+Store      Macros                        Word and address
+========== ============================= ===================================
+Samples    6 x ``fakeregfile_128x64``,   one block of 8 x 24 bits, sample
+           groups 0 and 1 of three       ``i`` at bits ``24i+23:24i``;
+                                         group ``b[0]``, address
+                                         ``slot * 4 + b[2:1]``
+Planes     3 x ``fakeregfile_64x64``     slot 0 plane at bits 87:0, slot 1
+                                         plane at 175:88, 191:176 unused;
+                                         address ``slot``
+Selectors  1 x ``fakeregfile_64x64``     rows 0 to 3 (word 0) or 4 to 7
+                                         (word 1), sample (x, y) at bits
+                                         ``2k+1:2k`` with
+                                         ``k = (y mod 4) * 8 + x``; address
+                                         ``slot * 2 + b[2]``
+========== ============================= ===================================
+
+Macro ``k`` of a store holds bits ``64k+63:64k`` of its word. Selector codes
+are 0 slot 0, 1 slot 1, 2 raw, 3 clear. Read data appears 218 ps after the
+edge in the typical view, which sign-off derates by 10% to 240 ps, and the
+pins need 50 ps of setup and hold. Every macro output is registered before
+wide logic.
+
+Reset, scan and clock gating
+----------------------------
+
+``rst_n`` is registered once at each edge that uses it first (the west edge
+for the input port, the east edge for the L2 and status ports). These first
+registers force ``dw_ready``, ``l2_valid`` and ``st_valid`` low. A second
+register stage per region drives the synchronous resets of the logic, and
+the three signals rise only once it has released. Every register uses the
+synchronous reset or none, since ASAP7 scan flip-flops have no asynchronous
+reset.
+
+Clock gates are inferred by synthesis on every register group with an enable
+(pipeline stages, each tile's state entry, the eviction buffer, the packer
+buffer and the counters), with the test enable on ``scan_en``. A gate's
+enable includes the internal reset, so gated registers are reset too. The
+macro clocks are gated by the wrapper. The port registers at each edge are
+ungated.
+
+Flip-flops are swapped for SDFH scan flip-flops after the floorplan and
+stitched by location after global placement into 16 chains from the west
+edge to the east edge.
+
+Clock
+-----
+
+``clk`` sits at the middle of the west edge. The tree builder drives the
+whole tree from the pin, with clock wire RC taken from M5 and large buffers.
+The macro clock pins are then taken off the register tree and hung on a
+branch of their own that arrives 40 to 60 ps before the registers, which
+helps the macros' 50 ps hold and their read paths. Registers on port paths
+stay within 30 ps of the mean arrival.
+
+Floorplan
+---------
+
+The outline is 1.5 tall to 1 wide at 48% starting utilization. Data flows
+from west to east:
+
+=============== =========================================================
+x (um)          Contents
+=============== =========================================================
+0 to 10         input registers and decoder, against the west pins
+10 to 62        matcher, eight lane slices stacked north to south, lane 0
+                north, pipeline registers in bit order, stages west to east
+62 to 80        allocator and tile state, and the evictor's eight column
+                lanes facing the sample macros, in bit order
+80 to 99        the ten macros, pins facing the logic
+99 to 115       packer buffer and the ``l2_`` and ``st_`` registers,
+                against the east pins
+=============== =========================================================
+
+The x positions above are the planning estimate for a core of about
+115 um by 174 um. The measured outline replaces them once the first
+synthesis has set the size.
+
+Budgets
+-------
+
+================ ======================================= ===================
+Item             Value                                   Source
+================ ======================================= ===================
+period           1000 ps ``func``, 5000 ps ``shift``     requirements
+uncertainty      30 ps setup, 8 ps hold                  requirements
+derates          5% on cells and nets; 10% more on the   sign-off rules
+                 macros, which have a typical view only
+input delay      400 ps ``dw_*`` and ``rst_n``, 500 ps   requirements
+                 ``l2_ready``
+output delay     400 ps ``dw_ready``, 500 ps ``l2_*``,   requirements
+                 450 ps ``st_*``
+shift ports      1000 ps in and out                      20% of 5000 ps
+status latency   7 edges (8 with LANES = 4)              limit 8
+throughput       LANES samples a cycle, at least 95%     requirements
+                 over the sustained workload
+================ ======================================= ===================
+
+An evict costs its own input cycle and one bubble, and a clear its own cycle.
+On the sustained workload (an evict about every 64 writes, one reopening in
+four by a clear) that is 64 x 8 samples in 66.25 cycles, 96.6% of the lane
+rate, against the 95% floor, which allows 3.4 lost cycles per 64 writes.
