@@ -119,9 +119,12 @@ A write carries one block (``dw_slot``, ``dw_block``, ``dw_mask``,
    plane that matches the sample; slot 1 holds a plane that matches the
    sample; the sample matches the incoming plane and the incoming plane is
    given a slot in step 4. Otherwise the sample is raw. Its depth is stored
-   in every case.
+   in every case. Whether a slot holds a plane is judged on the tile as it
+   was before this write, so a plane whose last samples this write replaces
+   can still match here.
 4. The incoming plane is given a slot when at least one covered sample
-   matches it and no stored plane, and a plane slot is free once this write's
+   matches it and no stored plane (as step 3 and the recent-plane rule judge
+   matches), and a plane slot is free once this write's
    samples are counted (samples waiting for the incoming plane count as raw
    for this test). Slot 0 is taken before slot 1.
 5. The status code of the tile is sent.
@@ -152,7 +155,8 @@ An evict writes the tile in ``dw_slot`` to L2 with tile address
 that holds is used:
 
 * plane: the plane enable is set, the tile has no raw sample, and it has one
-  source, or two sources with the two-plane enable set;
+  source, or two sources (a plane and the clear depth count as two) with the
+  two-plane enable set;
 * differential: the differential enable is set and every residual fits in
   7 bits;
 * raw, in every other case.
@@ -165,7 +169,8 @@ Configuration (``dw_op`` = 3)
 
 A configuration packet acts once every earlier packet has taken effect,
 including the format choice of every earlier evict. It gives no status and
-exactly one reply, after the atoms of every earlier evict.
+exactly one reply, after the atoms of every earlier evict. ``dw_slot`` and
+the write fields are ignored.
 
 ===================== ============= ==========================================
 Field                 Bits          Meaning
