@@ -4,6 +4,15 @@
     "rtl/tamarack_zc_pkg.sv",
     "rtl/tamarack_zc_clock_gate.sv",
     "rtl/tamarack_zc_sram.sv",
+    "rtl/tamarack_zc_reset.sv",
+    "rtl/tamarack_zc_decoder.sv",
+    "rtl/tamarack_zc_matcher.sv",
+    "rtl/tamarack_zc_allocator.sv",
+    "rtl/tamarack_zc_config.sv",
+    "rtl/tamarack_zc_residual.sv",
+    "rtl/tamarack_zc_column_lane.sv",
+    "rtl/tamarack_zc_evictor.sv",
+    "rtl/tamarack_zc_packer.sv",
     "rtl/tamarack_zc.sv"
   ],
   "inc": [],

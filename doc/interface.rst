@@ -280,8 +280,13 @@ Ordering and timing
 Event                               Rule
 =================================== ===========================================
 acceptance                          ``dw_valid`` and ``dw_ready`` high at an edge
-status of a write, clear or evict   ``st_valid`` sampled high at most 8 edges
+status of a write or clear          ``st_valid`` sampled high at most 8 edges
                                     after the packet's acceptance edge
+status of an evict                  ``st_valid`` sampled high at most 6 edges
+                                    after the first edge, after the evict's
+                                    acceptance, that samples ``dw_ready``
+                                    high (8 edges after acceptance when the
+                                    evict does not wait)
 order of statuses                   stream order; one status per write, clear
                                     and evict, none for configuration packets
 order on ``l2_*``                   stream order of evicts and configuration
@@ -289,10 +294,13 @@ order on ``l2_*``                   stream order of evicts and configuration
                                     without gaps of other tiles' atoms
 ``l2_*`` under back-pressure        held stable while ``l2_valid`` is high and
                                     ``l2_ready`` low
-``dw_ready``                        from a register; it can drop for a cycle
-                                    after any evict or configuration packet,
-                                    and stays low while the atoms of an earlier
-                                    evict cannot yet be buffered
+``dw_ready``                        from a register; it is low in the cycle
+                                    after an evict or configuration packet is
+                                    accepted, and stays low while that packet
+                                    waits: an evict for the atoms of the
+                                    previous evict to be handed to the atom
+                                    buffer, a configuration packet also for
+                                    that buffer to empty
 =================================== ===========================================
 
 Where requests meet

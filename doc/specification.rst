@@ -58,8 +58,10 @@ sampled by the status cache at edge *n+7*, one inside the limit of eight.
 No accepted packet ever waits. ``dw_ready`` is a register. When the packet
 being accepted is an evict or a configuration packet, ``dw_ready`` is low in
 the next cycle, so the cycle after it is a bubble. The evict or configuration
-packet moves on from S0 only when the eviction unit is idle and the packer's
-atom buffer is empty, and ``dw_ready`` stays low until it has moved on. A
+packet moves on from S0 only when the eviction unit is idle, and a
+configuration packet also waits for the packer's atom buffer to empty and for
+the reply of an earlier configuration packet to reach it. ``dw_ready`` stays
+low until the packet has moved on. A
 write or clear never waits.
 
 With LANES = 4 each write passes S2 to S4 in two halves, in two consecutive
@@ -170,7 +172,9 @@ Selectors  1 x ``fakeregfile_64x64``     rows 0 to 3 (word 0) or 4 to 7
 Macro ``k`` of a store holds bits ``64k+63:64k`` of its word. Selector codes
 are 0 slot 0, 1 slot 1, 2 raw, 3 clear. Read data appears 218 ps after the
 edge in the typical view, which sign-off derates by 10% to 240 ps, and the
-pins need 50 ps of setup and hold. Every macro output is registered before
+pins need 50 ps of setup and hold. The plane store's outputs feed the
+stored planes' row terms directly in S2, which is the matcher's longest
+stage. The sample and selector stores' outputs are registered before any
 wide logic.
 
 Reset, scan and clock gating

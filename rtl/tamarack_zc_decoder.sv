@@ -82,11 +82,11 @@ module tamarack_zc_decoder
     end
   end
 
-  // Hold evicts and configuration packets until the eviction path is empty.
-  // A reply is sent from S6 and must find the packer's atom buffer empty, so a
-  // configuration packet also waits for the reply of the one before it.
+  // Hold an evict until the evictor is free. A reply is sent from S6 and must
+  // find the packer's atom buffer empty, so a configuration packet also waits
+  // for that buffer and for the reply of the one before it.
   assign ordered = issue_op[1];
-  assign drained = evictor_idle && packer_empty && (issue_op == OP_EVICT || !(|reply_on_way));
+  assign drained = evictor_idle && (issue_op == OP_EVICT || (packer_empty && !(|reply_on_way)));
   assign issue_valid = packet_valid && !port_reset && (!ordered || drained);
   assign start = issue_valid && issue_op == OP_EVICT;
 
