@@ -1,0 +1,43 @@
+# Floorplan plan
+
+# The plan gives x positions for a core 115 um wide. Scale them to the
+# measured core so that the bands keep their share of the width.
+set ::plan_width 115.0
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Core as {lx ly ux uy} in microns
+proc core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+}
+
+# Core x in microns of a position on the plan
+proc plan_x {x} {
+  lassign [core_box] lx ly ux uy
+  return [expr {$lx + $x / $::plan_width * ($ux - $lx)}]
+}
+
+# Round down to a grid in microns
+proc snap {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# M5 power straps: a VDD and VSS pair in the free part of every period of
+# the M7 reserve, VSS 0.768 um east of VDD, the supply pin pitch of the
+# 64x64 register file. Returns the VDD centre of the first pair and the
+# period, in microns.
+proc m5_straps {} {
+  set block [ord::get_db_block]
+  set m7 [[[ord::get_db] getTech] findLayer M7]
+  set tracks [[$block findTrackGrid $m7] getGridX]
+  set pitch [microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+  set origin [microns [lindex $tracks 0]]
+  return [list [expr {$origin + 34 * $pitch}] [expr {96 * $pitch}]]
+}

@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. A record with the
+run's cause, fix and figures stands beside this table.
+
+============================ ========================================== ===========================================
+Run                          What it tried                              Outcome
+============================ ========================================== ===========================================
+``first_synthesis``          first synthesis of the full RTL            43,952 cells, 10,110 registers,
+                                                                        9,318.6 um2; outline fixed at
+                                                                        114.05 x 170.91 um
+                                                                        (record: First synthesis of the full RTL)
+synthesis effort             default and high effort from one RTL       high: 10% fewer cells, WNS -10.0 ps
+                                                                        against -31.2 ps, less overflow; kept
+                                                                        (record: Synthesis effort)
+bit slices on a stand-in     slice registers freed after global         276 of 1,120 beyond two rows; held
+                             placement                                  through legalization since
+                                                                        (record: Bit-slice placement)
+``columns``                  register files in two columns facing       1,461 tracks of global-route overflow,
+                             west                                       WNS -20.1 ps; kept
+                                                                        (record: Register-file arrangement)
+``ladder``                   register files in turned pairs around      2,569 tracks of overflow, WNS -89.5 ps;
+                             west-running channels                      dropped (record: Register-file arrangement)
+grid over the files          M6 kept off the files by obstructions      east column's VDD cut off; M6 straps
+                                                                        now cut back after the grid is built
+                                                                        (record: Power grid over the register files)
+setup repair                 setup repair after placement's sizing      WNS from -173.5 ps to -6.8 ps on one
+                                                                        netlist; kept
+                                                                        (record: Setup repair after placement)
+``placed``                   ``make`` with the chosen floorplan,        WNS -6.8 ps, TNS -12.1 ps, 54.7%
+                             high-effort synthesis and setup repair     utilization, early sign-off PARTIAL
+                                                                        (record: Placed layout)
+============================ ========================================== ===========================================
