@@ -1,0 +1,161 @@
+Tamarack-ZC design review
+=========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. Rows R14 to R16 record changes made while the specification was written,
+which went through the same review. Test names are runs of the testbench
+(``+test=NAME``). A run that is not yet written or not yet passing is named as
+such in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Write B to tile 5 one cycle behind write A, which fills a slot. Held in
+       S1 until A wrote back, B's status left 12 cycles after acceptance, and
+       every later packet as late. An evict behind L2 back-pressure made the
+       wait unbounded.
+     - high
+     - No accepted packet waits. ``dw_ready`` drops before an evict or
+       configuration packet that cannot start is followed by another packet.
+       Status leaves 6 cycles after acceptance.
+     - 8-edge status assertion at the ports in every run; decoder assertions
+       that a write or clear reaches S1 at once; ``hazard``.
+   * - R2
+     - W0 fills slot 1 of a tile with plane A. W6, six packets later, reads
+       the plane word on W0's write-back edge and compares against the old
+       slot, so its samples go raw or pick the wrong plane.
+     - high
+     - Recent-plane rule with a window of six packets, fixed in the
+       interface description, so the outcome depends on packet order alone.
+       S5 merges the selector writes of the previous five cycles.
+     - ``hazard`` (pairs exactly 6 and 7 packets apart), against the model.
+   * - R3
+     - A write to tile T, five packets to other tiles, then a write to T: the
+       selector and plane words are read on the first write's write-back edge,
+       for which the macro views define no result.
+     - high
+     - The design never uses read bits that a same-edge write enables. The
+       macro models return X for those bits.
+     - ``hazard`` and the four-state run after reset (an X on an output or a
+       model mismatch fails them).
+   * - R4
+     - A reopened slot kept the old plane in slot 0, and a tile with one
+       unwritten block kept the clear plane in slot 0, so a second triangle
+       went raw and an A+B tile left as six raw atoms.
+     - high
+     - A tile opens with both slots free and a clear depth in flip-flops. A
+       fourth selector code marks clear samples, and the plane atom carries
+       the clear source as a plane with zero gradients.
+     - ``reopen`` (reopened slot, two-triangle tile, one unwritten block).
+   * - R5
+     - Evict, clear and reopen waited on each other for 9 to 13 cycles, giving
+       83% to 94% of the lane rate on the sustained workload.
+     - high
+     - The evict reads its sample words from S1 through the read port that
+       only evictions use and merges the writes of packets ahead of it. An
+       evict costs one bubble and a clear nothing extra, about 96.6%.
+     - ``workload`` figure ``samples_per_kcycle`` and the locked throughput
+       goal.
+   * - R6
+     - LANES = 6 needs two passes for 8 samples and gives 4 samples a cycle,
+       67% of the lane count.
+     - medium
+     - LANES is 8 or 4, checked at elaboration. LANES = 4 adds one cycle of
+       status latency.
+     - Elaboration script for LANES = 4 and the rejected values (not yet
+       written).
+   * - R7
+     - With ``dw_ready`` cleared by the second reset stage, transfers were
+       accepted on the edges after ``rst_n`` fell and lost. Gated registers
+       never saw the reset.
+     - medium
+     - The first reset register at each edge forces ``dw_ready``,
+       ``l2_valid`` and ``st_valid`` low. A packet accepted at the edge that
+       first samples ``rst_n`` low is discarded. Every clock gate's enable
+       includes the reset.
+     - ``reset`` (mid-traffic and mid-tile reset, access in the first cycle
+       after it) and the four-state run.
+   * - R8
+     - Only M6 crosses the macros from west to east. Two west-facing columns
+       put 1,170 to 1,650 nets on about 1,580 usable M6 tracks.
+     - high
+     - M6 crossings below 60% of the tracks left after straps, no M6 straps
+       over the macros, a packer bus of at most 384 bits (256 as built), and
+       the turned-macro ladder tried against two columns.
+     - Global-route congestion of the first floorplans, in runs/.
+   * - R9
+     - The 12 um east strip beside the macros gets no taps from the stock
+       step, so about 580 rows of packer cells break the tap distance.
+     - high
+     - A tap in every row segment beside a macro, placed by script.
+     - Tap rule of the early sign-off run in CI.
+   * - R10
+     - Gated branches under a hand trunk are not balanced (84 ps of skew with
+       72 gates), so port registers 100 um apart miss 30 ps of the mean.
+     - medium
+     - The tree builder drives the whole tree from the pin with M5 clock RC.
+       Only the macro clock pins move to a branch of their own. Port registers
+       are ungated.
+     - Sign-off clocks check and a runs/ record of port skew after the tree
+       (first routed run, not yet made).
+   * - R11
+     - An ungated fakeregfile macro draws 5.4 mW from its clock pins, and
+       sign-off adds 2 mW: 75 mW for ten against the 20 mW planned.
+     - medium
+     - Macro clocks are gated by their enables in the memory wrapper, and the
+       grid over the macros is sized for the Liberty power plus 2 mW.
+     - Sign-off power and ir checks (first routed run, not yet made).
+   * - R12
+     - With writes every cycle, an evict's stored-format status, known only
+       after its samples were checked, never found a free cycle on the status
+       port.
+     - medium
+     - The bubble behind each evict carries the evict's status.
+     - Testbench check that every evict gives exactly one status with its
+       format, in every run.
+   * - R13
+     - ``l2_ready`` was placed on the west edge with the inputs and given no
+       input delay.
+     - low
+     - Pins are placed by interface, ``l2_ready`` on the east edge with a
+       500 ps input budget.
+     - Floorplan check script (pin sides) and the sign-off sdc check.
+   * - R14
+     - Evict of slot 5 with the bubble a few cycles behind it, then a write
+       that reopens slot 5 between the two: the write's status (1) leaves
+       before the evict's (4 to 6), so the status cache ends with a stored
+       code for an open slot.
+     - high
+     - The bubble follows the evict at once, so every status leaves in stream
+       order. The evict reads the plane word, both selector words and the
+       four sample words in its first four cycles and chooses its format in
+       its own S6, one cycle after the last write ahead of it lands.
+     - Status order checked against the model in every run; ``hazard``
+       (evict followed at once by a reopening write).
+   * - R15
+     - The plan's two-entry skid buffer at S0 only serves a ready that is
+       computed late. Here ``dw_ready`` is decided from ``dw_op`` at
+       acceptance, and a packet behind an evict or configuration packet is
+       never taken, so a second entry would hold nothing.
+     - low
+     - S0 is one input register. ``dw_ready`` is low in the cycle after an
+       evict or configuration packet and while it waits.
+     - ``backpressure`` (evicts waiting behind held atoms) and ``ops``.
+   * - R16
+     - With the bubble right behind the evict, the plan's format choice over
+       four cycles (two rows a cycle) would end two cycles after the bubble
+       reaches write-back.
+     - medium
+     - The format choice runs over the whole eviction buffer in one cycle,
+       eight column lanes of eight rows each, in the evict's S6.
+     - Placed timing of the evictor's format path (runs/), and every
+       eviction in the testbench against the model.
