@@ -20,12 +20,13 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "tamarack_zc_tb",
-    "files": ["tb/tamarack_zc_model_pkg.sv", "tb/tamarack_zc_tb.sv"],
+    "files": ["tb/tamarack_zc_model_pkg.sv", "tb/tamarack_zc_tb_pkg.sv", "tb/tamarack_zc_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=hazard", "+test=ops", "+test=backpressure", "+test=reset",
+                 "+test=reopen", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tamarack_zc_model_pkg.sv",
