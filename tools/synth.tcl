@@ -37,8 +37,13 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Build at high effort, which met the clock by synthesis' own estimate where
 # the default effort missed it by 36 ps, with a tenth fewer cells
-synthesize -effort high
+set hints_dir [file dirname $netlist]/hints
+synthesize -effort high -stages $hints_dir
 write_netlist $netlist
+
+# Keep the inner stages and the hints that guide the equivalence checker;
+# the netlist is the same with or without them
+write_hints $hints_dir
 
 # Report
 report_results > $report_dir/results.txt

@@ -13,3 +13,8 @@ ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
 # Pictures come from OpenROAD itself, which can't read the router's databases
 PICTURE_EXE ?= $(shell command -v openroad)
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init -no_splash -threads $(THREADS)
+
+# Equivalence of a layout netlist with the RTL, guided by the synthesis hints
+EQUIV_SCRIPT := tools/equiv.sh
+EQUIV_CMD = bash $(EQUIV_SCRIPT)
+SYNTH_HINTS = $(dir $(SYNTH_NETLIST))hints
