@@ -71,8 +71,8 @@ such in the last column.
      - medium
      - LANES is 8 or 4, checked at elaboration. LANES = 4 adds one cycle of
        status latency.
-     - Elaboration script for LANES = 4 and the rejected values (not yet
-       written).
+     - ``make check-lanes`` (elaborates LANES = 8 and 4, and sees 5, 6 and
+       7 rejected).
    * - R7
      - With ``dw_ready`` cleared by the second reset stage, transfers were
        accepted on the edges after ``rst_n`` fell and lost. Gated registers

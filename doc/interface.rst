@@ -285,8 +285,8 @@ status of a write or clear          ``st_valid`` sampled high at most 8 edges
 status of an evict                  ``st_valid`` sampled high at most 6 edges
                                     after the first edge, after the evict's
                                     acceptance, that samples ``dw_ready``
-                                    high (8 edges after acceptance when the
-                                    evict does not wait)
+                                    high (8 edges after acceptance with
+                                    LANES = 8 when the evict does not wait)
 order of statuses                   stream order; one status per write, clear
                                     and evict, none for configuration packets
 order on ``l2_*``                   stream order of evicts and configuration

@@ -46,10 +46,11 @@ S2    macro data into the stored planes' block terms; incoming plane's lane
       sums
 S3    stored planes' lane sums; incoming plane rounded, clamped and compared
 S4    stored planes rounded, clamped and compared; three LANES-bit match
-      vectors; coefficient compares of the recent-plane rule
-S5    tile state read and written; slot choice; selector, reference and mode
-      update
-S6    store writes; status register at the east edge; counters
+      vectors; coefficient compares of the recent-plane rule; tile state of
+      the slot read
+S5    slot choice; selector, reference and mode update
+S6    store writes; tile state written; status register at the east edge;
+      counters
 ===== =====================================================================
 
 The status of a packet accepted at edge *n* is loaded at edge *n+6* and
@@ -66,12 +67,15 @@ write or clear never waits.
 
 With LANES = 4 each write passes S2 to S4 in two halves, in two consecutive
 cycles, so ``dw_ready`` is low for one cycle after each write and the status
-leaves one cycle later.
+leaves one cycle later. An evict's status leaves one cycle later too, so
+``dw_ready`` stays low both in the evict's S1 cycle and in the cycle after
+it. The evict's status then still leaves within six edges of ``dw_ready``
+rising.
 
 Tile state
 ~~~~~~~~~~
 
-Each slot has flip-flops, read and written in S5:
+Each slot has flip-flops, read in S4 and written in S6:
 
 ============== ====== ======================================================
 Field          Bits   Meaning
@@ -87,9 +91,12 @@ clear_depth    24     the tile's clear depth
 ============== ====== ======================================================
 
 A plane slot is free when its reference mask is zero. The status code and
-the source count follow from the four masks. The next packet reads the
-updated state one cycle later, so the whole S5 update (a 32-way read, the
-merge, the slot choice and the write) closes in one cycle.
+the source count follow from the four masks. The packet in S4 reads its
+slot into registers for S5, and takes the new state of the packets in S5 and
+S6 in place of the slot's registers when they hold the same slot. S6 writes
+the new state into the slot. The 32-way read and the write into the 32
+slots therefore stay out of S5, which holds only the merge and the slot
+choice.
 
 Recent planes and selector merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -114,7 +121,9 @@ Eviction
 ~~~~~~~~
 
 The eviction unit has one eviction buffer: 64 samples, 64 selectors and two
-planes, each with an override bit. For an evict in S1 in cycle *e*:
+planes, each with an override bit. For an evict in S1 in cycle *e*, with *L*
+the cycles from S1 to S5 (``MATCH_LATENCY``, 4 with LANES = 8 and 5 with
+LANES = 4):
 
 ========= ==================================================================
 Cycle     Work
@@ -125,12 +134,14 @@ Cycle     Work
 *e+2*     read sample words 2
 *e+3*     read sample words 3
 *e* to    every S6 write to the evicted slot (all from packets ahead of the
-*e+4*     evict) is written into the buffer and sets its override bits; read
+*e+L*     evict) is written into the buffer and sets its override bits; read
           data never replaces an overridden bit
-*e+4*     evict in S5: the tile state is read and the slot becomes empty
-*e+5*     evict in S6: format choice over the whole buffer in one cycle
-          (eight column lanes, eight rows each)
-*e+6*     bubble in S6: the evict's status and counters
+*e+L*     evict in S5: the tile state arrives from registers, unwritten
+          blocks take the clear depth, and the slot becomes empty
+*e+L+1*   evict in S6: residual check of each column lane over its eight
+          rows, and the plane test, into registers
+*e+L+2*   bubble in S6: format from those registers; the evict's status and
+          counters
 after     atoms into the packer, one a cycle, on a 256-bit bus
 ========= ==================================================================
 
@@ -256,3 +267,6 @@ An evict costs its own input cycle and one bubble, and a clear its own cycle.
 On the sustained workload (an evict about every 64 writes, one reopening in
 four by a clear) that is 64 x 8 samples in 66.25 cycles, 96.6% of the lane
 rate, against the 95% floor, which allows 3.4 lost cycles per 64 writes.
+
+With LANES = 4 a write takes two cycles and an evict three, so the same
+workload takes 131.25 cycles for 64 x 8 samples, 97.5% of the lane rate.

@@ -133,13 +133,13 @@ module tamarack_zc_allocator
     assign stage_write[k] = stage_valid[k] && stage_op[k] == OP_WRITE;
   end
 
-  // samples of the S6 write that land on each packet's block
+  // samples of the S6 write that land on each packet's block before S5
   logic [7:0] issue_hit;
-  logic [7:0] stage_hit [1:LAST];
+  logic [7:0] stage_hit [1:LAST-1];
 
   assign issue_hit = (writeback_valid && writeback_slot == issue_slot && writeback_block == issue_block) ? writeback_mask : '0;
 
-  for (genvar k = 1; k <= LAST; k++) begin : gen_stage_hit
+  for (genvar k = 1; k < LAST; k++) begin : gen_stage_hit
     assign stage_hit[k] = (writeback_valid && writeback_slot == stage_slot[k] && writeback_block == stage_block[k]) ? writeback_mask : '0;
   end
 
@@ -174,15 +174,6 @@ module tamarack_zc_allocator
     end
   end
 
-  // Decode the slot in S4, so the S5 read and write start from flip-flops
-  logic [SLOTS-1:0] slot_select;
-
-  always_ff @(posedge clk) begin
-    if (stage_valid[LAST - 1]) begin
-      slot_select <= SLOTS'(1) << stage_slot[LAST - 1];
-    end
-  end
-
   // S5 packet
   logic        s5_valid;
   logic [1:0]  s5_op;
@@ -213,27 +204,6 @@ module tamarack_zc_allocator
   logic [7:0]       tile_raw_ref [SLOTS];
   logic [23:0]      tile_clear_depth [SLOTS];
 
-  // read the slot in S5
-  always_comb begin
-    state_open = |(tile_open & slot_select);
-    state_written = '0;
-    state_clear_ref = '0;
-    state_slot0_ref = '0;
-    state_slot1_ref = '0;
-    state_raw_ref = '0;
-    state_clear_depth = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (slot_select[s]) begin
-        state_written = state_written | tile_written[s];
-        state_clear_ref = state_clear_ref | tile_clear_ref[s];
-        state_slot0_ref = state_slot0_ref | tile_slot0_ref[s];
-        state_slot1_ref = state_slot1_ref | tile_slot1_ref[s];
-        state_raw_ref = state_raw_ref | tile_raw_ref[s];
-        state_clear_depth = state_clear_depth | tile_clear_depth[s];
-      end
-    end
-  end
-
   assign state_valid = s5_valid && s5_op == OP_EVICT;
 
   // open an empty slot at CLEAR_DEPTH
@@ -251,12 +221,25 @@ module tamarack_zc_allocator
   assign base_raw_ref = state_open ? state_raw_ref : '0;
   assign base_clear_depth = state_open ? state_clear_depth : clear_depth;
 
+  // Find in S4 whether the packet in S5 writes the same block, which it does in S6
+  // during this packet's S5
+  logic       same_block_write;
+  logic [7:0] s5_hit;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[LAST - 1]) begin
+      same_block_write <= s5_write && s5_slot == stage_slot[LAST - 1] && s5_block == stage_block[LAST - 1];
+    end
+  end
+
+  assign s5_hit = same_block_write ? writeback_mask : '0;
+
   // old selectors of the block, all clear before its first write
   logic        first_write;
   logic [15:0] old_selectors;
 
   assign first_write = !(|(base_written & block_bit));
-  assign old_selectors = first_write ? '1 : overlay(stage_selectors[LAST], stage_hit[LAST], writeback_selectors);
+  assign old_selectors = first_write ? '1 : overlay(stage_selectors[LAST], s5_hit, writeback_selectors);
 
   // recent-plane window, entry 0 the newest packet
   logic [RECENT_WINDOW-1:0] recent_fill;
@@ -365,33 +348,26 @@ module tamarack_zc_allocator
   assign used[SELECT_SLOT1] = !s5_clear && ((|other_slot1_ref) || uses[SELECT_SLOT1]);
   assign used[SELECT_RAW] = !s5_clear && ((|other_raw_ref) || uses[SELECT_RAW]);
 
-  // write the tile state
-  logic open_load;
-  logic tile_load;
+  // new tile state, a clear leaving only the clear depth
+  logic        open_load;
+  logic        tile_load;
+  logic        update_open;
+  logic [7:0]  update_written;
+  logic [7:0]  update_clear_ref;
+  logic [7:0]  update_slot0_ref;
+  logic [7:0]  update_slot1_ref;
+  logic [7:0]  update_raw_ref;
+  logic [23:0] update_clear_depth;
 
   assign open_load = s5_valid && s5_op != OP_CONFIG;
   assign tile_load = s5_write || s5_clear;
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (reset || (open_load && slot_select[s])) begin
-        tile_open[s] <= !reset && s5_op != OP_EVICT;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (tile_load && slot_select[s]) begin
-        tile_written[s] <= s5_clear ? '0 : base_written | block_bit;
-        tile_clear_ref[s] <= s5_clear ? '1 : next_clear_ref;
-        tile_slot0_ref[s] <= s5_clear ? '0 : next_slot0_ref;
-        tile_slot1_ref[s] <= s5_clear ? '0 : next_slot1_ref;
-        tile_raw_ref[s] <= s5_clear ? '0 : next_raw_ref;
-        tile_clear_depth[s] <= s5_clear ? match_depth[23:0] : base_clear_depth;
-      end
-    end
-  end
+  assign update_open = s5_op != OP_EVICT;
+  assign update_written = s5_clear ? '0 : base_written | block_bit;
+  assign update_clear_ref = s5_clear ? '1 : next_clear_ref;
+  assign update_slot0_ref = s5_clear ? '0 : next_slot0_ref;
+  assign update_slot1_ref = s5_clear ? '0 : next_slot1_ref;
+  assign update_raw_ref = s5_clear ? '0 : next_raw_ref;
+  assign update_clear_depth = s5_clear ? match_depth[23:0] : base_clear_depth;
 
   // Shift the window on every packet. A plane moves only with a fill, because
   // an entry's plane is read only while its fill bit is set.
@@ -439,6 +415,120 @@ module tamarack_zc_allocator
       writeback_slot <= s5_slot;
       writeback_block <= s5_block;
       s6_used <= used;
+    end
+  end
+
+  // Hold the update for S6, which writes it into the slot
+  logic [SLOTS-1:0] tile_select;
+  logic             s6_open_load;
+  logic             s6_tile_load;
+  logic             s6_open;
+  logic [7:0]       s6_written;
+  logic [7:0]       s6_clear_ref;
+  logic [7:0]       s6_slot0_ref;
+  logic [7:0]       s6_slot1_ref;
+  logic [7:0]       s6_raw_ref;
+  logic [23:0]      s6_clear_depth;
+
+  always_ff @(posedge clk) begin
+    if (s5_valid) begin
+      tile_select <= SLOTS'(1) << s5_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (open_load) begin
+      s6_open <= update_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tile_load) begin
+      s6_written <= update_written;
+      s6_clear_ref <= update_clear_ref;
+      s6_slot0_ref <= update_slot0_ref;
+      s6_slot1_ref <= update_slot1_ref;
+      s6_raw_ref <= update_raw_ref;
+      s6_clear_depth <= update_clear_depth;
+    end
+  end
+
+  assign s6_open_load = s6_valid && s6_op != OP_CONFIG;
+  assign s6_tile_load = s6_valid && (s6_op == OP_WRITE || s6_op == OP_CLEAR);
+
+  // write the tile state
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (reset || (s6_open_load && tile_select[s])) begin
+        tile_open[s] <= !reset && s6_open;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (s6_tile_load && tile_select[s]) begin
+        tile_written[s] <= s6_written;
+        tile_clear_ref[s] <= s6_clear_ref;
+        tile_slot0_ref[s] <= s6_slot0_ref;
+        tile_slot1_ref[s] <= s6_slot1_ref;
+        tile_raw_ref[s] <= s6_raw_ref;
+        tile_clear_depth[s] <= s6_clear_depth;
+      end
+    end
+  end
+
+  // Read the slot of the packet in S4, so that S5 starts from flip-flops. The
+  // registers miss the updates of the packets in S5 and S6, which write the
+  // slot at the end of this cycle and the next, so those are taken first.
+  logic [4:0] read_slot;
+  logic       s5_open_hit;
+  logic       s5_state_hit;
+  logic       s6_open_hit;
+  logic       s6_state_hit;
+
+  assign read_slot = stage_slot[LAST - 1];
+  assign s5_open_hit = open_load && s5_slot == read_slot;
+  assign s5_state_hit = tile_load && s5_slot == read_slot;
+  assign s6_open_hit = s6_open_load && writeback_slot == read_slot;
+  assign s6_state_hit = s6_tile_load && writeback_slot == read_slot;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[LAST - 1]) begin
+      if (s5_open_hit) begin
+        state_open <= update_open;
+      end else if (s6_open_hit) begin
+        state_open <= s6_open;
+      end else begin
+        state_open <= tile_open[read_slot];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[LAST - 1]) begin
+      if (s5_state_hit) begin
+        state_written <= update_written;
+        state_clear_ref <= update_clear_ref;
+        state_slot0_ref <= update_slot0_ref;
+        state_slot1_ref <= update_slot1_ref;
+        state_raw_ref <= update_raw_ref;
+        state_clear_depth <= update_clear_depth;
+      end else if (s6_state_hit) begin
+        state_written <= s6_written;
+        state_clear_ref <= s6_clear_ref;
+        state_slot0_ref <= s6_slot0_ref;
+        state_slot1_ref <= s6_slot1_ref;
+        state_raw_ref <= s6_raw_ref;
+        state_clear_depth <= s6_clear_depth;
+      end else begin
+        state_written <= tile_written[read_slot];
+        state_clear_ref <= tile_clear_ref[read_slot];
+        state_slot0_ref <= tile_slot0_ref[read_slot];
+        state_slot1_ref <= tile_slot1_ref[read_slot];
+        state_raw_ref <= tile_raw_ref[read_slot];
+        state_clear_depth <= tile_clear_depth[read_slot];
+      end
     end
   end
 
@@ -511,9 +601,18 @@ module tamarack_zc_allocator
   assign st_valid = st_valid_register && !port_reset;
 
   // matcher and control pipeline in step
-  match_aligned: assert property (@(posedge clk) disable iff (reset) match_valid == s5_valid);
+  match_aligned: assert property (@(posedge clk) disable iff (reset !== 1'b0) match_valid == s5_valid);
+
+  // S5 sees the slot as it stands after the S6 write of the packet ahead
+  state_open_read: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !s5_valid || state_open == ((s6_open_load && writeback_slot == s5_slot) ? s6_open : tile_open[s5_slot]));
+
+  state_ahead_read: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(s5_valid && s6_tile_load && writeback_slot == s5_slot)
+    || {state_written, state_clear_ref, state_slot0_ref, state_slot1_ref, state_raw_ref, state_clear_depth}
+       == {s6_written, s6_clear_ref, s6_slot0_ref, s6_slot1_ref, s6_raw_ref, s6_clear_depth});
 
   // an evict's format arrives while its slot is still held
-  format_in_bubble: assert property (@(posedge clk) disable iff (reset) !format_valid || (!s6_valid && s6_op == OP_EVICT));
+  format_in_bubble: assert property (@(posedge clk) disable iff (reset !== 1'b0) !format_valid || (!s6_valid && s6_op == OP_EVICT));
 
 endmodule

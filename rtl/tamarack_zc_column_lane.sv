@@ -25,6 +25,9 @@ module tamarack_zc_column_lane
   input  logic [7:0][DEPTH_BITS-1:0]   west_depth,
   input  logic [DEPTH_BITS-1:0]        second_west_depth,
 
+  // residual check in the choice cycle
+  input  logic                         judge,
+
   // tile values and residuals
   output logic [7:0][DEPTH_BITS-1:0]   depth,
   output logic [7:0][1:0]              selector,
@@ -114,6 +117,10 @@ module tamarack_zc_column_lane
     end
   end
 
-  assign fits = &row_fits;
+  always_ff @(posedge clk) begin
+    if (judge) begin
+      fits <= &row_fits;
+    end
+  end
 
 endmodule

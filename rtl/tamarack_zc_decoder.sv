@@ -46,6 +46,12 @@ module tamarack_zc_decoder
   // With four lanes a write takes two S1 cycles.
   localparam bit WRITE_GAP = (LANES == 4);
 
+  // An evict's status leaves in the bubble's S6, which comes a cycle later when
+  // the match takes five cycles. dw_ready then stays low one more cycle after
+  // the evict's S1, so that the status still leaves within six edges of
+  // dw_ready rising.
+  localparam bit EVICT_GAP = (MATCH_LATENCY > 4);
+
   // cycles from S1 to a reply reaching the packer
   localparam int REPLY_DELAY = MATCH_LATENCY + 1;
 
@@ -108,7 +114,7 @@ module tamarack_zc_decoder
   assign waiting = packet_valid && ordered && !issue_valid;
 
   always_ff @(posedge clk) begin
-    ready <= !reset && !port_reset && !gap_after_accept && !waiting;
+    ready <= !reset && !port_reset && !gap_after_accept && !waiting && !(EVICT_GAP && start);
   end
 
   // store reads
@@ -126,11 +132,11 @@ module tamarack_zc_decoder
   end
 
   // a write or clear reaches S1 at once
-  accepted_moves_on: assert property (@(posedge clk) disable iff (reset || port_reset)
+  accepted_moves_on: assert property (@(posedge clk) disable iff ((reset || port_reset) !== 1'b0)
     !$past(accept && !dw_op[1]) || issue_valid);
 
   // an evict or configuration packet leaves an empty S1 cycle behind it
-  ordered_gap: assert property (@(posedge clk) disable iff (reset || port_reset)
+  ordered_gap: assert property (@(posedge clk) disable iff ((reset || port_reset) !== 1'b0)
     !$past(issue_valid && ordered) || !issue_valid);
 
 endmodule

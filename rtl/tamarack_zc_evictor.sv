@@ -57,8 +57,13 @@ module tamarack_zc_evictor
   output logic         idle
 );
 
+  // cycles of the eviction after its S1 cycle e
+  localparam int STATE_STEP = MATCH_LATENCY;
+  localparam int CHOICE_STEP = MATCH_LATENCY + 1;
+  localparam int FORMAT_STEP = MATCH_LATENCY + 2;
+
   // step[k] is high in cycle e+k of the eviction
-  logic [6:1] step;
+  logic [FORMAT_STEP:1] step;
   logic       busy;
   logic       capture;
   logic [4:0] slot;
@@ -80,11 +85,11 @@ module tamarack_zc_evictor
     if (reset) begin
       step <= '0;
     end else if (start || (|step)) begin
-      step <= {step[5:1], start};
+      step <= {step[FORMAT_STEP-1:1], start};
     end
   end
 
-  assign finish = (step[5] && !tile_open) || (atom_taken && atom_last);
+  assign finish = (step[CHOICE_STEP] && !tile_open) || (atom_taken && atom_last);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -108,10 +113,10 @@ module tamarack_zc_evictor
   assign sample_read_enable = start || step[1] || step[2] || step[3];
   assign sample_read_address = {start ? start_slot : slot, step[2] || step[3], step[1] || step[3]};
 
-  // Capture every S6 write to the evicted slot from cycle e to e+4. The write in cycle e
-  // lands on the read edge of the plane and selector words, so the slot is compared
-  // against start_slot in that cycle.
-  assign capture = start || step[1] || step[2] || step[3] || step[4];
+  // Capture every S6 write to the evicted slot from cycle e until the evict's own S5.
+  // The write in cycle e lands on the read edge of the plane and selector words, so the
+  // slot is compared against start_slot in that cycle.
+  assign capture = start || (|step[STATE_STEP:1]);
   assign capture_slot = start ? start_slot : slot;
   assign writeback_hit = writeback_valid && capture && (writeback_slot == capture_slot);
 
@@ -165,11 +170,10 @@ module tamarack_zc_evictor
       assign write_enable[y] = block_hit[(y / 2) * 2 + GROUP] && writeback_mask[(y % 2) * 4 + POSITION];
     end
 
-    // Fill unwritten blocks on step[4], which coincides with state_valid, so that only
-    // state_written and state_clear_depth come late from the tile state.
+    // fill unwritten blocks in the evict's S5
     for (genvar r = 0; r < 4; r++) begin : gen_row_pair
       assign read_selector[r] = selector_read_data[2 * (r * 8 + x) +: 2];
-      assign fill[r] = step[4] && !state_written[r * 2 + GROUP];
+      assign fill[r] = step[STATE_STEP] && !state_written[r * 2 + GROUP];
     end
 
     // neighbours
@@ -201,6 +205,7 @@ module tamarack_zc_evictor
       .clear_depth          (state_clear_depth),
       .west_depth           (west_depth),
       .second_west_depth    (second_west_depth),
+      .judge                (step[CHOICE_STEP]),
       .depth                (depth[x]),
       .selector             (selector[x]),
       .residual             (residual[x]),
@@ -232,54 +237,61 @@ module tamarack_zc_evictor
     end
   end
 
-  // format choice
+  // sources of the tile
   logic [1:0] source_count;
   logic       one_source;
   logic       two_sources;
   logic       plane_format;
-  logic       differential_format;
-  logic [2:0] format_next;
 
   assign source_count = {1'b0, clear_present} + {1'b0, slot0_present} + {1'b0, slot1_present};
   assign one_source = (source_count == 2'd1);
   assign two_sources = (source_count == 2'd2);
   assign plane_format = enables[0] && !raw_present && (one_source || (two_sources && enables[1]));
-  assign differential_format = enables[2] && (&lane_fits);
+
+  // Register each column lane's residual check and the plane test in the choice cycle,
+  // and join them in the format cycle. The AND over the whole buffer and the format
+  // logic behind it are kept off the residual path, which crosses the lanes.
+  logic plane_chosen;
+  logic differential_allowed;
+  logic differential_chosen;
+
+  always_ff @(posedge clk) begin
+    if (step[CHOICE_STEP]) begin
+      plane_chosen <= plane_format;
+      differential_allowed <= enables[2] && !plane_format;
+    end
+  end
+
+  assign differential_chosen = differential_allowed && (&lane_fits);
 
   always_comb begin
     if (!tile_open) begin
-      format_next = STATUS_EMPTY;
-    end else if (plane_format) begin
-      format_next = STATUS_PLANE;
-    end else if (differential_format) begin
-      format_next = STATUS_DIFFERENTIAL;
+      format = STATUS_EMPTY;
+    end else if (plane_chosen) begin
+      format = STATUS_PLANE;
+    end else if (differential_chosen) begin
+      format = STATUS_DIFFERENTIAL;
     end else begin
-      format_next = STATUS_RAW;
+      format = STATUS_RAW;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step[5]) begin
-      format <= format_next;
-    end
-  end
-
-  assign format_valid = step[6];
+  assign format_valid = step[FORMAT_STEP];
 
   // atom sequence
   always_ff @(posedge clk) begin
     if (reset) begin
       atom_valid <= 1'b0;
-    end else if (step[5] || finish) begin
-      atom_valid <= step[5] && tile_open;
+    end else if (step[CHOICE_STEP] || finish) begin
+      atom_valid <= step[CHOICE_STEP] && tile_open;
     end
   end
 
   assign atom_taken = atom_valid && atom_ready;
 
   always_ff @(posedge clk) begin
-    if (step[5] || atom_taken) begin
-      atom_index <= step[5] ? 3'd0 : atom_index + 3'd1;
+    if (step[CHOICE_STEP] || atom_taken) begin
+      atom_index <= step[CHOICE_STEP] ? 3'd0 : atom_index + 3'd1;
     end
   end
 
@@ -356,13 +368,16 @@ module tamarack_zc_evictor
   end
 
   // one eviction at a time
-  assert property (@(posedge clk) disable iff (reset) !start || idle);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !start || idle);
 
   // tile state arrives in the evict's S5
-  assert property (@(posedge clk) disable iff (reset) state_valid == step[4]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) state_valid == step[STATE_STEP]);
+
+  // format held while atoms leave
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !($past(atom_valid) && atom_valid) || format == $past(format));
 
   // atom held until taken
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !$past(atom_valid && !atom_ready) || (atom_valid && atom_index == $past(atom_index)));
 
 endmodule

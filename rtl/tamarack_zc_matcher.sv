@@ -120,7 +120,7 @@ module tamarack_zc_matcher
     assign result_load = {valid[3] || second_half_s4, valid[3]};
 
     // Check the gap after writes
-    write_gap: assert property (@(posedge clk) disable iff (reset) !(write_s2 && issue_valid));
+    write_gap: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_s2 && issue_valid));
   end else begin : gen_whole
     assign second_half_s2 = 1'b0;
     assign second_half_s3 = 1'b0;

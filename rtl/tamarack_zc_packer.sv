@@ -174,10 +174,10 @@ module tamarack_zc_packer
   assign l2_reply = out_entry.reply;
 
   // replies only into an empty atom buffer, never beside an atom
-  assert property (@(posedge clk) disable iff (reset) !reply_valid || (empty && !atom_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !reply_valid || (empty && !atom_valid));
 
   // l2_* held while offered and not taken
-  assert property (@(posedge clk) disable iff (reset || port_reset)
+  assert property (@(posedge clk) disable iff ((reset || port_reset) !== 1'b0)
     !$past(l2_valid && !l2_ready) || (l2_valid && out_entry == $past(out_entry)));
 
 endmodule
