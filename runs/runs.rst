@@ -31,4 +31,6 @@ setup repair                 setup repair after placement's sizing      WNS from
 ``placed``                   ``make`` with the chosen floorplan,        WNS -6.8 ps, TNS -12.1 ps, 54.7%
                              high-effort synthesis and setup repair     utilization, early sign-off PARTIAL
                                                                         (record: Placed layout)
+``lane_count``               synthesis with LANES = 8 and LANES = 4     41,264 against 40,799 cells; 8 kept
+                                                                        (record: Lane count)
 ============================ ========================================== ===========================================
