@@ -166,16 +166,16 @@ test: $(PLACE_DEF) $(PLACE_NETLIST) $(SYNTH_NETLIST)
 	fi; \
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 
-# Function checks of the sign-off: lock, design, bench and mutants
+# Function checks of the sign-off: lock, design, bench, coverage and mutants
 FUNCTION_OUT ?= $(BUILD)/function
 ci-function:
 	@mkdir -p $(BUILD)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(FUNCTION_OUT) -j $(THREADS) 2>&1 \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT) -j $(THREADS) 2>&1 \
 	  | tee $(BUILD)/function.log
 	@grep -q "^SIGNOFF PARTIAL" $(BUILD)/function.log
 
 # Continuous integration: each step in turn, timed, all run whatever fails
-CI_STEPS := ci-function place test equiv early
+CI_STEPS := ci-function check-lanes place test equiv early
 ci:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/ci_times.txt; \
 	pass=0; fail=0; \
