@@ -18,3 +18,6 @@ PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init -no_splash
 EQUIV_SCRIPT := tools/equiv.sh
 EQUIV_CMD = bash $(EQUIV_SCRIPT)
 SYNTH_HINTS = $(dir $(SYNTH_NETLIST))hints
+
+# Four-state simulation of the testbench
+FOUR_STATE_CMD = bash tools/four_state.sh
