@@ -175,7 +175,7 @@ ci-function:
 	@grep -q "^SIGNOFF PARTIAL" $(BUILD)/function.log
 
 # Continuous integration: each step in turn, timed, all run whatever fails
-CI_STEPS := ci-function check-lanes place test equiv early
+CI_STEPS := ci-function check-lanes four-state place test equiv early
 ci:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/ci_times.txt; \
 	pass=0; fail=0; \
@@ -195,3 +195,15 @@ clean:
 .PHONY: check-lanes
 check-lanes:
 	scripts/check_lanes.sh
+
+# Four-state run after reset: no control output unknown, and a reset taken
+# off the L2 offer must be caught
+FOUR_STATE_DIR := $(BUILD)/four_state
+.PHONY: four-state
+four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	$(FOUR_STATE_CMD) $(FOUR_STATE_DIR)/clean
+	@if $(FOUR_STATE_CMD) $(FOUR_STATE_DIR)/unreset tests/cases/four_state_unreset_offer.patch \
+	     > $(FOUR_STATE_DIR)/unreset.txt 2>&1; \
+	  then echo "four_state_unreset_offer: FAIL, the patched run passed"; exit 1; \
+	  else echo "four_state_unreset_offer: pass, the patched run failed"; fi
