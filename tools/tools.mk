@@ -8,7 +8,12 @@ SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 # Layout: the flow's make runs the router in place of OpenROAD
 PNR_EXE ?= $(shell command -v laypnr)
 PNR_CMD = $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS)
-ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
+ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) ROUTER_CTS_OPTIONS="$(ROUTER_CTS_OPTIONS)"
+
+# laypnr's tree builder spends skew on timing unless told otherwise. A slew
+# aim of 40 ps at the register clock pins brought the port registers within
+# 30 ps of the mean (record Routed layout)
+ROUTER_CTS_OPTIONS = -max_slew 40
 
 # Pictures come from OpenROAD itself, which can't read the router's databases
 PICTURE_EXE ?= $(shell command -v openroad)
@@ -18,6 +23,10 @@ PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init -no_splash
 EQUIV_SCRIPT := tools/equiv.sh
 EQUIV_CMD = bash $(EQUIV_SCRIPT)
 SYNTH_HINTS = $(dir $(SYNTH_NETLIST))hints
+
+# Scan shift bench on a layout netlist: Poppy compiles and runs it at once,
+# with the cells' timing checks and paths off
+SCAN_SIM_CMD = poppy sim --top tamarack_zc_scan_tb -nospecify --timescale 1ns/1ps --threads $(THREADS)
 
 # Four-state simulation of the testbench
 FOUR_STATE_CMD = bash tools/four_state.sh
