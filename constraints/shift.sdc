@@ -28,8 +28,15 @@ set_load 10 [get_ports l2_* -filter "direction == output"]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Every port
-set_input_delay {*}$outside -max 1000 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 1000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+# Scan chains: each scan_in[k] reaches the first flip-flop of chain k and
+# the last one drives scan_out[k] through a buffer beside it
+set_input_delay {*}$outside -max 1000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 1000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Scan enable and functional ports, held at the same budget while shifting
+set_input_delay {*}$outside -max 1000 [get_ports {scan_en rst_n dw_* l2_ready} -filter "direction == input"]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en rst_n dw_* l2_ready} -filter "direction == input"]
+set_output_delay {*}$outside -max 1000 [get_ports {dw_ready l2_* st_*} -filter "direction == output"]
+set_output_delay {*}$outside -min 0 [get_ports {dw_ready l2_* st_*} -filter "direction == output"]

@@ -1,0 +1,141 @@
+# Scan chain stitching
+
+source $::env(LAYOUT_SCRIPTS)/plan.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 16
+set column_width 6.0
+
+# Find the scan flip-flops and their centres
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                     [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+  utl::error FLW 961 "found $flop_count scan flip-flops for $chain_count chains"
+}
+
+# Find the first stages of the reset registers, which sample rst_n
+set first_stages {}
+foreach pin [get_fanout -from [get_ports rst_n] -endpoints_only] {
+  dict set first_stages [[sta::sta_to_db_inst [$pin instance]] getName] 1
+}
+if {[dict size $first_stages] == 0} {
+  utl::error FLW 962 "no register samples rst_n"
+}
+
+# Order the chains from north to south by their scan_in pins
+set chains {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set scan_in [$block findBTerm "scan_in\[$k\]"]
+  set scan_out [$block findBTerm "scan_out\[$k\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    utl::error FLW 963 "scan_in\[$k\] or scan_out\[$k\] is missing"
+  }
+  lassign [$scan_in getFirstPinLocation] found x y
+  lappend chains [list $k $y]
+}
+set chains [lmap chain [lsort -integer -decreasing -index 1 $chains] { lindex $chain 0 }]
+
+# Cut the flip-flops into one band of rows per chain, north to south, with
+# equal counts, then walk each band west to east in columns, turning at
+# each column's end
+set flops [lsort -real -decreasing -index 2 $flops]
+set order {}
+set start 0
+for {set i 0} {$i < $chain_count} {incr i} {
+  set end [expr {($i + 1) * $flop_count / $chain_count}]
+  set band [lrange $flops $start [expr {$end - 1}]]
+  set start $end
+  set keyed {}
+  foreach flop $band {
+    lassign $flop inst x y
+    set column [expr {int(floor($x / $column_width))}]
+    set along [expr {$column % 2 ? $y : -$y}]
+    lappend keyed [list $column $along $inst]
+  }
+  set walk [lmap flop [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $flop 2 }]
+
+  # Keep a reset first stage off the end of the chain
+  set last [llength $walk]
+  while {[dict exists $first_stages [[lindex $walk [incr last -1]] getName]]} {}
+  set walk [concat [lreplace $walk $last $last] [list [lindex $walk $last]]]
+  dict set order [lindex $chains $i] $walk
+}
+
+# Stitch each chain: scan_in to the first SI, each QN to the next SI, and
+# the last QN to scan_out through a buffer in place of the tie that the
+# RTL left there
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set record [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+set ties 0
+set wire_length 0.0
+dict for {k walk} $order {
+  set scan_in_net [[$block findBTerm "scan_in\[$k\]"] getNet]
+  set scan_out_net [[$block findBTerm "scan_out\[$k\]"] getNet]
+
+  set previous_net $scan_in_net
+  set previous ""
+  set position 0
+  foreach inst $walk {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous_net
+    if {$previous ne ""} {
+      set from [[$previous getBBox] xMin]
+      set wire_length [expr {$wire_length + [microns [expr {abs([[$inst getBBox] xMin] - $from) \
+                         + abs([[$inst getBBox] yMin] - [[$previous getBBox] yMin])}]]}]
+    }
+    set qn [$inst findITerm QN]
+    set previous_net [$qn getNet]
+    if {$previous_net eq "NULL"} {
+      set previous_net [odb::dbNet_create $block "scan_chain_${k}_$position"]
+      $qn connect $previous_net
+    }
+    set previous $inst
+    puts $record "$k\t$position\t[$inst getName]"
+    incr position
+  }
+
+  if {[llength [$scan_out_net getITerms]] != 1} {
+    utl::error FLW 966 "scan_out\[$k\] has loads inside the block"
+  }
+  foreach iterm [$scan_out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {![string match TIELO* [[$driver getMaster] getName]]} {
+        utl::error FLW 964 "scan_out\[$k\] is driven by [$driver getName], not a tie cell"
+      }
+      odb::dbInst_destroy $driver
+      incr ties
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$k"]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $scan_out_net
+  set box [$previous getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+close $record
+global_connect
+
+# Check that every flip-flop is in exactly one chain
+set stitched 0
+set lengths {}
+dict for {k walk} $order {
+  incr stitched [llength $walk]
+  lappend lengths [llength $walk]
+}
+puts [format "Scan stitching: %d flip-flops in %d chains of %d to %d, %d ties replaced,\
+              %.0f um of chain wire, no lockup cells" $stitched $chain_count \
+        [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $ties $wire_length]
+if {$stitched != $flop_count || $ties != $chain_count} {
+  utl::error FLW 965 "stitched $stitched of $flop_count flip-flops and replaced $ties of $chain_count ties"
+}
