@@ -12,6 +12,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 FLOORPLAN_SCRIPTS := $(addprefix flow/,config.mk plan.tcl floorplan.tcl pin_place.tcl scan_swap.tcl \
   macro_place.tcl tapcell.tcl pdn.tcl pdn_finish.tcl check_reserve.tcl)
 PLACE_SCRIPTS := $(addprefix flow/,bit_slice_place.tcl place_repair.tcl bit_slice_release.tcl bit_slice_check.tcl)
+PLACE_SCRIPTS += flow/scan_stitch.tcl
 
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
@@ -44,6 +45,7 @@ export TYPICAL_LIBS := $(foreach vt,L SL R,$(foreach group,AO INVBUF OA SEQ SIMP
 export LAYOUT_SCRIPTS := $(CURDIR)/flow
 
 .PHONY: all synth floorplan place route-probe ir equiv early test ci ci-function clean
+.PHONY: cts test-cts route final equiv-final scan-test
 .DELETE_ON_ERROR:
 all: place route-probe ir test
 
@@ -137,6 +139,87 @@ early: $(PLACE_DEF)
 	  | tee $(BUILD)/early.log
 	@grep -q "^SIGNOFF PARTIAL" $(BUILD)/early.log
 
+# Clock tree: the register tree from the clk pin, the register files on a
+# branch of their own, then setup and hold repaired at both corners
+LATE_CORNERS := CORNERS="slow fast"
+FAST_VIEW_LIBS := $(foreach vt,L SL R,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_FF_nldm_*))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+CTS_SCRIPTS := $(addprefix flow/,clock_tree_setup.tcl clock_tree_finish.tcl clock_arrival.tcl)
+CTS_DEF := $(BUILD)/cts/$(DESIGN).def
+cts: $(CTS_DEF)
+$(CTS_DEF): $(PLACE_DEF) $(CTS_SCRIPTS)
+	@mkdir -p $(dir $@)
+	@echo "cts: $(VARIANT)"
+	$(ORFS) $(LATE_CORNERS) do-cts > $(BUILD)/cts/cts.log 2>&1 || { tail -30 $(BUILD)/cts/cts.log; exit 1; }
+	@grep -h "^Clock tree\|^Bit-slice check" $(BUILD)/cts/cts.log
+	IN_DB=$(RESULTS)/4_cts.odb OUT_DEF=$@ $(PNR_CMD) flow/save_def.tcl
+
+# The clock tree's checks must fail on a damaged tree
+CTS_CASES := clock_macro_lead clock_port_skew
+test-cts: $(CTS_DEF)
+	@mkdir -p $(BUILD)/cts/test
+	@pass=0; fail=0; \
+	for case in $(CTS_CASES); do \
+	  if IN_DB=$(RESULTS)/4_cts.odb IN_SDC=$(RESULTS)/4_cts.sdc SLOW_LIBS="$(VIEW_LIBS)" FAST_LIBS="$(FAST_VIEW_LIBS)" \
+	     $(PNR_CMD) tests/cases/$$case.tcl > $(BUILD)/cts/test/$$case.log 2>&1; \
+	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	  grep -h "^$$case:" $(BUILD)/cts/test/$$case.log || echo "$$case: FAIL, no result line"; \
+	done; \
+	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+# Routing: global route with repair, detailed route on M2 to M7, fill
+ROUTE_DEF := $(BUILD)/route/$(DESIGN).def
+route: $(ROUTE_DEF)
+$(ROUTE_DEF): $(CTS_DEF) flow/global_route_finish.tcl
+	@mkdir -p $(dir $@)
+	@echo "route: $(VARIANT)"
+	$(ORFS) $(LATE_CORNERS) do-route > $(BUILD)/route/route.log 2>&1 || { tail -30 $(BUILD)/route/route.log; exit 1; }
+	@grep -h "GRT-9010\|GRT-9011\|Number of violations" $(BUILD)/route/route.log | tail -4
+	IN_DB=$(RESULTS)/5_route.odb OUT_DEF=$@ $(PNR_CMD) flow/save_def.tcl
+
+# Final: the routed layout's DEF, netlist and GDS, a report and a picture
+FINAL_DIR := $(BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FINAL_REPORT := $(FINAL_DIR)/report.txt
+final: $(FINAL_DEF) $(FINAL_REPORT) $(FINAL_DIR)/$(DESIGN).png
+$(FINAL_DEF): $(ROUTE_DEF) flow/final_setup.tcl
+	@mkdir -p $(dir $@)
+	@echo "final: $(VARIANT)"
+	$(ORFS) $(LATE_CORNERS) do-finish do-gds > $(FINAL_DIR)/final.log 2>&1 || { tail -30 $(FINAL_DIR)/final.log; exit 1; }
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
+	cp $(RESULTS)/scan_chains.tsv $(FINAL_DIR)/scan_chains.tsv
+	cp $(RESULTS)/6_final.def $@
+
+$(FINAL_REPORT): $(FINAL_DEF) flow/report_routed.tcl flow/clock_arrival.tcl $(CONSTRAINTS)
+	IN_DB=$(RESULTS)/6_final.odb SDC=constraints/func.sdc FAST_LIBS="$(FAST_VIEW_LIBS)" DRC_REPORT=$(ORFS_WORK)/reports/asap7/$(DESIGN)/$(VARIANT)/5_route_drc.rpt \
+	  $(PNR_CMD) flow/report_routed.tcl > $@ 2>&1 || { tail -30 $@; exit 1; }
+	@grep -h -A16 "^Summary" $@
+
+$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DEF) flow/routed_picture.tcl
+	IN_DEF=$< OUT_PNG=$@ $(PICTURE_CMD) flow/routed_picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+
+# Equivalence of the final netlist with the RTL
+FINAL_EQUIV := $(BUILD)/equiv/final/result.txt
+equiv-final: $(FINAL_EQUIV)
+$(FINAL_EQUIV): $(FINAL_DEF) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPT)
+	$(EQUIV_CMD) $(dir $@) $(FINAL_DIR)/$(DESIGN).v $(SYNTH_HINTS) $(THREADS) $(EQUIV_BUDGET) $(DESIGN) $(RTL_FILES)
+
+# Scan shift through every chain of the final netlist, and through a copy
+# with one chain cut, which must fail
+SCAN_TEST := $(FINAL_DIR)/scan_shift.txt
+scan-test: $(SCAN_TEST)
+$(SCAN_TEST): $(FINAL_DEF) scripts/scan_shift.py tb/tamarack_zc_scan_tb.sv tests/cases/scan_chain_cut.py
+	python3 scripts/scan_shift.py --netlist $(FINAL_DIR)/$(DESIGN).v --chains $(FINAL_DIR)/scan_chains.tsv \
+	  --work $(BUILD)/scan_shift/final --simulator "$(SCAN_SIM_CMD)" > $@.part 2>&1 || { cat $@.part; exit 1; }
+	python3 tests/cases/scan_chain_cut.py $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/scan_chains.tsv $(BUILD)/scan_shift/cut.v
+	@if python3 scripts/scan_shift.py --netlist $(BUILD)/scan_shift/cut.v --chains $(FINAL_DIR)/scan_chains.tsv \
+	     --work $(BUILD)/scan_shift/cut --simulator "$(SCAN_SIM_CMD)" > $(BUILD)/scan_shift/cut.txt 2>&1; \
+	  then echo "scan_chain_cut: FAIL, the cut chain passed"; exit 1; \
+	  else grep -h "FAIL" $(BUILD)/scan_shift/cut.txt; echo "scan_chain_cut: PASS, the cut chain failed"; fi
+	@grep -h "passed,\|FAIL" $@.part
+	mv $@.part $@
+
 # The layout checks and the equivalence check must fail on bad input
 LAYOUT_CASES := bit_slice_moved reserve_violation scan_swap_latch pin_place_extra_port \
   constraints_unmatched_port constraints_unconstrained \
@@ -207,3 +290,119 @@ four-state:
 	     > $(FOUR_STATE_DIR)/unreset.txt 2>&1; \
 	  then echo "four_state_unreset_offer: FAIL, the patched run passed"; exit 1; \
 	  else echo "four_state_unreset_offer: pass, the patched run failed"; fi
+
+# Hand-off views of the final layout, under build/views
+VIEWS := build/views
+VIEW_WORK := $(VIEWS)/work
+FINAL_DB := $(RESULTS)/6_final.odb
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _ss.lib _ff.lib _slow.spef _fast.spef _func.sdc _shift.sdc .gds)
+.PHONY: views
+views: $(VIEW_FILES)
+	@cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > SHA256SUMS
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS), listed in $(VIEWS)/SHA256SUMS"
+
+# Abstract with the M7 reserve bands left open, and the netlist
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(FINAL_DEF) flow/write_abstract.tcl
+	@mkdir -p $(VIEW_WORK)
+	IN_DB=$(FINAL_DB) OUT_LEF=$(VIEWS)/$(DESIGN).lef OUT_NETLIST=$(VIEWS)/$(DESIGN).v \
+	  $(PNR_CMD) flow/write_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
+	@grep -h "^Abstract" $(VIEW_WORK)/abstract.log
+
+# Constraints of the timing views, without the input drivers, which the
+# timing model would otherwise count into every input arc
+$(VIEW_WORK)/timing_view.sdc: constraints/func.sdc
+	@mkdir -p $(dir $@)
+	{ echo "# Generated by make views from constraints/func.sdc, set_driving_cell removed"; \
+	  sed '/^[[:space:]]*set_driving_cell/d' $<; } > $@
+	@if grep -q "^[[:space:]]*set_driving_cell" $@; then echo "views: set_driving_cell left in $@"; rm -f $@; exit 1; fi
+
+# Timing view and parasitics of each corner, each in a session of its own.
+# The kit has two SIMPLE RVT FF files, and the views take the first, as the
+# platform does.
+VIEW_FF_LIBS := $(foreach vt,L SL R,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_FF_nldm_*)))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+$(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_slow.spef &: $(FINAL_DEF) $(VIEW_WORK)/timing_view.sdc flow/write_timing_view.tcl
+	IN_DB=$(FINAL_DB) SDC=$(VIEW_WORK)/timing_view.sdc CORNER_NAME=ss \
+	  OUT_LIB=$(VIEWS)/$(DESIGN)_ss.lib OUT_SPEF=$(VIEWS)/$(DESIGN)_slow.spef \
+	  $(PNR_CMD) flow/write_timing_view.tcl > $(VIEW_WORK)/ss.log 2>&1 || { tail -20 $(VIEW_WORK)/ss.log; exit 1; }
+	@grep -h "^Timing view" $(VIEW_WORK)/ss.log
+$(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_fast.spef &: $(FINAL_DEF) $(VIEW_WORK)/timing_view.sdc flow/write_timing_view.tcl
+	IN_DB=$(FINAL_DB) SDC=$(VIEW_WORK)/timing_view.sdc CORNER_NAME=ff VIEW_LIBS="$(VIEW_FF_LIBS)" \
+	  OUT_LIB=$(VIEWS)/$(DESIGN)_ff.lib OUT_SPEF=$(VIEWS)/$(DESIGN)_fast.spef \
+	  $(PNR_CMD) flow/write_timing_view.tcl > $(VIEW_WORK)/ff.log 2>&1 || { tail -20 $(VIEW_WORK)/ff.log; exit 1; }
+	@grep -h "^Timing view" $(VIEW_WORK)/ff.log
+
+# Constraints of each mode, with the port budgets resolved on the final layout
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS)/$(DESIGN)_slow.spef flow/write_mode_sdc.tcl
+	IN_DB=$(FINAL_DB) IN_SPEF=$(VIEWS)/$(DESIGN)_slow.spef SDC=$< OUT_SDC=$@ \
+	  $(PNR_CMD) flow/write_mode_sdc.tcl > $(VIEW_WORK)/$*_sdc.log 2>&1 || { tail -20 $(VIEW_WORK)/$*_sdc.log; exit 1; }
+	@grep -h "^Constraints" $(VIEW_WORK)/$*_sdc.log
+
+$(VIEWS)/$(DESIGN).gds: $(FINAL_DEF)
+	@mkdir -p $(dir $@)
+	cp $(FINAL_DIR)/$(DESIGN).gds $@
+
+# Own checks of the final layout and the abstract, then the failure case of
+# each, all run whatever fails
+FINAL_CHECK_DIR := $(FINAL_DIR)/checks
+FINAL_CHECK_ENV = IN_DB=$(FINAL_DB) SITES=$(RESULTS)/bit_slice_sites.tsv \
+  ABSTRACT_LEF=$(abspath $(VIEWS)/$(DESIGN).lef) CASE_DIR=$(abspath $(FINAL_CHECK_DIR))
+FINAL_CHECKS := check_reserve_routed check_abstract check_final_floorplan check_final_slices
+FINAL_CASES := reserve_violation reserve_routed_wire reserve_band_narrowed abstract_band_obstruction \
+  abstract_pin_inside final_floorplan_grown final_pin_side bit_slice_moved
+.PHONY: final-checks
+final-checks: $(FINAL_DEF) $(VIEWS)/$(DESIGN).lef scripts/check_slvt_share.py tests/cases/slvt_share_over.py
+	@mkdir -p $(FINAL_CHECK_DIR); rm -f $(FINAL_CHECK_DIR)/results.txt; \
+	for check in $(FINAL_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(FINAL_CHECK_ENV) $(PNR_CMD) flow/$$check.tcl > $(FINAL_CHECK_DIR)/$$check.log 2>&1; \
+	  then echo "$$check PASS" >> $(FINAL_CHECK_DIR)/results.txt; \
+	  else echo "$$check FAIL" >> $(FINAL_CHECK_DIR)/results.txt; fi; \
+	  grep -h -v "^read \|^generated-by\|^\[INFO" $(FINAL_CHECK_DIR)/$$check.log; \
+	done; \
+	echo "== check_slvt_share"; \
+	if python3 scripts/check_slvt_share.py --netlist $(FINAL_DIR)/$(DESIGN).v > $(FINAL_CHECK_DIR)/check_slvt_share.log 2>&1; \
+	then echo "check_slvt_share PASS" >> $(FINAL_CHECK_DIR)/results.txt; \
+	else echo "check_slvt_share FAIL" >> $(FINAL_CHECK_DIR)/results.txt; fi; \
+	cat $(FINAL_CHECK_DIR)/check_slvt_share.log; \
+	for case in $(FINAL_CASES); do \
+	  echo "== $$case"; \
+	  if $(FINAL_CHECK_ENV) $(PNR_CMD) tests/cases/$$case.tcl > $(FINAL_CHECK_DIR)/$$case.log 2>&1; \
+	  then echo "$$case PASS" >> $(FINAL_CHECK_DIR)/results.txt; \
+	  else echo "$$case FAIL" >> $(FINAL_CHECK_DIR)/results.txt; fi; \
+	  grep -h "^$$case:" $(FINAL_CHECK_DIR)/$$case.log || echo "$$case: FAIL, no result line"; \
+	done; \
+	echo "== slvt_share_over"; \
+	if python3 tests/cases/slvt_share_over.py $(FINAL_DIR)/$(DESIGN).v $(FINAL_CHECK_DIR)/slvt_share_over.v \
+	     > $(FINAL_CHECK_DIR)/slvt_share_over.log 2>&1; \
+	then echo "slvt_share_over PASS" >> $(FINAL_CHECK_DIR)/results.txt; \
+	else echo "slvt_share_over FAIL" >> $(FINAL_CHECK_DIR)/results.txt; fi; \
+	grep -h "^slvt_share_over:" $(FINAL_CHECK_DIR)/slvt_share_over.log || echo "slvt_share_over: FAIL, no result line"; \
+	echo "== final checks"; \
+	awk '{ printf "%-28s %s\n", $$1, $$2 } $$2 == "PASS" { pass++ } $$2 != "PASS" { fail++ } \
+	  END { printf "%d passed, %d failed\n", pass, fail; exit fail > 0 }' $(FINAL_CHECK_DIR)/results.txt
+
+# Sign-off from a clean build: every level to GDS and the views, the sign-off
+# command, then the own checks, each run whatever failed before it
+SIGNOFF_OUT ?= build/signoff_run
+SIGNOFF_STEPS := final-checks scan-test four-state check-lanes
+.PHONY: signoff signoff-run
+signoff:
+	rm -rf $(BUILD) $(VIEWS) $(SIGNOFF_OUT) build/signoff.log
+	@mkdir -p build; rm -f build/signoff_times.txt; \
+	for step in build signoff-run $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; start=$$(date +%s); \
+	  if [ $$step = build ]; then targets="final views"; else targets=$$step; fi; \
+	  if $(MAKE) --no-print-directory $$targets; then result=PASS; else result=FAIL; fi; \
+	  echo "$$step $$result $$(( $$(date +%s) - start ))" >> build/signoff_times.txt; \
+	done; \
+	echo "== summary"; \
+	verdict=$$(grep -h "^SIGNOFF " build/signoff.log 2>/dev/null | tail -1); echo "$${verdict:-no sign-off verdict}"; \
+	awk '{ printf "%-14s %-5s %6d s\n", $$1, $$2, $$3 } $$2 == "PASS" { pass++ } $$2 != "PASS" { fail++ } \
+	  END { printf "%d passed, %d failed\n", pass, fail; exit fail > 0 }' build/signoff_times.txt
+
+# The sign-off command on the built layout; only a full pass counts
+signoff-run:
+	@mkdir -p build
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee build/signoff.log
+	@grep -q "^SIGNOFF PASS" build/signoff.log

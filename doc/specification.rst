@@ -204,7 +204,7 @@ Clock gates are inferred by synthesis on every register group with an enable
 buffer and the counters), with the test enable on ``scan_en``. A gate's
 enable includes the internal reset, so gated registers are reset too. The
 macro clocks are gated by the wrapper. The port registers at each edge are
-ungated.
+ungated or under one gate for that edge, to keep their skew small.
 
 Flip-flops are swapped for SDFH scan flip-flops after the floorplan and
 stitched by location after global placement into 16 chains from the west
@@ -249,18 +249,25 @@ Budgets
 ================ ======================================= ===================
 Item             Value                                   Source
 ================ ======================================= ===================
-period           1000 ps ``func``, 5000 ps ``shift``     requirements
-uncertainty      30 ps setup, 8 ps hold                  requirements
-derates          5% on cells and nets; 10% more on the   sign-off rules
+period           1000 ps ``func``, 5000 ps ``shift``     statement of work
+uncertainty      30 ps setup, 8 ps hold                  statement of work
+derates          5% on cells and nets, 10% on the        sign-off rules
                  macros, which have a typical view only
-input delay      400 ps ``dw_*`` and ``rst_n``, 500 ps   requirements
+input delay      400 ps ``dw_*`` and ``rst_n``, 500 ps   statement of work
                  ``l2_ready``
-output delay     400 ps ``dw_ready``, 500 ps ``l2_*``,   requirements
+output delay     400 ps ``dw_ready``, 500 ps ``l2_*``,   statement of work
                  450 ps ``st_*``
 shift ports      1000 ps in and out                      20% of 5000 ps
 status latency   7 edges (8 with LANES = 4)              limit 8
-throughput       LANES samples a cycle, at least 95%     requirements
+throughput       LANES samples a cycle, at least 95%     statement of work
                  over the sustained workload
+cells            100,000 at most, 50,000 planned         statement of work
+SLVT share       at most 35% of the standard cells       statement of work
+utilization      48% at the start, outline fixed         statement of work
+static IR drop   3% per rail, with 2 mW added per macro  statement of work
+M7 reserve       one third of the tracks, in bands       statement of work
+bit slices       lane registers within two rows of       statement of work
+                 their scripted sites after repair
 ================ ======================================= ===================
 
 An evict costs its own input cycle and one bubble, and a clear its own cycle.

@@ -77,11 +77,12 @@ proc register_stages {registers} {
 
 # Place one lane slice. The registers of each stage run down columns, bit 0
 # first with a free row between registers, and the columns of all stages
-# share the width evenly, stage 0 at the first_side end (west or east).
-proc place_slice {registers lane_top x_west x_east first_side sites_channel} {
+# share the width evenly, stage 0 at the first_side end (west or east). A
+# row step of 2 leaves every other row of a column free.
+proc place_slice {registers lane_top x_west x_east first_side sites_channel {row_step 1}} {
   set row_height $::slice(row_height)
   set core_ly [lindex [core_box] 1]
-  set rows [expr {int($::slice(lane_height) / $row_height) - 2}]
+  set rows [expr {(int($::slice(lane_height) / $row_height) - 2) / $row_step}]
   set stages [register_stages $registers]
   set last_stage [tcl::mathfunc::max {*}[dict values $stages]]
 
@@ -123,7 +124,7 @@ proc place_slice {registers lane_top x_west x_east first_side sites_channel} {
     set row 0
     foreach inst $column {
       if {$inst ne ""} {
-        set y [expr {$lane_top - ($row + 2) * $row_height}]
+        set y [expr {$lane_top - ($row * $row_step + 2) * $row_height}]
         set y [expr {$core_ly + floor(($y - $core_ly) / $row_height + 1e-6) * $row_height}]
         place_register $inst [snap $x $::slice(site_width)] $y $sites_channel
         incr placed
@@ -192,17 +193,20 @@ foreach inst [$block getInsts] {
 set sites_file $::env(RESULTS_DIR)/bit_slice_sites.tsv
 set sites_channel [open $sites_file w]
 
-# Matcher lanes from north to south, lane 0 north, stages west to east
+# Matcher lanes from north to south, lane 0 north, stages west to east,
+# registers in every other row like the evictor's below
 set matcher [slice_registers u_matcher gen_lane]
 set matcher_count 0
 dict for {lane registers} $matcher {
   set lane_top [expr {$core_uy - $lane * $lane_height}]
-  incr matcher_count [place_slice $registers $lane_top [plan_x 10] [plan_x 62] west $sites_channel]
+  incr matcher_count [place_slice $registers $lane_top [plan_x 10] [plan_x 62] west $sites_channel 2]
 }
 
 # Evictor column lanes in the same bands, their first stage against the
 # macro band, so that columns 0 to 3 face the group 0 sample files in the
-# north half
+# north half. Their registers take every other row: the last two stages
+# filled whole columns, whose registers close M2, and global routing
+# overflowed along them.
 set row_east $core_ux
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -216,7 +220,7 @@ set evictor [slice_registers u_evictor gen_column]
 set evictor_count 0
 dict for {column registers} $evictor {
   set lane_top [expr {$core_uy - $column * $lane_height}]
-  incr evictor_count [place_slice $registers $lane_top $evictor_west $evictor_east east $sites_channel]
+  incr evictor_count [place_slice $registers $lane_top $evictor_west $evictor_east east $sites_channel 2]
 }
 close $sites_channel
 

@@ -51,3 +51,31 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/bit_slice_place.tcl
 export POST_RESIZE_TCL = $(LAYOUT_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/bit_slice_release.tcl
+
+# Global placement aims at 80% of the routing capacity, which spreads the
+# evictor's atom gathering, and the scan chains are stitched after it
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+
+# Clock tree: large LVT buffers from the clk pin, the register files on a
+# branch of their own, timing repaired at both corners after the tree
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(ROUTER_CTS_OPTIONS)
+export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/clock_tree_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/clock_tree_finish.tcl
+export LAYOUT_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# Repair slew to 20% under the limits: on the routed wires the first
+# layout's repaired nets came up to 16 ps over the 320 ps of the slow corner
+export SLEW_MARGIN = 20
+
+# Repair the scan enable tree on the global routes
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/global_route_finish.tcl
+
+# Routing on M2 to M7 and filling every row come from the platform. The
+# final report takes M8 and M9 resistances from the extraction rules.
+export PRE_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/final_setup.tcl

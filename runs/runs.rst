@@ -33,4 +33,8 @@ setup repair                 setup repair after placement's sizing      WNS from
                                                                         (record: Placed layout)
 ``lane_count``               synthesis with LANES = 8 and LANES = 4     41,264 against 40,799 cells; 8 kept
                                                                         (record: Lane count)
+``routed``                   scan chains, clock tree, routing and GDS;  overflow 1,546 to 199 tracks, 0 router
+                             bit slices in every other row, a packer    violations, setup 48.0 ps at SS, hold
+                             region tried and dropped                   6.0 ps at FF, sign-off PARTIAL with
+                                                                        5 checks passed (record: Routed layout)
 ============================ ========================================== ===========================================

@@ -1,0 +1,55 @@
+# Clock tree setup
+
+# Estimate clock wires as M5, which the upper levels of the tree take
+set_wire_rc -clock -layer M5
+
+# Take the register files' clock gates off the core clock, so that the tree
+# balances only the registers. They hang on a branch of their own once the
+# tree is built (clock_tree_finish.tcl).
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set branch [odb::dbNet_create $block macro_clock]
+$branch setSigType CLOCK
+set gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set gate [$driver getInst]
+      if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]
+          && [[$gate findITerm CLK] getNet] eq $clock_net} {
+        dict set gates [$gate getName] $gate
+      }
+    }
+  }
+}
+dict for {name gate} $gates {
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $branch
+}
+puts "Clock tree setup: [dict size $gates] register-file clock gates moved to net macro_clock"
+if {[dict size $gates] != 20} {
+  utl::error FLW 971 "expected 20 register-file clock gates, found [dict size $gates]"
+}
+
+# Hold the bit-slice registers on their sites through the tree and the
+# repair after it. Left free on the first stitched layout, they moved up to
+# 4 um when the tree was legalized and 18 um in the repair.
+set sites [open $::env(RESULTS_DIR)/bit_slice_sites.tsv]
+set held 0
+while {[gets $sites line] >= 0} {
+  set inst [$block findInst [lindex [split $line \t] 0]]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+}
+close $sites
+puts "Clock tree setup: $held bit-slice registers held on their sites"
