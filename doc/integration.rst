@@ -86,3 +86,37 @@ The hand-off views are the GDS, the abstract LEF, Liberty at SS and FF, the
 netlist, SPEF and the SDC of both modes. The register files have a typical
 Liberty view only, so their timing inside the macro's Liberty carries the
 10% derate of the sign-off.
+
+``make views`` writes them from the final layout into ``build/views``,
+with their checksums in ``SHA256SUMS``.
+
+==================================================== ===========================================
+File                                                 Contents
+==================================================== ===========================================
+``tamarack_zc.gds``                                  the streamed layout
+``tamarack_zc.lef``                                  abstract: size, pins, obstructions by layer
+``tamarack_zc.v``                                    netlist without taps, fill and decap
+``tamarack_zc_ss.lib``, ``tamarack_zc_ff.lib``       timing at SS and FF, functional mode
+``tamarack_zc_slow.spef``, ``tamarack_zc_fast.spef`` parasitics of the routed wires
+``tamarack_zc_func.sdc``, ``tamarack_zc_shift.sdc``  constraints of each mode
+==================================================== ===========================================
+
+The abstract leaves the M7 bands open: no obstruction or pin shape of the
+block lies in them, although the block's own layout keeps them as routing
+obstructions. Signal pins lie on the west and east edges as listed above,
+and the supply pins are the M9 straps.
+
+Each Liberty view was written with one corner loaded, from the functional
+constraints without their input drivers, so an input arc holds no driver
+delay of the block's own. Give the inputs your own drivers at the level
+above. ``scan_en`` has no arcs, because functional mode holds it low, and
+no view models shift mode: time it flat, with the netlist and the SPEF.
+
+ASAP7 has a single set of extraction rules, so the slow and fast SPEF hold
+the same parasitics and differ only in the numbering of inner nodes. The
+SDC files are the project's constraints as read on the final layout, with
+each port budget tied to the register clock pin nearest the mean clock
+arrival at SS.
+
+The kit has no layout for the register files, so the GDS holds their cells
+empty. Merge their layouts at the level above, or treat them as boxes.
