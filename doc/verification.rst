@@ -1,0 +1,115 @@
+Tamarack-ZC verification
+========================
+
+The block is verified against the interface description by a sequential
+reference model and a self-checking testbench that sees only the ports. The
+sign-off command then runs the same testbench on the RTL, on the synthesized
+netlist and on the final netlist, measures coverage and draws mutants. This
+page says what each part checks and what it leaves out.
+
+Reference model
+---------------
+
+``tb/tamarack_zc_model_pkg.sv`` applies each accepted packet alone, in stream
+order, and gives its status, atoms or reply. It keeps the six-packet window
+of the recent-plane rule, and it decodes every evicted tile's atoms back to
+its depths and compares them with the tile, so every eviction checks the
+formats losslessly. STALLS is the only figure that depends on timing, and the
+model leaves it to the testbench.
+
+Testbench
+---------
+
+``tb/tamarack_zc_tb.sv`` drives the ports only. Every run compares each
+status, atom and reply with the model, in order. It also keeps its own copy
+of each tile and its own counters, so a fault of the model shows too. At the
+ports it checks that a write's or clear's status arrives within 8 edges and
+an evict's within 6 edges of ``dw_ready`` rising behind it, that ``l2_*``
+hold while stalled, that nothing is transferred in reset, that ``dw_ready``
+rises within 4 edges of the reset's end, and, in four states, that no control
+output is unknown once the reset has acted. Each run ends by draining,
+evicting every open tile and reading all registers.
+
+============================ =================================================
+Run                          Adds
+============================ =================================================
+``workload``                 the sustained workload; prints ``lanes`` and
+                             ``samples_per_kcycle`` and fails under 95%
+``hazard``                   same-tile bursts, planes that agree at some
+                             samples 1 to 8 packets apart (mostly 6 and 7),
+                             an evict followed at once by a reopening write,
+                             clears of open tiles
+``ops``                      every command and register, all eight enable
+                             settings against six tile shapes, evicts of empty
+                             slots, a changed CLEAR_DEPTH, counter clears,
+                             depths one bit away from a plane's value
+``backpressure``             random ``l2_ready`` and two 300-cycle stalls
+                             with evicts and configuration packets queued
+``reset``                    eight resets in mid-traffic and mid-tile, with a
+                             packet offered in the first cycle after the reset
+``reopen``                   the three tiles that must leave as one plane atom
+``random`` (seeds 1 to 3)    random mixes with resets and back-pressure
+============================ =================================================
+
+The nine runs take about 40 s of build and well under a second of
+simulation in Verilator. The sustained workload gives 7,675 samples a
+kilocycle with eight lanes, 95.9% of the lane rate.
+
+Sign-off function checks
+------------------------
+
+============= ========================================================= ==========
+Check         Result on the current RTL                                 Where
+============= ========================================================= ==========
+bench         all nine runs pass                                        CI
+coverage      100% of lines and branches                                CI
+mutants       28 of 30 caught over all modules, 18 of 20 in control     CI
+gatesim       every run on the synthesized and the final netlist, from  whole run
+              three random starts and from all ones
+============= ========================================================= ==========
+
+Mutants that survive are answered with a better test where a test can see
+them. The ones left were each judged unobservable at the ports, by reasoning
+and not by proof:
+
+* A register file's write-enable pin stuck at 1, and a clock gate's test
+  enable stuck at 1. The gate still passes a clock edge only when the
+  enable is high, so the macro sees the same writes; only power changes.
+* The decoder's count of configuration replies on their way to the packer,
+  cleared outside reset. A second configuration packet then no longer waits
+  for the first one's reply, but the packer queues both replies in order, so
+  the ports see the same stream; only the packer's own assertion would fire.
+* The S0 register's block field loaded in every cycle. A write or clear
+  leaves S0 in the cycle after it is taken, and the packets that wait in S0
+  (evicts and configuration packets) do not use the block.
+* The evictor's differential enable loaded in every cycle. The enables only
+  change in a configuration packet's S5, and a configuration packet waits
+  until the evictor is idle.
+
+Own checks
+----------
+
+============================== ============================================== ==================
+Check (``make`` target)        What it holds                                  Failure case
+============================== ============================================== ==================
+``check-lanes``                LANES = 8 and 4 elaborate, 5 to 7 are rejected the check removed
+``four-state``                 no unknown control output after reset, in the  ``four_state_``
+                               testbench's reset and ops runs                 ``unreset_offer``
+``scan-test``                  a shift of 1,000 cycles through each of the 16 ``scan_chain_cut``
+                               chains of the final netlist
+``equiv``, ``equiv-final``     the placed and the final netlist equal the     ``equiv_inverted_``
+                               RTL, with ``scan_en`` held at 0                ``output``
+``final-checks``               M7 bands in the layout and the abstract, SLVT  one case each in
+                               share, utilization, pin sides, bit slices      ``tests/cases``
+============================== ============================================== ==================
+
+Not covered
+-----------
+
+* LANES = 4 runs the testbench only in a scratch copy. The committed bench
+  runs with eight lanes.
+* No run reaches a counter wrap at 2^32.
+* The scan shift runs without cell timing; shift timing rests on the
+  sign-off's shift mode.
+* RTL assertions are checked in the developers' own Verilator and
+  four-state runs; the sign-off's bench runs build without them.
