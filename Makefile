@@ -258,7 +258,7 @@ ci-function:
 	@grep -q "^SIGNOFF PARTIAL" $(BUILD)/function.log
 
 # Continuous integration: each step in turn, timed, all run whatever fails
-CI_STEPS := ci-function check-lanes four-state place test equiv early
+CI_STEPS := ci-function check-lanes four-state place test equiv early final views final-checks scan-test equiv-final
 ci:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/ci_times.txt; \
 	pass=0; fail=0; \
