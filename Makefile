@@ -170,18 +170,18 @@ test-cts: $(CTS_DEF)
 # Routing: global route with repair, detailed route on M2 to M7, fill
 ROUTE_DEF := $(BUILD)/route/$(DESIGN).def
 route: $(ROUTE_DEF)
-$(ROUTE_DEF): $(CTS_DEF) flow/global_route_finish.tcl
+$(ROUTE_DEF): $(CTS_DEF) flow/global_route_setup.tcl flow/global_route_finish.tcl
 	@mkdir -p $(dir $@)
 	@echo "route: $(VARIANT)"
 	$(ORFS) $(LATE_CORNERS) do-route > $(BUILD)/route/route.log 2>&1 || { tail -30 $(BUILD)/route/route.log; exit 1; }
-	@grep -h "GRT-9010\|GRT-9011\|Number of violations" $(BUILD)/route/route.log | tail -4
+	@grep -h "^Global route: \|Number of violations" $(BUILD)/route/route.log | tail -2
 	IN_DB=$(RESULTS)/5_route.odb OUT_DEF=$@ $(PNR_CMD) flow/save_def.tcl
 
 # Final: the routed layout's DEF, netlist and GDS, a report and a picture
 FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_REPORT := $(FINAL_DIR)/report.txt
-final: $(FINAL_DEF) $(FINAL_REPORT) $(FINAL_DIR)/$(DESIGN).png
+final: $(FINAL_DEF) $(FINAL_REPORT) $(FINAL_DIR)/$(DESIGN).png $(FINAL_DIR)/grid.png
 $(FINAL_DEF): $(ROUTE_DEF) flow/final_setup.tcl
 	@mkdir -p $(dir $@)
 	@echo "final: $(VARIANT)"
@@ -198,6 +198,10 @@ $(FINAL_REPORT): $(FINAL_DEF) flow/report_routed.tcl flow/clock_arrival.tcl $(CO
 
 $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DEF) flow/routed_picture.tcl
 	IN_DEF=$< OUT_PNG=$@ $(PICTURE_CMD) flow/routed_picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+
+# Supply straps over the register files
+$(FINAL_DIR)/grid.png: $(FINAL_DEF) flow/grid_picture.tcl
+	IN_DEF=$< OUT_PNG=$@ $(PICTURE_CMD) flow/grid_picture.tcl > $(FINAL_DIR)/grid_picture.log 2>&1
 
 # Equivalence of the final netlist with the RTL
 FINAL_EQUIV := $(BUILD)/equiv/final/result.txt

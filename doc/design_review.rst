@@ -4,8 +4,8 @@ Tamarack-ZC design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
-it. Rows R14 to R16 record changes made while the specification was written,
-which went through the same review. Test names are runs of the testbench
+it. Rows R14 to R17 record changes made later, while the specification was
+written and the block laid out, which went through the same review. Test names are runs of the testbench
 (``+test=NAME``). A run that is not yet written or not yet passing is named as
 such in the last column.
 
@@ -114,7 +114,8 @@ such in the last column.
      - medium
      - Macro clocks are gated by their enables in the memory wrapper, and the
        grid over the macros is sized for the Liberty power plus 2 mW.
-     - Sign-off power and ir checks (first routed run, not yet made).
+     - Sign-off power and ir checks on the routed block: 60.8 mW, static
+       drop 1.5% on VDD and 1.3% on VSS.
    * - R12
      - With writes every cycle, an evict's stored-format status, known only
        after its samples were checked, never found a free cycle on the status
@@ -156,7 +157,22 @@ such in the last column.
        four cycles (two rows a cycle) would end two cycles after the bubble
        reaches write-back.
      - medium
-     - The format choice runs over the whole eviction buffer in one cycle,
-       eight column lanes of eight rows each, in the evict's S6.
+     - The format choice runs over the whole eviction buffer in eight column
+       lanes of eight rows each. Each lane registers its residual fit in the
+       cycle after the last write ahead of the evict lands, and the format is
+       decoded from those registers in the next cycle, in time for the
+       bubble's S6.
      - Placed timing of the evictor's format path (runs/), and every
        eviction in the testbench against the model.
+   * - R17
+     - The plan's M6 straps over the logic, with M5-M8 stacks under 0.96 um
+       M8 straps: each stack landed on M6 as tall as the M8 strap, 124
+       places broke the 640 nm limit on M6 height, and the straps and pads
+       closed M6 tracks in front of the register files, the only horizontal
+       layer across them. The files' supply ran through single 0.12 um M5
+       straps and dropped 4.1%.
+     - high
+     - No M6 straps. M8 straps of 0.384 um with stacks of at most two cut
+       rows. A grid of four 0.408 um M5 straps over each register file.
+     - Sign-off drc (no marker beyond a stock block's) and ir (1.5% VDD,
+       1.3% VSS) on the routed block.

@@ -243,6 +243,33 @@ The x positions above are the planning estimate for a core of about
 115 um by 174 um. The measured outline replaces them once the first
 synthesis has set the size.
 
+Power grid and routing layers
+-----------------------------
+
+Signals route on M2 to M7, and M8 and M9 carry power alone. The M9 straps
+are the block's supply pins. The grid is built from these layers:
+
+* rails on M1 and M2 along every row;
+* a VDD and VSS pair of 0.12 um M5 straps in the free part of every M7
+  reserve period, over the logic;
+* M8 straps of 0.384 um every 5.4 um, joined to M5 by stacked vias of at most
+  two rows of cuts, so that their landing on M6 stays 0.132 um tall under the
+  640 nm limit on M6 height;
+* M9 straps of 1.6 um, a VDD and VSS pair in every reserve period;
+* over each register file, a grid of its own: four M5 straps of 0.408 um,
+  VSS and VDD in turn, between two M7 bands, taking the files' M4 supply pins
+  and stacked to M8 at every crossing.
+
+M6 has no straps. It is the only horizontal layer that crosses the register
+files, so it is left to signals over the whole block. The M7 reserve is a
+routing obstruction of 32 tracks in every 96, from the first M7 track of the
+die, and no via of the grid lands in it.
+
+The register files draw their Liberty power plus the 2 mW that sign-off adds
+to each. On the core straps alone, one 0.12 um strap carried a whole file's
+current and the static drop reached 4.1%. With the files' own straps it is
+1.5% on VDD and 1.3% on VSS in the sign-off run of the routed block.
+
 Budgets
 -------
 

@@ -81,23 +81,59 @@ foreach iterm [$clock_net getITerms] {
     lappend roots [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
 }
+
+# One delay buffer moves the lead by 13 to 25 ps and can step over the
+# 12 ps window. Try a delay buffer in other sizes and keep the size that
+# brings the lead nearest the middle of the window; sizes under x4 would
+# drive the tree's root with too slow an edge.
+proc size_delay {delay} {
+  set name [get_full_name $delay]
+  set best_cell [get_name [get_lib_cells -of_objects $delay]]
+  set best_gap [expr {abs([dict get [macro_lead [register_mean_arrival]] slow] - 46.0)}]
+  foreach size {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} {
+    replace_cell $name ${size}_ASAP7_75t_L
+    estimate_parasitics -placement
+    set trial [dict get [macro_lead [register_mean_arrival]] slow]
+    if {abs($trial - 46.0) < $best_gap} {
+      set best_cell ${size}_ASAP7_75t_L
+      set best_gap [expr {abs($trial - 46.0)}]
+    }
+  }
+  replace_cell $name $best_cell
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Clock tree: $name sized to $best_cell"
+  return [macro_lead [register_mean_arrival]]
+}
+
 set steps 0
+set register_delay ""
 set lead [macro_lead [register_mean_arrival]]
 while {[dict get $lead slow] < 40.0 && $steps < 8} {
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $roots \
-    -buffer_name register_clock_delay -net_name register_clock_delayed
+  set register_delay [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $roots \
+    -buffer_name register_clock_delay -net_name register_clock_delayed]
   detailed_placement
   estimate_parasitics -placement
   set lead [macro_lead [register_mean_arrival]]
   incr steps
 }
+if {$register_delay ne "" && [dict get $lead slow] > 52.0} {
+  set lead [size_delay $register_delay]
+}
+set branch_delay ""
 while {[dict get $lead slow] > 52.0 && $steps < 12} {
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins macro_clock_root/A] \
-    -buffer_name macro_clock_delay -net_name macro_clock_delayed
+  set branch_delay [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins macro_clock_root/A] \
+    -buffer_name macro_clock_delay -net_name macro_clock_delayed]
   detailed_placement
   estimate_parasitics -placement
   set lead [macro_lead [register_mean_arrival]]
   incr steps
+}
+if {$branch_delay ne "" && [dict get $lead slow] < 40.0} {
+  set lead [size_delay $branch_delay]
+}
+if {$register_delay ne "" && [dict get $lead slow] < 40.0} {
+  set lead [size_delay $register_delay]
 }
 dict for {corner value} $lead {
   puts [format "Clock tree: register-file clocks lead the registers by %.1f ps at %s" $value $corner]

@@ -37,7 +37,11 @@ export MAX_ROUTING_LAYER = M7
 export MACRO_ARRANGEMENT ?= columns
 export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 3.24
-export MACRO_ROWS_HALO_Y = 1.08
+# Rows stay 1.62 um clear of the files above and below, which leaves no row
+# in the 3.3 um gaps between the files of the west column. Cells there were
+# fed only from the ends of their rails, 12 um away, since the files' own
+# grid replaces the core straps over them.
+export MACRO_ROWS_HALO_Y = 1.62
 
 # Taps and power grid
 export TAPCELL_TCL = $(LAYOUT_SCRIPTS)/tapcell.tcl
@@ -73,7 +77,9 @@ export HOLD_SLACK_MARGIN = 10
 # layout's repaired nets came up to 16 ps over the 320 ps of the slow corner
 export SLEW_MARGIN = 20
 
-# Repair the scan enable tree on the global routes
+# Global route: M6 reserve, bit-slice registers held through the repairs,
+# and the scan enable tree repaired on the global routes
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/global_route_finish.tcl
 
 # Routing on M2 to M7 and filling every row come from the platform. The

@@ -6,8 +6,31 @@
 # routed layout a buffer drove 32 of them over 245 um, 5 ps over the limit.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
+set report $::env(REPORTS_DIR)/congestion_before_detail.rpt
+file delete -force $report
 global_route -start_incremental
 repair_design_helper
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $report
 set_case_analysis 0 [get_ports scan_en]
+
+# Count the overflow that detailed routing starts from. The router writes
+# the report only when some gcell edge is over its adjusted capacity.
+if {[file exists $report]} {
+  set edges 0
+  set tracks 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {congestion:(\d+)} $line -> over]} {
+      incr edges
+      incr tracks $over
+    }
+  }
+  close $file
+  puts "Global route: $edges gcell edges over the adjusted capacity by $tracks tracks before detailed routing"
+} else {
+  puts "Global route: no gcell edge over the adjusted capacity before detailed routing"
+}
+
+# Check the bit-slice registers and free them again
+source $::env(LAYOUT_SCRIPTS)/bit_slice_release.tcl

@@ -12,10 +12,11 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 estimate_parasitics -placement
 
-# Each register file draws 2 mW beside the cells' own power
+# Each register file draws 2 mW beside its own Liberty power
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 0.002
+    set liberty [lindex [sta::instance_power [get_cells [$inst getName]] [sta::cmd_scene]] 3]
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$liberty + 0.002}]
   }
 }
 report_power

@@ -16,7 +16,12 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set spef [file rootname $::env(IN_DB)]_report.spef
 write_spef $spef
-read_spef $spef
+
+# Time each corner on the extracted wires
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_parasitic_annotation
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -52,3 +52,6 @@ The drop is under the specification's 3% per rail. The estimate feeds each
 rail over all of its M9 straps and uses the default switching activity, not
 the workload, so it is a check of the grid's resistance rather than the
 sign-off figure, which comes from the workload's power.
+
+The M6 straps and their cut-back were later dropped, and each file got M5
+straps of its own (record: First whole sign-off).
