@@ -37,4 +37,9 @@ setup repair                 setup repair after placement's sizing      WNS from
                              bit slices in every other row, a packer    violations, setup 48.0 ps at SS, hold
                              region tried and dropped                   6.0 ps at FF, sign-off PARTIAL with
                                                                         5 checks passed (record: Routed layout)
+``signoff_first``            a grid of four M5 straps over each file,   drop 3.98% / 4.08% to 1.45% / 1.32%, M6.W.2
+                             M8 every 5.4 um, two-row stacks, no M6     markers 121 to 0, overflow 199 to 6 tracks;
+                             straps, 20% M6 reserve at global route,    whole sign-off failed on the record alone,
+                             then a whole sign-off                      then PASS with ``--record``
+                                                                        (record: First whole sign-off)
 ============================ ========================================== ===========================================
