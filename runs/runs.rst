@@ -43,3 +43,25 @@ setup repair                 setup repair after placement's sizing      WNS from
                              then a whole sign-off                      then PASS with ``--record``
                                                                         (record: First whole sign-off)
 ============================ ========================================== ===========================================
+
+Figures by run
+--------------
+
+Setup (WNS, TNS) is at SS in the functional mode and hold at FF; the
+placement runs are timed with ideal clocks, and synthesis rows give the
+synthesis estimate. Overflow is in global-route tracks, DRC counts markers
+of rules that stock blocks do not break, and area is the standard cells'
+(the register files add 2,621.7 um2). A dash marks a figure that the run did
+not make.
+
+================= ============ ========= ========= ========= ========== ===== ===========
+Run               Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2)
+================= ============ ========= ========= ========= ========== ===== ===========
+first_synthesis   synthesis    -64       --        --        --         --    6,696.9
+columns           placement    -20.1     -47.1     +17.0     1,461      --    --
+ladder            placement    -89.5     --        --        2,569      --    --
+placed            placement    -6.8      -12.1     --        1,340      --    --
+lane_count        synthesis    +1        --        --        --         --    6,689.6
+routed            sign-off     +48.0     0         +6.0      199        121   8,689.1
+signoff_first     sign-off     +47.5     0         +3.9      6          0     8,679.9
+================= ============ ========= ========= ========= ========== ===== ===========
