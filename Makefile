@@ -262,7 +262,7 @@ ci-function:
 	@grep -q "^SIGNOFF PARTIAL" $(BUILD)/function.log
 
 # Continuous integration: each step in turn, timed, all run whatever fails
-CI_STEPS := ci-function check-lanes four-state place test equiv early final views final-checks scan-test equiv-final
+CI_STEPS := ci-function check-lanes four-state bench-cases place test equiv early final views final-checks scan-test equiv-final
 ci:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/ci_times.txt; \
 	pass=0; fail=0; \
@@ -294,6 +294,22 @@ four-state:
 	     > $(FOUR_STATE_DIR)/unreset.txt 2>&1; \
 	  then echo "four_state_unreset_offer: FAIL, the patched run passed"; exit 1; \
 	  else echo "four_state_unreset_offer: pass, the patched run failed"; fi
+
+# The directed testbench run must fail on each deliberate bug that it was
+# written to show (case name and run)
+BENCH_CASES := bench_ready_ignores_wait:directed bench_evict_without_gap:directed \
+  bench_bubble_word_zero:directed bench_raw_block_only:directed bench_clear_block_only:directed
+BENCH_CASE_DIR := $(BUILD)/bench_cases
+.PHONY: bench-cases
+bench-cases:
+	@mkdir -p $(BENCH_CASE_DIR)
+	@pass=0; fail=0; \
+	for entry in $(BENCH_CASES); do \
+	  case=$${entry%%:*}; run=$${entry#*:}; \
+	  if $(BENCH_CASE_CMD) $(BENCH_CASE_DIR)/$$case $$run tests/cases/$$case.patch; \
+	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	done; \
+	echo "bench cases: $$pass passed, $$fail failed"; test $$fail -eq 0
 
 # Hand-off views of the final layout, under build/views
 VIEWS := build/views

@@ -26,7 +26,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=hazard", "+test=ops", "+test=backpressure", "+test=reset",
-                 "+test=reopen", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+                 "+test=reopen", "+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tamarack_zc_model_pkg.sv",

@@ -1570,6 +1570,176 @@ module tamarack_zc_tb;
     finish_test();
   endtask
 
+  // Fill a tile with depths that no plane matches, so it leaves as raw atoms
+  function automatic void fill_raw(int slot);
+    plane_t       plane;
+    logic [191:0] depths;
+    random_plane(source, plane);
+    for (int block = 0; block < 8; block++) begin
+      source.wide(depths);
+      write_depths(slot, block, 8'hFF, depths, plane);
+    end
+  endfunction
+
+  // Write one sample of a block off every plane, so it is stored raw
+  function automatic void write_raw_sample(int slot, int block, int index, int expect_code);
+    plane_t       plane;
+    logic [191:0] depths;
+    random_plane(source, plane);
+    source.wide(depths);
+    send_write(slot, block, 8'(1 << index), depths, plane, expect_code);
+  endfunction
+
+  // Packets that meet a blocked evict, a reopened slot or a tile's block masks
+  task automatic run_directed();
+    plane_t     plane;
+    plane_t     partner;
+    plane_t     fresh;
+    int         slot;
+    logic [7:0] mask;
+
+    // Queue writes and configuration packets straight behind evicts that
+    // wait for l2_ready, so that the third evict cannot start
+    note("writes and configuration packets behind evicts held by l2_ready");
+    l2_ready_percent = 0;
+    for (int k = 0; k < 3; k++) begin
+      fill_raw(k);
+    end
+    wait_sent();
+    for (int k = 0; k < 3; k++) begin
+      evict_slot(k, 6);
+      inner_plane(source, plane);
+      write_on_plane(8 + k, 0, 8'hFF, plane, 2);
+      read_register(2);
+      write_on_plane(8 + k, 1, 8'hFF, plane, 2);
+    end
+    evict_slot(3, 0);
+    write_on_plane(8, 2, 8'hFF, plane);
+    wait_edges(300);
+    note($sformatf("releasing l2_ready after 300 edges, %0d items still queued", items.size()));
+    l2_ready_percent = 100;
+    drain("blocked evicts");
+
+    // A configuration packet behind an evict whose format is not chosen yet,
+    // then a write, with l2_ready held low and then high
+    for (int round = 0; round < 2; round++) begin
+      l2_ready_percent = round == 0 ? 0 : 100;
+      inner_plane(source, plane);
+      fill_tile(4, plane);
+      fill_raw(5);
+      wait_sent();
+      evict_slot(5, 6);
+      evict_slot(4, 4);
+      read_register(4);
+      write_on_plane(12, 0, 8'hFF, plane);
+      set_enables(3'b111);
+      write_on_plane(12, 1, 8'hFF, plane);
+      wait_edges(60);
+      l2_ready_percent = 100;
+      drain("configuration behind an evict");
+    end
+
+    // An evict's status against the write or clear that reopens its slot,
+    // with no gap and with gaps of one to six cycles
+    note("statuses of evicts and the packets that reopen their slots");
+    for (int gap = 0; gap < 7; gap++) begin
+      slot = 16 + gap % 4;
+      inner_plane(source, plane);
+      inner_plane(source, partner);
+      fill_tile(slot, plane);
+      evict_slot(slot, 4);
+      pause(gap);
+      write_on_plane(slot, gap % 8, 8'hFF, partner, 2);
+      evict_slot(slot, 4);
+      pause(gap);
+      clear_slot(slot, source.depth());
+      evict_slot(slot, 4);
+      pause(gap);
+      evict_slot(slot, 0);
+      pause(gap);
+      write_on_plane(slot, 7 - gap % 8, 8'hFF, plane, 2);
+      evict_slot(slot, 4);
+    end
+    drain("reopened slots");
+
+    // Evict a tile whose second selector word differs from the first, then
+    // rewrite that word's blocks at once with a new plane
+    note("second selector word of an evicted tile against a reopening write");
+    for (int gap = 0; gap < 8; gap++) begin
+      slot = 20 + gap % 4;
+      inner_plane(source, plane);
+      inner_plane(source, partner);
+      inner_plane(source, fresh);
+      for (int block = 0; block < 8; block++) begin
+        write_on_plane(slot, block, 8'hFF, block < 4 ? plane : partner);
+      end
+      if (gap % 2 == 1) begin
+        mask = partial_mask(source);
+        write_on_plane(slot, 5, mask, plane);
+      end
+
+      // Let the writes land first in most rounds, so the evict takes the
+      // selectors from its own reads and not from the writes ahead of it
+      if (gap % 4 != 3) begin
+        pause(8);
+      end
+      evict_slot(slot, 4);
+      pause(gap / 2);
+      for (int block = 4; block < 8; block++) begin
+        write_on_plane(slot, block, gap % 2 == 1 ? 8'h3C : 8'hFF, fresh, 2);
+      end
+      evict_slot(slot);
+    end
+    drain("second selector word");
+
+    // Two tiles whose selector word 0 is alike but whose raw samples differ
+    // in word 1; rewriting block 0 must leave only the second one raw
+    note("raw and clear samples outside the written block");
+    inner_plane(source, plane);
+    fill_tile(24, plane);
+    fill_tile(25, plane);
+    write_raw_sample(24, 0, 3, 3);
+    write_raw_sample(25, 0, 3, 3);
+    write_raw_sample(25, 4, 6, 3);
+    write_on_plane(24, 0, 8'hFF, plane, 1);
+    write_on_plane(25, 0, 8'hFF, plane, 3);
+    write_on_plane(25, 4, 8'hFF, plane, 1);
+
+    // Clear samples left only in partly written blocks
+    inner_plane(source, plane);
+    clear_slot(26, source.depth());
+    clear_slot(27, source.depth());
+    for (int block = 1; block < 8; block++) begin
+      write_on_plane(26, block, 8'hFF, plane, 2);
+      if (block != 4) begin
+        write_on_plane(27, block, 8'hFF, plane, 2);
+      end
+    end
+    write_on_plane(26, 0, 8'h0F, plane, 2);
+    write_on_plane(27, 0, 8'h0F, plane, 2);
+    write_on_plane(27, 4, 8'hF0, plane, 2);
+    write_on_plane(26, 0, 8'hF0, plane, 1);
+    write_on_plane(27, 0, 8'hF0, plane, 2);
+    write_on_plane(27, 4, 8'h0F, plane, 1);
+
+    // The same with another tile's write in between
+    for (int round = 0; round < 4; round++) begin
+      inner_plane(source, plane);
+      fill_tile(28, plane);
+      fill_tile(29, plane);
+      write_raw_sample(28, round, 0, 3);
+      write_raw_sample(29, round, 0, 3);
+      write_raw_sample(29, round + 4, 7, 3);
+      write_anywhere(30, plane, 50, 50, 50);
+      write_on_plane(29, round, 8'hFF, plane, 3);
+      write_on_plane(28, round, 8'hFF, plane, 1);
+      write_on_plane(29, round + 4, 8'hFF, plane, 1);
+      evict_slot(28, 4);
+      evict_slot(29, 4);
+    end
+    finish_test();
+  endtask
+
   // Random mixes
   task automatic run_random();
     int     slot;
@@ -1678,6 +1848,10 @@ module tamarack_zc_tb;
       "reopen": begin
         watchdog_edges = 2500 * 8 / longint'(tamarack_zc_pkg::LANES);
         run_reopen();
+      end
+      "directed": begin
+        watchdog_edges = 4000 * 8 / longint'(tamarack_zc_pkg::LANES);
+        run_directed();
       end
       "random": begin
         watchdog_edges = 12000 * 8 / longint'(tamarack_zc_pkg::LANES);
