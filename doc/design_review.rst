@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Rows R14 to R17 record changes made later, while the specification was
-written and the block laid out, which went through the same review. Test names are runs of the testbench
+written and the block laid out, which went through the same review. Rows
+R18 to R21 come from a second reading of the plan. Each held for the plan,
+and the design as built already handled each, which the ``directed`` run
+shows; no design change followed. Test names are runs of the testbench
 (``+test=NAME``). A run that is not yet written or not yet passing is named as
 such in the last column.
 
@@ -176,3 +179,61 @@ such in the last column.
        rows. A grid of four 0.408 um M5 straps over each register file.
      - Sign-off drc (no marker beyond a stock block's) and ir (1.5% VDD,
        1.3% VSS) on the routed block.
+   * - R18
+     - An evict waits because L2 holds the atoms of an earlier one. The
+       plan's ``dw_ready``, a register, could only drop a cycle after the
+       evict was taken, so a write taken on the next edge would wait behind
+       the evict in a skid buffer for as long as L2 stalled and miss the
+       8-cycle status limit. A configuration packet waiting for a format
+       choice does the same.
+     - high
+     - ``dw_ready`` is low in the cycle after every evict and
+       configuration packet, whether or not it can start, and stays low
+       while it waits (R15). That empty cycle is the evict's bubble, which is
+       needed anyway, so throughput does not suffer.
+     - ``directed`` (writes and configuration packets queued behind three
+       evicts under 300 cycles of ``l2_ready`` low), decoder assertion that
+       a write or clear reaches S1 at once, and the deliberate bug
+       ``bench_ready_ignores_wait``.
+   * - R19
+     - Slot 5 is evicted and a write reopens it on the next edge. With the
+       plan's bubble several cycles after the evict, the write's status
+       (code 1 or 2) would leave before the evict's code 4 to 6, or before
+       the code 0 of an evict of an empty slot, and the status cache would
+       keep a stored code for an open slot.
+     - high
+     - As R14. The bubble follows the evict at once and carries its status,
+       so every status leaves in stream order. The interface description
+       states that codes 4 to 6 and an evict's code 0 describe the tile
+       that the evict closed, ahead of any packet that reopens the slot.
+     - ``directed`` (evicts followed by a reopening write or clear after 0
+       to 6 idle cycles, and evicts of empty slots), status order against
+       the model in every run, and ``bench_evict_without_gap``.
+   * - R20
+     - An evict reads the second selector word in its bubble. In the plan
+       the bubble came late enough that a write reopening the slot could
+       write that word first (block 4 to 7), so the evicted tile's plane
+       atom would take the new tile's selectors, or X from a read that
+       meets the write.
+     - high
+     - The bubble reads the word in the cycle after the evict, and a
+       reopening write reaches S1 one cycle later at the earliest and
+       writes the word five cycles after that. The sample words are read in
+       the evict's first four cycles, also before any later write lands.
+     - ``directed`` (tiles whose blocks 4 to 7 use the other plane, evicted
+       after the writes have landed and then rewritten at once in blocks 4
+       to 7), and ``bench_bubble_word_zero``.
+   * - R21
+     - The plan's tile state held one block mask per plane slot and a
+       touched mask. Tiles A and B have a raw sample in block 0, and B
+       another in block 4. A write that covers block 0 with slot 0's plane
+       sees the same state and selector word for both, but A must report
+       code 1 and B code 3. Clear samples left in partly covered blocks
+       are lost the same way.
+     - high
+     - The tile state holds a raw mask and a clear mask of eight bits each
+       beside the two slot masks, 32 x 16 more flip-flops, read in S4 and
+       written in S6 like the rest, so S5 only merges them.
+     - ``directed`` (the A and B tiles, and tiles with clear samples left
+       only in blocks 0 and 4), ``bench_raw_block_only`` and
+       ``bench_clear_block_only``.

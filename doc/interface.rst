@@ -15,35 +15,35 @@ Ports
 
 All ports are synchronous to the rising edge of ``clk``.
 
-============== ===== ===== ===================================================
-Port           Dir   Width Meaning
-============== ===== ===== ===================================================
-``clk``        in    1     core clock, 1.0 GHz
-``rst_n``      in    1     synchronous reset, active low
-``dw_valid``   in    1     packet valid
-``dw_ready``   out   1     packet accepted when both are high at an edge
-``dw_op``      in    2     0 write, 1 clear, 2 evict, 3 configuration
-``dw_slot``    in    5     resident tile slot
-``dw_block``   in    3     block of the tile (write only)
-``dw_mask``    in    8     coverage of the block's samples (write only)
-``dw_depth``   in    192   samples, or the operation's fields
-``dw_plane_z`` in    32    plane depth at tile sample (0,0) (write only)
-``dw_plane_dx`` in   28    plane gradient in x (write only)
-``dw_plane_dy`` in   28    plane gradient in y (write only)
-``l2_valid``   out   1     atom valid
-``l2_ready``   in    1     atom taken when both are high at an edge
-``l2_data``    out   256   atom, or a reply in bits 31:0
-``l2_tile``    out   32    tile address of the evict packet (0 in a reply)
-``l2_atom``    out   3     atom index within the tile (0 in a reply)
-``l2_last``    out   1     last atom of the tile (1 in a reply)
-``l2_reply``   out   1     the atom is a configuration reply
-``st_valid``   out   1     status valid for one cycle, no back-pressure
-``st_slot``    out   5     slot of the status
-``st_code``    out   3     status code
-``scan_en``    in    1     scan shift enable, 0 in functional mode
-``scan_in``    in    16    scan chain inputs
-``scan_out``   out   16    scan chain outputs
-============== ===== ===== ===================================================
+=============== ===== ===== ===================================================
+Port            Dir   Width Meaning
+=============== ===== ===== ===================================================
+``clk``         in    1     core clock, 1.0 GHz
+``rst_n``       in    1     synchronous reset, active low
+``dw_valid``    in    1     packet valid
+``dw_ready``    out   1     packet accepted when both are high at an edge
+``dw_op``       in    2     0 write, 1 clear, 2 evict, 3 configuration
+``dw_slot``     in    5     resident tile slot
+``dw_block``    in    3     block of the tile (write only)
+``dw_mask``     in    8     coverage of the block's samples (write only)
+``dw_depth``    in    192   samples, or the operation's fields
+``dw_plane_z``  in    32    plane depth at tile sample (0,0) (write only)
+``dw_plane_dx`` in    28    plane gradient in x (write only)
+``dw_plane_dy`` in    28    plane gradient in y (write only)
+``l2_valid``    out   1     atom valid
+``l2_ready``    in    1     atom taken when both are high at an edge
+``l2_data``     out   256   atom, or a reply in bits 31:0
+``l2_tile``     out   32    tile address of the evict packet (0 in a reply)
+``l2_atom``     out   3     atom index within the tile (0 in a reply)
+``l2_last``     out   1     last atom of the tile (1 in a reply)
+``l2_reply``    out   1     the atom is a configuration reply
+``st_valid``    out   1     status valid for one cycle, no back-pressure
+``st_slot``     out   5     slot of the status
+``st_code``     out   3     status code
+``scan_en``     in    1     scan shift enable, 0 in functional mode
+``scan_in``     in    16    scan chain inputs
+``scan_out``    out   16    scan chain outputs
+=============== ===== ===== ===================================================
 
 Tiles, blocks and samples
 -------------------------
@@ -99,6 +99,10 @@ Code Meaning
 6    stored as six raw atoms (reported by an evict)
 7    not used
 ==== ======================================================================
+
+An evict's code describes the tile that the evict closed. Because statuses
+leave in stream order, it always comes before the status of a packet that
+reopens the slot.
 
 Packets
 -------
@@ -193,20 +197,20 @@ Registers
 Counters are 32 bits and wrap to 0. Clearing the counters sets registers 2 to
 9 to 0 and leaves ENABLES and CLEAR_DEPTH as they are.
 
-== ================= ====== ===================================================
-#  Name              Reset  Content
-== ================= ====== ===================================================
-0  ENABLES           7      bit 0 plane, bit 1 two-plane, bit 2 differential
-1  CLEAR_DEPTH       FFFFFF depth of a slot that a write opens
-2  WRITES            0      write packets
-3  PLANE_SAMPLES     0      covered samples that select slot 0 or slot 1
-4  EVICT_PLANE       0      evicts stored as a plane atom
-5  EVICT_DIFFERENTIAL 0     evicts stored as differential atoms
-6  EVICT_RAW         0      evicts stored as raw atoms
-7  ATOMS             0      atoms of evicts whose format has been chosen
-8  STALLS            0      cycles with ``dw_valid`` high and ``dw_ready`` low
-9  ERRORS            0      evicts of an empty slot
-== ================= ====== ===================================================
+== ================== ====== ===================================================
+#  Name               Reset  Content
+== ================== ====== ===================================================
+0  ENABLES            7      bit 0 plane, bit 1 two-plane, bit 2 differential
+1  CLEAR_DEPTH        FFFFFF depth of a slot that a write opens
+2  WRITES             0      write packets
+3  PLANE_SAMPLES      0      covered samples that select slot 0 or slot 1
+4  EVICT_PLANE        0      evicts stored as a plane atom
+5  EVICT_DIFFERENTIAL 0      evicts stored as differential atoms
+6  EVICT_RAW          0      evicts stored as raw atoms
+7  ATOMS              0      atoms of evicts whose format has been chosen
+8  STALLS             0      cycles with ``dw_valid`` high and ``dw_ready`` low
+9  ERRORS             0      evicts of an empty slot
+== ================== ====== ===================================================
 
 Registers 10 to 15 read as 0. STALLS counts at the port and is the only
 figure that depends on timing. A read of it returns at least the count when
@@ -223,16 +227,16 @@ as ``{dy, dx, z}``, with ``z`` in its low 32 bits.
 Plane atom
 ~~~~~~~~~~
 
-============ =============================================================
-Bits         Field
-============ =============================================================
-``[2:0]``    header, 4
-``[3]``      1 when the tile has two sources
-``[91:4]``   plane A
-``[179:92]`` plane B, 0 with one source
+============= ============================================================
+Bits          Field
+============= ============================================================
+``[2:0]``     header, 4
+``[3]``       1 when the tile has two sources
+``[91:4]``    plane A
+``[179:92]``  plane B, 0 with one source
 ``[243:180]`` selector bit of tile sample ``i`` at bit 180 + i: 0 plane A, 1 plane B
 ``[255:244]`` 0
-============ =============================================================
+============= ============================================================
 
 The sources are taken in the order clear, slot 0, slot 1. Plane A is the
 first present and plane B the second. The clear source travels as the plane
@@ -306,33 +310,35 @@ order on ``l2_*``                   stream order of evicts and configuration
 Where requests meet
 -------------------
 
-================================================ ==============================
-Case                                             Outcome
-================================================ ==============================
-writes to one tile closer than six packets       as in stream order; the
-                                                 recent-plane rule decides
-                                                 matches on a newly filled slot
-a read and a write of one memory word on one edge the read bits that the write
-                                                 enables are never used
-evict, then a write to the same slot             the write reopens the slot at
-                                                 CLEAR_DEPTH after the evict;
-                                                 the evict's atoms hold the old
-                                                 tile
-clear of an open slot                            the old tile is discarded with
-                                                 no output
-evict of an empty slot                           no atom, ERRORS counts, status
-                                                 code 0
-configuration read during an eviction            the read waits for the format
-                                                 choice, and its reply follows
-                                                 the tile's atoms
-counter at 2^32 - 1                              wraps to 0
-``l2_ready`` low                                 atoms and replies wait in
-                                                 order; writes and clears go
-                                                 on, and after an evict or
-                                                 configuration packet
-                                                 ``dw_ready`` stays low until
-                                                 the earlier atoms have left
-================================================ ==============================
+================================================== ==============================
+Case                                               Outcome
+================================================== ==============================
+writes to one tile closer than six packets         as in stream order; the
+                                                   recent-plane rule decides
+                                                   matches on a newly filled slot
+a read and a write of one memory word on one edge  the read bits that the write
+                                                   enables are never used
+evict, then a write to the same slot               the write reopens the slot at
+                                                   CLEAR_DEPTH after the evict;
+                                                   the evict's atoms hold the old
+                                                   tile, and its status (4 to 6,
+                                                   or 0 for an empty slot)
+                                                   leaves before the write's
+clear of an open slot                              the old tile is discarded with
+                                                   no output
+evict of an empty slot                             no atom, ERRORS counts, status
+                                                   code 0
+configuration read during an eviction              the read waits for the format
+                                                   choice, and its reply follows
+                                                   the tile's atoms
+counter at 2^32 - 1                                wraps to 0
+``l2_ready`` low                                   atoms and replies wait in
+                                                   order; writes and clears go
+                                                   on, and after an evict or
+                                                   configuration packet
+                                                   ``dw_ready`` stays low until
+                                                   the earlier atoms have left
+================================================== ==============================
 
 Reset
 -----

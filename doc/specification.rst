@@ -147,7 +147,9 @@ after     atoms into the packer, one a cycle, on a 256-bit bus
 
 Unwritten blocks take the clear depth and the clear selector in the buffer.
 Later packets, including a write that reopens the slot, never wait for the
-eviction. The unit is idle again once its last atom is in the packer.
+eviction. A packet behind the evict reaches S1 in cycle *e+2* at the earliest
+(*e+3* with LANES = 4) and writes back five cycles later, after the last read
+of the evict, so only the writes ahead of the evict need merging. The unit is idle again once its last atom is in the packer.
 
 Packer
 ~~~~~~

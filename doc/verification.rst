@@ -48,10 +48,17 @@ Run                          Adds
 ``reset``                    eight resets in mid-traffic and mid-tile, with a
                              packet offered in the first cycle after the reset
 ``reopen``                   the three tiles that must leave as one plane atom
+``directed``                 writes and configuration packets queued behind
+                             evicts that wait for ``l2_ready``, evicts
+                             followed by a reopening packet after 0 to 6 idle
+                             cycles, a tile's second selector word rewritten
+                             at once after its evict, and writes to tiles
+                             whose raw or clear samples lie in other blocks
+                             (design review items R18 to R21)
 ``random`` (seeds 1 to 3)    random mixes with resets and back-pressure
 ============================ =================================================
 
-The nine runs take about 40 s of build and well under a second of
+The ten runs take about 40 s of build and well under a second of
 simulation in Verilator. The sustained workload gives 7,675 samples a
 kilocycle with eight lanes, 95.9% of the lane rate.
 
@@ -61,7 +68,7 @@ Sign-off function checks
 ============= ========================================================= ==========
 Check         Result on the current RTL                                 Where
 ============= ========================================================= ==========
-bench         all nine runs pass                                        CI
+bench         all ten runs pass                                         CI
 coverage      100% of lines and branches                                CI
 mutants       28 of 30 caught over all modules, 18 of 20 in control     CI
 gatesim       every run on the synthesized and the final netlist, from  whole run
@@ -95,6 +102,9 @@ Check (``make`` target)        What it holds                                  Fa
 ``check-lanes``                LANES = 8 and 4 elaborate, 5 to 7 are rejected the check removed
 ``four-state``                 no unknown control output after reset, in the  ``four_state_``
                                testbench's reset and ops runs                 ``unreset_offer``
+``bench-cases``                the ``directed`` run fails on each of five     ``bench_*.patch``
+                               deliberate design bugs, one or two for each of
+                               R18 to R21
 ``scan-test``                  a shift of 1,000 cycles through each of the 16 ``scan_chain_cut``
                                chains of the final netlist
 ``equiv``, ``equiv-final``     the placed and the final netlist equal the     ``equiv_inverted_``

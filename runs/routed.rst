@@ -178,7 +178,7 @@ setup WNS, TT / FF                       -- / 243.4 ps       179.3 / 244.5 ps
 hold WNS / TNS, SS                       27.4 / 0 ps         27.7 ps, none
 hold WNS, TT / FF                        -- / 7.6 ps         17.2 / 6.0 ps
 shift mode setup / hold WNS              --                  3,558.2 / 6.0 ps
-clock latency at SS, skew, slew at TT   --                  254 ps, 31.9 ps,
+clock latency at SS, skew, slew at TT    --                  254 ps, 31.9 ps,
                                                              24.5 ps
 port registers from the mean             13.5 ps             14.5 ps
 utilization                              58.6%               58.6%
