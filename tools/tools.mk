@@ -33,3 +33,6 @@ FOUR_STATE_CMD = bash tools/four_state.sh
 
 # One testbench run on a copy with a deliberate bug, which must fail
 BENCH_CASE_CMD = bash tools/bench_case.sh
+
+# Every testbench run at another lane count
+BENCH_LANES_CMD = bash tools/bench_lanes.sh
