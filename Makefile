@@ -262,7 +262,7 @@ ci-function:
 	@grep -q "^SIGNOFF PARTIAL" $(BUILD)/function.log
 
 # Continuous integration: each step in turn, timed, all run whatever fails
-CI_STEPS := ci-function check-lanes four-state bench-cases place test equiv early final views final-checks scan-test equiv-final
+CI_STEPS := ci-function check-lanes bench-lanes four-state bench-cases place test equiv early final views final-checks scan-test equiv-final
 ci:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/ci_times.txt; \
 	pass=0; fail=0; \
@@ -310,6 +310,17 @@ bench-cases:
 	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	done; \
 	echo "bench cases: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# Every testbench run with LANES = 4, and a four-lane bug that must fail them
+BENCH_LANES_DIR := $(BUILD)/bench_lanes
+.PHONY: bench-lanes
+bench-lanes:
+	@mkdir -p $(BENCH_LANES_DIR)
+	$(BENCH_LANES_CMD) $(BENCH_LANES_DIR)/four 4
+	@if $(BENCH_LANES_CMD) $(BENCH_LANES_DIR)/no_write_gap 4 tests/cases/lanes4_no_write_gap.patch \
+	     > $(BENCH_LANES_DIR)/no_write_gap.txt 2>&1; \
+	  then echo "lanes4_no_write_gap: FAIL, the patched runs passed"; exit 1; \
+	  else echo "lanes4_no_write_gap: pass, $$(grep -h "passed," $(BENCH_LANES_DIR)/no_write_gap.txt)"; fi
 
 # Hand-off views of the final layout, under build/views
 VIEWS := build/views

@@ -100,6 +100,8 @@ Own checks
 Check (``make`` target)        What it holds                                  Failure case
 ============================== ============================================== ==================
 ``check-lanes``                LANES = 8 and 4 elaborate, 5 to 7 are rejected the check removed
+``bench-lanes``                every testbench run passes with LANES = 4      ``lanes4_no_``
+                                                                              ``write_gap``
 ``four-state``                 no unknown control output after reset, in the  ``four_state_``
                                testbench's reset and ops runs                 ``unreset_offer``
 ``bench-cases``                the ``directed`` run fails on each of five     ``bench_*.patch``
@@ -116,8 +118,10 @@ Check (``make`` target)        What it holds                                  Fa
 Not covered
 -----------
 
-* LANES = 4 runs the testbench only in a scratch copy. The committed bench
-  runs with eight lanes.
+* LANES = 4 runs every testbench run in the simulator (``make
+  bench-lanes``, where the workload gives 3,896 samples a kilocycle, 97.4%
+  of the four-lane rate), but gets no coverage, mutants or gate-level runs,
+  and is neither synthesized nor laid out.
 * No run reaches a counter wrap at 2^32.
 * The scan shift runs without cell timing; shift timing rests on the
   sign-off's shift mode.
