@@ -416,7 +416,7 @@ final-checks: $(FINAL_DEF) $(VIEWS)/$(DESIGN).lef scripts/check_slvt_share.py te
 # Sign-off from a clean build: every level to GDS and the views, the sign-off
 # command, then the own checks, each run whatever failed before it
 SIGNOFF_OUT ?= build/signoff_run
-SIGNOFF_STEPS := final-checks scan-test four-state check-lanes
+SIGNOFF_STEPS := final-checks scan-test equiv-final four-state check-lanes bench-lanes bench-cases
 .PHONY: signoff signoff-run
 signoff:
 	rm -rf $(BUILD) $(VIEWS) $(SIGNOFF_OUT) build/signoff.log
