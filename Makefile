@@ -49,9 +49,36 @@ export LAYOUT_SCRIPTS := $(CURDIR)/flow
 .DELETE_ON_ERROR:
 all: place route-probe ir test
 
+# Content stamps
+#
+# A stage depends on a stamp of its inputs rather than on the files, whose
+# dates change with every checkout. The stamp holds the hash of each file and
+# of the stage's commands, and is replaced only when one of them changes.
+# Its recipe runs on every call, under make -n as well (the '+'), or -n would
+# list every stage. The make program and the checkout's path are left out of
+# the commands, so that neither forces a rebuild.
+# $(call stamp,name,files,commands)
+STAMPS := $(BUILD)/stamps
+define stamp
+$(STAMPS)/$(1).sha256: export STAMP_FILES = $(2)
+$(STAMPS)/$(1).sha256: export STAMP_COMMANDS = $(subst $(CURDIR),.,$(filter-out $(MAKE),$(FLOW_HOME) $(3)))
+$(STAMPS)/$(1).sha256: FORCE
+	+@STAMP=$$@ sh -c "$$$$STAMP_SCRIPT"
+endef
+$(STAMPS)/%.sha256: export STAMP_SCRIPT = mkdir -p $(STAMPS); \
+  { sha256sum $$STAMP_FILES && printf '%s\n' "$$STAMP_COMMANDS" | sha256sum | sed 's/-$$/commands/'; } \
+    > $$STAMP.new || { rm -f $$STAMP.new; exit 1; }; \
+  if cmp -s $$STAMP $$STAMP.new; then rm $$STAMP.new; exit 0; fi; \
+  echo "$$(basename $$STAMP .sha256): new inputs" \
+    $$(test -f $$STAMP && grep -vxFf $$STAMP $$STAMP.new | cut -c67- || echo "(no stamp)"); \
+  mv $$STAMP.new $$STAMP
+.PHONY: FORCE
+FORCE:
+
 # Synthesis
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) design.json
+$(eval $(call stamp,synth,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) design.json,$(SYNTH_CMD) $(THREADS)))
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	@mkdir -p $(BUILD)/synth
 	@echo "synth: $(words $(RTL_FILES)) RTL files, $(THREADS) threads"
 	$(SYNTH_CMD) $@ $(BUILD)/synth/reports $(THREADS) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \
@@ -60,7 +87,8 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) design.json
 
 # Floorplan: outline, pins, scan swap, macros, taps and power grid
 floorplan: $(FLOORPLAN_DEF)
-$(FLOORPLAN_DEF): $(SYNTH_NETLIST) $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS)
+$(eval $(call stamp,floorplan,$(CONSTRAINTS) $(FLOORPLAN_SCRIPTS) flow/save_def.tcl,$(ORFS) $(PNR_CMD)))
+$(FLOORPLAN_DEF): $(SYNTH_NETLIST) $(STAMPS)/floorplan.sha256
 	@mkdir -p $(RESULTS) $(dir $@)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
@@ -70,7 +98,8 @@ $(FLOORPLAN_DEF): $(SYNTH_NETLIST) $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS)
 
 # Constraints of both modes against the floorplan's netlist
 CONSTRAINT_CHECK := $(BUILD)/floorplan/constraints.txt
-$(CONSTRAINT_CHECK): $(FLOORPLAN_DEF) flow/check_constraints.tcl $(CONSTRAINTS)
+$(eval $(call stamp,constraints,flow/check_constraints.tcl $(CONSTRAINTS),$(PNR_CMD)))
+$(CONSTRAINT_CHECK): $(FLOORPLAN_DEF) $(STAMPS)/constraints.sha256
 	@rm -f $@
 	@for sdc in $(CONSTRAINTS); do \
 	  IN_DB=$(RESULTS)/2_floorplan.odb SDC=$$sdc $(PNR_CMD) flow/check_constraints.tcl >> $@ 2>&1 \
@@ -80,35 +109,41 @@ $(CONSTRAINT_CHECK): $(FLOORPLAN_DEF) flow/check_constraints.tcl $(CONSTRAINTS)
 
 # Placement: bit slices, global placement, repair and legalisation
 place: $(PLACE_DEF) $(PLACE_REPORT) $(PLACE_PICTURE) $(LAYOUT_CHECK) $(FLOORPLAN_CHECK)
-$(PLACE_DEF): $(FLOORPLAN_DEF) $(CONSTRAINT_CHECK) $(PLACE_SCRIPTS)
+$(eval $(call stamp,place,$(PLACE_SCRIPTS) flow/save_def.tcl,$(ORFS) $(PNR_CMD)))
+$(PLACE_DEF): $(FLOORPLAN_DEF) $(CONSTRAINT_CHECK) $(STAMPS)/place.sha256
 	@mkdir -p $(dir $@)
 	@echo "place: $(VARIANT)"
 	$(ORFS) do-place
 	IN_DB=$(RESULTS)/3_place.odb OUT_DEF=$@ $(PNR_CMD) flow/save_def.tcl
 
-$(PLACE_REPORT): $(PLACE_DEF) flow/report_timing.tcl $(CONSTRAINTS)
+$(eval $(call stamp,place_report,flow/report_timing.tcl $(CONSTRAINTS),$(PNR_CMD)))
+$(PLACE_REPORT): $(PLACE_DEF) $(STAMPS)/place_report.sha256
 	IN_DB=$(RESULTS)/3_place.odb SDC=constraints/func.sdc $(PNR_CMD) flow/report_timing.tcl > $@
 	IN_DB=$(RESULTS)/3_place.odb SDC=constraints/shift.sdc $(PNR_CMD) flow/report_timing.tcl > $(BUILD)/place/report_shift.txt
 	@grep -A13 "^Summary" $@
 	@grep -h -A3 "^Summary" $(BUILD)/place/report_shift.txt | sed 's/^/shift /'
 
-$(PLACE_PICTURE): $(PLACE_DEF) flow/picture.tcl
+$(eval $(call stamp,place_picture,flow/picture.tcl,$(PICTURE_CMD)))
+$(PLACE_PICTURE): $(PLACE_DEF) $(STAMPS)/place_picture.sha256
 	IN_DEF=$< OUT_PNG=$@ $(PICTURE_CMD) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
 # Legal placement, register files and supply connections of the placed layout
-$(LAYOUT_CHECK): $(PLACE_DEF) flow/check_layout.tcl
+$(eval $(call stamp,layout_check,flow/check_layout.tcl,$(PNR_CMD)))
+$(LAYOUT_CHECK): $(PLACE_DEF) $(STAMPS)/layout_check.sha256
 	IN_DB=$(RESULTS)/3_place.odb $(PNR_CMD) flow/check_layout.tcl > $@ 2>&1 || { tail -30 $@; exit 1; }
 	@grep -h "^Layout check" $@
 
 # Floorplan and scan targets of the placed layout and the settings
-$(FLOORPLAN_CHECK): $(PLACE_DEF) flow/check_floorplan.tcl flow/config.mk
+$(eval $(call stamp,floorplan_check,flow/check_floorplan.tcl flow/config.mk,$(PNR_CMD)))
+$(FLOORPLAN_CHECK): $(PLACE_DEF) $(STAMPS)/floorplan_check.sha256
 	IN_DB=$(RESULTS)/3_place.odb $(PNR_CMD) flow/check_floorplan.tcl > $@ 2>&1 || { tail -30 $@; exit 1; }
 	@grep -h "^[A-Z][a-z -]*: " $@ | grep -v "^Error:"
 
 # Global route of the placed layout, to compare floorplans
 ROUTE_PROBE := $(BUILD)/place/global_route.txt
 route-probe: $(ROUTE_PROBE)
-$(ROUTE_PROBE): $(PLACE_DEF) flow/route_probe.tcl
+$(eval $(call stamp,route_probe,flow/route_probe.tcl,$(PNR_CMD)))
+$(ROUTE_PROBE): $(PLACE_DEF) $(STAMPS)/route_probe.sha256
 	IN_DB=$(RESULTS)/3_place.odb SDC=constraints/func.sdc OUT_REPORT=$(BUILD)/place/congestion.rpt \
 	  $(PNR_CMD) flow/route_probe.tcl > $@
 	@grep -h "Total \|GRT-0018\|Tightest\|Global route timing" $@
@@ -116,7 +151,8 @@ $(ROUTE_PROBE): $(PLACE_DEF) flow/route_probe.tcl
 # Static IR drop of the placed layout at the typical corner
 IR_REPORT := $(BUILD)/place/ir.txt
 ir: $(IR_REPORT)
-$(IR_REPORT): $(PLACE_DEF) flow/ir_estimate.tcl
+$(eval $(call stamp,ir,flow/ir_estimate.tcl,$(PNR_CMD)))
+$(IR_REPORT): $(PLACE_DEF) $(STAMPS)/ir.sha256
 	IN_DB=$(RESULTS)/3_place.odb SDC=constraints/func.sdc VIEW_LIBS="$(TYPICAL_LIBS)" SUPPLY_VOLTS=0.7 \
 	  $(PNR_CMD) flow/ir_estimate.tcl > $@
 	@grep -h "Total power\|Worstcase voltage\|Average IR\|Worstcase IR\|Percentage drop" $@
@@ -125,10 +161,12 @@ $(IR_REPORT): $(PLACE_DEF) flow/ir_estimate.tcl
 EQUIV_BUDGET ?= 900
 EQUIV_RESULT := $(BUILD)/equiv/placed/result.txt
 equiv: $(EQUIV_RESULT)
-$(PLACE_NETLIST): $(PLACE_DEF) flow/save_netlist.tcl
+$(eval $(call stamp,place_netlist,flow/save_netlist.tcl,$(PNR_CMD)))
+$(PLACE_NETLIST): $(PLACE_DEF) $(STAMPS)/place_netlist.sha256
 	IN_DB=$(RESULTS)/3_place.odb OUT_NETLIST=$@ $(PNR_CMD) flow/save_netlist.tcl > $(BUILD)/place/netlist.log 2>&1 \
 	  || { tail -20 $(BUILD)/place/netlist.log; exit 1; }
-$(EQUIV_RESULT): $(PLACE_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPT)
+$(eval $(call stamp,equiv,$(RTL_FILES) $(EQUIV_SCRIPT),$(EQUIV_CMD) $(SYNTH_HINTS) $(THREADS) $(EQUIV_BUDGET)))
+$(EQUIV_RESULT): $(PLACE_NETLIST) $(SYNTH_NETLIST) $(STAMPS)/equiv.sha256
 	$(EQUIV_CMD) $(dir $@) $(PLACE_NETLIST) $(SYNTH_HINTS) $(THREADS) $(EQUIV_BUDGET) $(DESIGN) $(RTL_FILES)
 
 # Early sign-off of the placed layout, whose best verdict is PARTIAL
@@ -147,7 +185,8 @@ FAST_VIEW_LIBS := $(foreach vt,L SL R,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(
 CTS_SCRIPTS := $(addprefix flow/,clock_tree_setup.tcl clock_tree_finish.tcl clock_arrival.tcl)
 CTS_DEF := $(BUILD)/cts/$(DESIGN).def
 cts: $(CTS_DEF)
-$(CTS_DEF): $(PLACE_DEF) $(CTS_SCRIPTS)
+$(eval $(call stamp,cts,$(CTS_SCRIPTS) flow/save_def.tcl,$(ORFS) $(LATE_CORNERS) $(PNR_CMD)))
+$(CTS_DEF): $(PLACE_DEF) $(STAMPS)/cts.sha256
 	@mkdir -p $(dir $@)
 	@echo "cts: $(VARIANT)"
 	$(ORFS) $(LATE_CORNERS) do-cts > $(BUILD)/cts/cts.log 2>&1 || { tail -30 $(BUILD)/cts/cts.log; exit 1; }
@@ -170,7 +209,8 @@ test-cts: $(CTS_DEF)
 # Routing: global route with repair, detailed route on M2 to M7, fill
 ROUTE_DEF := $(BUILD)/route/$(DESIGN).def
 route: $(ROUTE_DEF)
-$(ROUTE_DEF): $(CTS_DEF) flow/global_route_setup.tcl flow/global_route_finish.tcl
+$(eval $(call stamp,route,flow/global_route_setup.tcl flow/global_route_finish.tcl flow/save_def.tcl,$(ORFS) $(LATE_CORNERS) $(PNR_CMD)))
+$(ROUTE_DEF): $(CTS_DEF) $(STAMPS)/route.sha256
 	@mkdir -p $(dir $@)
 	@echo "route: $(VARIANT)"
 	$(ORFS) $(LATE_CORNERS) do-route > $(BUILD)/route/route.log 2>&1 || { tail -30 $(BUILD)/route/route.log; exit 1; }
@@ -182,7 +222,8 @@ FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_REPORT := $(FINAL_DIR)/report.txt
 final: $(FINAL_DEF) $(FINAL_REPORT) $(FINAL_DIR)/$(DESIGN).png $(FINAL_DIR)/grid.png
-$(FINAL_DEF): $(ROUTE_DEF) flow/final_setup.tcl
+$(eval $(call stamp,final,flow/final_setup.tcl,$(ORFS) $(LATE_CORNERS)))
+$(FINAL_DEF): $(ROUTE_DEF) $(STAMPS)/final.sha256
 	@mkdir -p $(dir $@)
 	@echo "final: $(VARIANT)"
 	$(ORFS) $(LATE_CORNERS) do-finish do-gds > $(FINAL_DIR)/final.log 2>&1 || { tail -30 $(FINAL_DIR)/final.log; exit 1; }
@@ -191,29 +232,34 @@ $(FINAL_DEF): $(ROUTE_DEF) flow/final_setup.tcl
 	cp $(RESULTS)/scan_chains.tsv $(FINAL_DIR)/scan_chains.tsv
 	cp $(RESULTS)/6_final.def $@
 
-$(FINAL_REPORT): $(FINAL_DEF) flow/report_routed.tcl flow/clock_arrival.tcl $(CONSTRAINTS)
+$(eval $(call stamp,final_report,flow/report_routed.tcl flow/clock_arrival.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS)))
+$(FINAL_REPORT): $(FINAL_DEF) $(STAMPS)/final_report.sha256
 	IN_DB=$(RESULTS)/6_final.odb SDC=constraints/func.sdc FAST_LIBS="$(FAST_VIEW_LIBS)" DRC_REPORT=$(ORFS_WORK)/reports/asap7/$(DESIGN)/$(VARIANT)/5_route_drc.rpt \
 	  $(PNR_CMD) flow/report_routed.tcl > $@ 2>&1 || { tail -30 $@; exit 1; }
 	@grep -h -A16 "^Summary" $@
 
-$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DEF) flow/routed_picture.tcl
+$(eval $(call stamp,final_picture,flow/routed_picture.tcl,$(PICTURE_CMD)))
+$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DEF) $(STAMPS)/final_picture.sha256
 	IN_DEF=$< OUT_PNG=$@ $(PICTURE_CMD) flow/routed_picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
 # Supply straps over the register files
-$(FINAL_DIR)/grid.png: $(FINAL_DEF) flow/grid_picture.tcl
+$(eval $(call stamp,grid_picture,flow/grid_picture.tcl,$(PICTURE_CMD)))
+$(FINAL_DIR)/grid.png: $(FINAL_DEF) $(STAMPS)/grid_picture.sha256
 	IN_DEF=$< OUT_PNG=$@ $(PICTURE_CMD) flow/grid_picture.tcl > $(FINAL_DIR)/grid_picture.log 2>&1
 
 # Equivalence of the final netlist with the RTL
 FINAL_EQUIV := $(BUILD)/equiv/final/result.txt
 equiv-final: $(FINAL_EQUIV)
-$(FINAL_EQUIV): $(FINAL_DEF) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPT)
+$(FINAL_EQUIV): $(FINAL_DEF) $(SYNTH_NETLIST) $(STAMPS)/equiv.sha256
 	$(EQUIV_CMD) $(dir $@) $(FINAL_DIR)/$(DESIGN).v $(SYNTH_HINTS) $(THREADS) $(EQUIV_BUDGET) $(DESIGN) $(RTL_FILES)
 
 # Scan shift through every chain of the final netlist, and through a copy
 # with one chain cut, which must fail
 SCAN_TEST := $(FINAL_DIR)/scan_shift.txt
 scan-test: $(SCAN_TEST)
-$(SCAN_TEST): $(FINAL_DEF) scripts/scan_shift.py tb/tamarack_zc_scan_tb.sv tests/cases/scan_chain_cut.py
+$(eval $(call stamp,scan_test,scripts/scan_shift.py tb/tamarack_zc_scan_tb.sv $(wildcard tb/models/fakeregfile_*.sv) \
+  tests/cases/scan_chain_cut.py,$(SCAN_SIM_CMD)))
+$(SCAN_TEST): $(FINAL_DEF) $(STAMPS)/scan_test.sha256
 	python3 scripts/scan_shift.py --netlist $(FINAL_DIR)/$(DESIGN).v --chains $(FINAL_DIR)/scan_chains.tsv \
 	  --work $(BUILD)/scan_shift/final --simulator "$(SCAN_SIM_CMD)" > $@.part 2>&1 || { cat $@.part; exit 1; }
 	python3 tests/cases/scan_chain_cut.py $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/scan_chains.tsv $(BUILD)/scan_shift/cut.v
@@ -333,7 +379,8 @@ views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS), listed in $(VIEWS)/SHA256SUMS"
 
 # Abstract with the M7 reserve bands left open, and the netlist
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(FINAL_DEF) flow/write_abstract.tcl
+$(eval $(call stamp,abstract,flow/write_abstract.tcl,$(PNR_CMD)))
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(FINAL_DEF) $(STAMPS)/abstract.sha256
 	@mkdir -p $(VIEW_WORK)
 	IN_DB=$(FINAL_DB) OUT_LEF=$(VIEWS)/$(DESIGN).lef OUT_NETLIST=$(VIEWS)/$(DESIGN).v \
 	  $(PNR_CMD) flow/write_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
@@ -341,10 +388,11 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(FINAL_DEF) flow/write_abstract.
 
 # Constraints of the timing views, without the input drivers, which the
 # timing model would otherwise count into every input arc
-$(VIEW_WORK)/timing_view.sdc: constraints/func.sdc
+$(eval $(call stamp,timing_view_sdc,constraints/func.sdc,))
+$(VIEW_WORK)/timing_view.sdc: $(STAMPS)/timing_view_sdc.sha256
 	@mkdir -p $(dir $@)
 	{ echo "# Generated by make views from constraints/func.sdc, set_driving_cell removed"; \
-	  sed '/^[[:space:]]*set_driving_cell/d' $<; } > $@
+	  sed '/^[[:space:]]*set_driving_cell/d' constraints/func.sdc; } > $@
 	@if grep -q "^[[:space:]]*set_driving_cell" $@; then echo "views: set_driving_cell left in $@"; rm -f $@; exit 1; fi
 
 # Timing view and parasitics of each corner, each in a session of its own.
@@ -352,20 +400,23 @@ $(VIEW_WORK)/timing_view.sdc: constraints/func.sdc
 # platform does.
 VIEW_FF_LIBS := $(foreach vt,L SL R,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_FF_nldm_*)))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-$(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_slow.spef &: $(FINAL_DEF) $(VIEW_WORK)/timing_view.sdc flow/write_timing_view.tcl
+$(eval $(call stamp,timing_view,flow/write_timing_view.tcl,$(PNR_CMD) $(VIEW_FF_LIBS)))
+$(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_slow.spef &: $(FINAL_DEF) $(VIEW_WORK)/timing_view.sdc $(STAMPS)/timing_view.sha256
 	IN_DB=$(FINAL_DB) SDC=$(VIEW_WORK)/timing_view.sdc CORNER_NAME=ss \
 	  OUT_LIB=$(VIEWS)/$(DESIGN)_ss.lib OUT_SPEF=$(VIEWS)/$(DESIGN)_slow.spef \
 	  $(PNR_CMD) flow/write_timing_view.tcl > $(VIEW_WORK)/ss.log 2>&1 || { tail -20 $(VIEW_WORK)/ss.log; exit 1; }
 	@grep -h "^Timing view" $(VIEW_WORK)/ss.log
-$(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_fast.spef &: $(FINAL_DEF) $(VIEW_WORK)/timing_view.sdc flow/write_timing_view.tcl
+$(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_fast.spef &: $(FINAL_DEF) $(VIEW_WORK)/timing_view.sdc $(STAMPS)/timing_view.sha256
 	IN_DB=$(FINAL_DB) SDC=$(VIEW_WORK)/timing_view.sdc CORNER_NAME=ff VIEW_LIBS="$(VIEW_FF_LIBS)" \
 	  OUT_LIB=$(VIEWS)/$(DESIGN)_ff.lib OUT_SPEF=$(VIEWS)/$(DESIGN)_fast.spef \
 	  $(PNR_CMD) flow/write_timing_view.tcl > $(VIEW_WORK)/ff.log 2>&1 || { tail -20 $(VIEW_WORK)/ff.log; exit 1; }
 	@grep -h "^Timing view" $(VIEW_WORK)/ff.log
 
 # Constraints of each mode, with the port budgets resolved on the final layout
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS)/$(DESIGN)_slow.spef flow/write_mode_sdc.tcl
-	IN_DB=$(FINAL_DB) IN_SPEF=$(VIEWS)/$(DESIGN)_slow.spef SDC=$< OUT_SDC=$@ \
+$(foreach mode,$(basename $(notdir $(CONSTRAINTS))),\
+  $(eval $(call stamp,mode_$(mode),constraints/$(mode).sdc flow/write_mode_sdc.tcl,$(PNR_CMD))))
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(STAMPS)/mode_%.sha256
+	IN_DB=$(FINAL_DB) IN_SPEF=$(VIEWS)/$(DESIGN)_slow.spef SDC=constraints/$*.sdc OUT_SDC=$@ \
 	  $(PNR_CMD) flow/write_mode_sdc.tcl > $(VIEW_WORK)/$*_sdc.log 2>&1 || { tail -20 $(VIEW_WORK)/$*_sdc.log; exit 1; }
 	@grep -h "^Constraints" $(VIEW_WORK)/$*_sdc.log
 
