@@ -260,17 +260,21 @@ are the block's supply pins. The grid is built from these layers:
 * M9 straps of 1.6 um, a VDD and VSS pair in every reserve period;
 * over each register file, a grid of its own: four M5 straps of 0.408 um,
   VSS and VDD in turn, between two M7 bands, taking the files' M4 supply pins
-  and stacked to M8 at every crossing.
+  and stacked to M8 at every other M8 strap of each net, 10.8 um apart.
 
 M6 has no straps. It is the only horizontal layer that crosses the register
-files, so it is left to signals over the whole block. The M7 reserve is a
-routing obstruction of 32 tracks in every 96, from the first M7 track of the
-die, and no via of the grid lands in it.
+files, so it is left to signals over the whole block. A stack over a file
+closes the M6 tracks under its landing for routes across the whole column,
+and the file stacks therefore stand only at every other M8 strap. The M7
+reserve is a routing obstruction of 32 tracks in every 96, from the first M7
+track of the die, and no via of the grid lands in it.
 
 The register files draw their Liberty power plus the 2 mW that sign-off adds
 to each. On the core straps alone, one 0.12 um strap carried a whole file's
-current and the static drop reached 4.1%. With the files' own straps it is
-1.5% on VDD and 1.3% on VSS in the sign-off run of the routed block.
+current and the static drop reached 4.1%. With the files' own straps and a
+stack at every M8 strap it was 1.5% on VDD and 1.3% on VSS (run
+``signoff_first``), and with the stacks thinned it is 2.3% on VDD and 2.1%
+on VSS (run ``margins``), under the 3% limit.
 
 Budgets
 -------
@@ -280,6 +284,8 @@ Item             Value                                   Source
 ================ ======================================= ===================
 period           1000 ps ``func``, 5000 ps ``shift``     statement of work
 uncertainty      30 ps setup, 8 ps hold                  statement of work
+hold slack       at least 10 ps at FF on every path      flat timing at the
+                                                         top, 4 to 6 ps worse
 derates          5% on cells and nets, 10% on the        sign-off rules
                  macros, which have a typical view only
 input delay      400 ps ``dw_*`` and ``rst_n``, 500 ps   statement of work

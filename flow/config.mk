@@ -71,7 +71,11 @@ export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/clock_tree_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/clock_tree_finish.tcl
 export LAYOUT_SDC = $(PROJECT_DIR)/constraints/func.sdc
-export HOLD_SLACK_MARGIN = 10
+
+# Repair hold to 13 ps at both corners. Routing took about 4 ps from
+# register paths near the margin, and the block must keep 10 ps at FF,
+# since flat timing at the top reads hold 4 to 6 ps worse.
+export HOLD_SLACK_MARGIN = 13
 
 # Repair slew to 20% under the limits: on the routed wires the first
 # layout's repaired nets came up to 16 ps over the 320 ps of the slow corner
@@ -81,6 +85,12 @@ export SLEW_MARGIN = 20
 # and the scan enable tree repaired on the global routes
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/global_route_finish.tcl
+
+# Inputs whose first cell lies over 30 um from the pin get 0.16 ps more hold
+# margin for each um of that reach in a second repair on the global routes.
+# Routing took 18 ps from dw_mask[0], 117 um from its port buffer.
+export INPUT_HOLD_REACH = 30
+export INPUT_HOLD_PS_PER_UM = 0.16
 
 # Routing on M2 to M7 and filling every row come from the platform. The
 # final report takes M8 and M9 resistances from the extraction rules.

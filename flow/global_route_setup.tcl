@@ -1,9 +1,11 @@
 # Global route setup
 
-# Keep 20% of M6 in reserve, not the platform's 25%. M6 is the only
+# Keep 15% of M6 in reserve, not the platform's 25%. M6 is the only
 # horizontal layer over the register files, with no pins to reach there, and
-# the nets to the packer that cross the east column overflowed it.
-set_global_routing_layer_adjustment M6 0.20
+# the nets to the packer that cross the east column overflowed it by one
+# track an edge at 20%. The router's estimate of the die above what detailed
+# routing can fill stayed at 2.5% at 15%, and rose to 3.0% at 10%.
+set_global_routing_layer_adjustment M6 0.15
 
 # Hold the bit-slice registers on their sites through the repairs of this
 # stage. Left free, one evictor register moved 0.97 um in x.

@@ -42,6 +42,11 @@ setup repair                 setup repair after placement's sizing      WNS from
                              straps, 20% M6 reserve at global route,    whole sign-off failed on the record alone,
                              then a whole sign-off                      then PASS with ``--record``
                                                                         (record: First whole sign-off)
+``margins``                  file stacks at every other M8 strap, 15%   overflow before detailed routing 6 to 1
+                             M6 reserve, hold margin 13 ps and more     track, hold at FF 3.9 to 10.2 ps, setup
+                             for inputs far from their first cell       51.0 ps, drop 2.31% / 2.08%, partial
+                                                                        sign-off PARTIAL with 5 checks passed
+                                                                        (record: Routing and hold margins)
 ============================ ========================================== ===========================================
 
 Figures by run
@@ -64,4 +69,5 @@ placed            placement    -6.8      -12.1     --        1,340      --    --
 lane_count        synthesis    +1        --        --        --         --    6,689.6
 routed            sign-off     +48.0     0         +6.0      199        121   8,689.1
 signoff_first     sign-off     +47.5     0         +3.9      6          0     8,679.9
+margins           sign-off     +51.0     0         +10.2     1          --    --
 ================= ============ ========= ========= ========= ========== ===== ===========
