@@ -217,6 +217,16 @@ $(ROUTE_DEF): $(CTS_DEF) $(STAMPS)/route.sha256
 	@grep -h "^Global route: \|Number of violations" $(BUILD)/route/route.log | tail -2
 	IN_DB=$(RESULTS)/5_route.odb OUT_DEF=$@ $(PNR_CMD) flow/save_def.tcl
 
+# Global route alone, to judge a change before detailed routing
+.PHONY: global-route
+global-route: $(CTS_DEF) $(STAMPS)/route.sha256
+	@mkdir -p $(BUILD)/route
+	@echo "global route: $(VARIANT)"
+	rm -f $(RESULTS)/5_1_grt.odb
+	$(ORFS) $(LATE_CORNERS) do-5_1_grt > $(BUILD)/route/global_route.log 2>&1 \
+	  || { tail -30 $(BUILD)/route/global_route.log; exit 1; }
+	@grep -h "^Global route: \|^Global route setup: " $(BUILD)/route/global_route.log
+
 # Final: the routed layout's DEF, netlist and GDS, a report and a picture
 FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
