@@ -62,7 +62,10 @@ scan ports        1000 ps   1000 ps   shift mode, 5000 ps period
 ================= ========= ========= ============================
 
 Inputs are driven as if by ``BUFx4_ASAP7_75t_L``. Outputs are sized for
-5 fF (10 fF on ``l2_*``).
+5 fF (10 fF on ``l2_*``). Hold keeps at least 10 ps at FF on every path of
+the block, ports included (10.2 ps, run ``signoff_margins``), to leave room
+for flat timing at the level above, which can read hold a few picoseconds
+worse than the block alone.
 
 Modes
 -----
@@ -76,7 +79,9 @@ Power
 
 The block draws its supply from the M9 straps. The static drop inside the
 block is held to the specification's 3% per rail, and the drop of the level
-above adds to it, so budget the share above accordingly. The register files'
+above adds to it, so budget the share above accordingly. The block's own
+drop is 2.31% on VDD and 2.08% on VSS, fed over its M9 pins (run
+``signoff_margins``). The register files'
 clocks are gated by their enables.
 
 Views

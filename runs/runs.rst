@@ -47,6 +47,10 @@ setup repair                 setup repair after placement's sizing      WNS from
                              for inputs far from their first cell       51.0 ps, drop 2.31% / 2.08%, partial
                                                                         sign-off PARTIAL with 5 checks passed
                                                                         (record: Routing and hold margins)
+``signoff_margins``          whole sign-off of the ``margins`` layout,  PASS with ``--record``; setup 51.0 ps,
+                             with the ``directed`` testbench run, then  hold 10.2 ps, drop 2.31% / 2.08%
+                             ``make signoff`` from a clean clone        (record: Whole sign-off of the margins
+                                                                        layout)
 ============================ ========================================== ===========================================
 
 Figures by run
@@ -70,4 +74,5 @@ lane_count        synthesis    +1        --        --        --         --    6,
 routed            sign-off     +48.0     0         +6.0      199        121   8,689.1
 signoff_first     sign-off     +47.5     0         +3.9      6          0     8,679.9
 margins           sign-off     +51.0     0         +10.2     1          --    --
+signoff_margins   sign-off     +51.0     0         +10.2     1          0     8,697.2
 ================= ============ ========= ========= ========= ========== ===== ===========
