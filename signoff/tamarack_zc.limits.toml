@@ -84,3 +84,10 @@ max = 8
 figure = "lane_throughput_pct"
 value = "bench_samples_per_kcycle / bench_lanes / 10"
 min = 95
+
+# Outline, fixed at RTL freeze: 48% starting utilization of the first
+# synthesis (9,318.6 um2 of cells and macros) on a die 1.5 tall to 1 wide
+[[goal]]
+figure = "die_area_um2"
+min = 20400
+max = 21100
