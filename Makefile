@@ -351,10 +351,11 @@ four-state:
 	  then echo "four_state_unreset_offer: FAIL, the patched run passed"; exit 1; \
 	  else echo "four_state_unreset_offer: pass, the patched run failed"; fi
 
-# The directed testbench run must fail on each deliberate bug that it was
-# written to show (case name and run)
+# A testbench run must fail on each deliberate bug that it was written to
+# show (case name and run)
 BENCH_CASES := bench_ready_ignores_wait:directed bench_evict_without_gap:directed \
-  bench_bubble_word_zero:directed bench_raw_block_only:directed bench_clear_block_only:directed
+  bench_bubble_word_zero:directed bench_raw_block_only:directed bench_clear_block_only:directed \
+  bench_config_ignores_reply:backpressure
 BENCH_CASE_DIR := $(BUILD)/bench_cases
 .PHONY: bench-cases
 bench-cases:

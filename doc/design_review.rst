@@ -154,7 +154,10 @@ such in the last column.
      - low
      - S0 is one input register. ``dw_ready`` is low in the cycle after an
        evict or configuration packet and while it waits.
-     - ``backpressure`` (evicts waiting behind held atoms) and ``ops``.
+     - ``backpressure`` (evicts waiting behind held atoms, and configuration
+       packets back to back under a held ``l2_ready`` with a reset among
+       them), ``ops``, the port check of what earlier packets still owe when
+       a configuration packet moves on, and ``bench_config_ignores_reply``.
    * - R16
      - With the bubble right behind the evict, the plan's format choice over
        four cycles (two rows a cycle) would end two cycles after the bubble

@@ -30,6 +30,16 @@ rises within 4 edges of the reset's end, and, in four states, that no control
 output is unknown once the reset has acted. Each run ends by draining,
 evicting every open tile and reading all registers.
 
+A configuration packet moves on only when the atom buffer is empty and no
+earlier reply is on its way to it, so every earlier atom or reply is then in
+the two-entry skid buffer or has already left. The testbench therefore
+checks, at the first edge after a configuration packet that samples
+``dw_ready`` high, that earlier packets still owe at most two atoms or
+replies on ``l2_*``. While ``l2_ready`` is held low nothing leaves, so a
+configuration packet that moves on too early shows as a third owed entry,
+even though the replies still leave in order. Each run prints how many
+configuration packets it checked this way and the most that were owed.
+
 ============================ =================================================
 Run                          Adds
 ============================ =================================================
@@ -44,7 +54,11 @@ Run                          Adds
                              slots, a changed CLEAR_DEPTH, counter clears,
                              depths one bit away from a plane's value
 ``backpressure``             random ``l2_ready`` and two 300-cycle stalls
-                             with evicts and configuration packets queued
+                             with evicts and configuration packets queued,
+                             then configuration packets back to back under a
+                             held ``l2_ready``, a reset while the fourth one
+                             waits, and six more offered from the first cycle
+                             after the reset
 ``reset``                    eight resets in mid-traffic and mid-tile, with a
                              packet offered in the first cycle after the reset
 ``reopen``                   the three tiles that must leave as one plane atom
@@ -70,28 +84,56 @@ Check         Result on the current RTL                                 Where
 ============= ========================================================= ==========
 bench         all ten runs pass                                         CI
 coverage      100% of lines and branches                                CI
-mutants       28 of 30 caught over all modules, 18 of 20 in control     CI
+mutants       28 of 30 caught over all modules (2 more proved           CI
+              equivalent), 18 of 20 in control (run ``fn``)
 gatesim       every run on the synthesized and the final netlist, from  whole run
               three random starts and from all ones
 ============= ========================================================= ==========
 
-Mutants that survive are answered with a better test where a test can see
-them. The ones left were each judged unobservable at the ports, by reasoning
-and not by proof:
+The sign-off simulates each mutant on the design as Yosys writes it, with
+no assertions, so a mutant is caught only by what the testbench sees at the
+ports. Run ``mut0``, on the testbench before the configuration check above,
+caught 28 of 30 over all modules and 17 of 20 in control. The decoder's count
+of replies on their way to the packer (``reply_on_way``), cleared in every
+cycle outside reset, survived there. A second configuration packet then
+moved on before the first one's reply had reached the packer, and the replies
+still left in order. In run ``fn`` the ``backpressure`` run catches it, where
+a configuration packet moved on while three earlier atoms or replies were
+still owed. The draw was the same in both runs.
 
-* A register file's write-enable pin stuck at 1, and a clock gate's test
-  enable stuck at 1. The gate still passes a clock edge only when the
-  enable is high, so the macro sees the same writes; only power changes.
-* The decoder's count of configuration replies on their way to the packer,
-  cleared outside reset. A second configuration packet then no longer waits
-  for the first one's reply, but the packer queues both replies in order, so
-  the ports see the same stream; only the packer's own assertion would fire.
-* The S0 register's block field loaded in every cycle. A write or clear
-  leaves S0 in the cycle after it is taken, and the packets that wait in S0
-  (evicts and configuration packets) do not use the block.
-* The evictor's differential enable loaded in every cycle. The enables only
-  change in a configuration packet's S5, and a configuration packet waits
-  until the evictor is idle.
+The four mutants left were each judged unobservable at the ports, by
+reasoning and not by proof:
+
+=========================================== ===============================================
+Mutant                                      Why the ports cannot see it
+=========================================== ===============================================
+``wen_in`` of sample group 0 macro 0 stuck  The write clock comes through a gate enabled by
+at 1                                        the same write enable, so the macro sees an edge
+                                            only when the enable is high and writes the same
+                                            words.
+test enable of that macro's write clock     The write clock then runs in every cycle, but
+gate stuck at 1                             the macro writes only while its own ``wen_in``
+                                            is high, which is the unchanged write enable.
+                                            Only clock power changes.
+S0 block field (``issue_block``) loaded in  A write or clear is loaded on its acceptance
+every cycle                                 edge either way and uses the block only in the
+                                            next cycle, its S1, where every user is
+                                            qualified by ``issue_valid``. The packets that
+                                            wait in S0 (evicts and configuration packets)
+                                            carry the block on, but only a write's block
+                                            is used.
+evictor's ``differential_allowed`` loaded   Its inputs are the differential enable and the
+in every cycle                              plane test on the evicted tile's state. The
+                                            state is loaded only in an evict's S5, and one
+                                            evict runs at a time, while a configuration
+                                            packet waits until the evictor is idle. From the
+                                            choice step to the last atom the register
+                                            therefore reloads the value that it holds.
+=========================================== ===============================================
+
+Copies with the last two changes made by hand also pass all ten runs with
+LANES = 8 and with LANES = 4 in the simulator, with the RTL assertions on
+(run ``probe``). That is evidence, not proof.
 
 Own checks
 ----------
@@ -106,7 +148,9 @@ Check (``make`` target)        What it holds                                  Fa
                                testbench's reset and ops runs                 ``unreset_offer``
 ``bench-cases``                the ``directed`` run fails on each of five     ``bench_*.patch``
                                deliberate design bugs, one or two for each of
-                               R18 to R21
+                               R18 to R21, and the ``backpressure`` run on a
+                               configuration packet that does not wait for
+                               the reply before it
 ``scan-test``                  a shift of 1,000 cycles through each of the 16 ``scan_chain_cut``
                                chains of the final netlist
 ``equiv``, ``equiv-final``     the placed and the final netlist equal the     ``equiv_inverted_``

@@ -15,6 +15,7 @@ module tamarack_zc_tb;
   localparam longint STATUS_EDGES = 8;
   localparam longint EVICT_STATUS_EDGES = 6;
   localparam longint READY_EDGES = 4;
+  localparam int SKID_ENTRIES = 2;
   localparam int ERROR_LIMIT = 8;
   localparam longint PROGRESS_EDGES = 2000;
 
@@ -120,6 +121,8 @@ module tamarack_zc_tb;
   atom_expectation   expected_atoms[$];
   counter_clear      latest_clear;
   status_expectation waiting_evict;
+  atom_expectation   waiting_config;
+  longint            waiting_config_edge = 0;
 
   // Own copy of every tile, registers and counters
   bit          shadow_open [32];
@@ -148,6 +151,8 @@ module tamarack_zc_tb;
   int     dropped_statuses = 0;
   int     dropped_atoms = 0;
   int     mid_tile_atoms = 0;
+  int     config_moves = 0;
+  int     most_owed = 0;
   int     tile_atoms_out = 0;
   longint first_write_edge = -1;
   longint last_write_edge = -1;
@@ -196,6 +201,8 @@ module tamarack_zc_tb;
     $display("summary %s: status codes 0-6 seen %0d %0d %0d %0d %0d %0d %0d, %0d tiles rebuilt, %0d STALLS reads, %0d %s",
              test_name, codes_seen[0], codes_seen[1], codes_seen[2], codes_seen[3], codes_seen[4], codes_seen[5],
              codes_seen[6], tiles_decoded, stall_reads, stalls_all, "stall edges");
+    $display("summary %s: %0d configuration packets moved on, at most %0d earlier atoms or replies owed then",
+             test_name, config_moves, most_owed);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -390,6 +397,10 @@ module tamarack_zc_tb;
       atom_entry.since = latest_clear;
       atom_entry.clear = clear;
       expected_atoms.push_back(atom_entry);
+      if (packet.op == 2'd3) begin
+        waiting_config = atom_entry;
+        waiting_config_edge = edge_count;
+      end
     end
     if (stall_read) begin
       stall_reads++;
@@ -470,6 +481,7 @@ module tamarack_zc_tb;
     expected_atoms.delete();
     latest_clear = null;
     waiting_evict = null;
+    waiting_config = null;
     bubble_due = 1'b0;
     model.reset();
     foreach (shadow_open[slot]) begin
@@ -573,6 +585,7 @@ module tamarack_zc_tb;
     bit                reset_now;
     bit                handshake;
     status_expectation oldest;
+    int                owed;
     reset_now = (rst_n !== 1'b1);
     handshake = (dw_valid === 1'b1 && dw_ready === 1'b1);
 
@@ -617,6 +630,27 @@ module tamarack_zc_tb;
       if (waiting_evict != null && dw_ready === 1'b1 && edge_count > waiting_evict.accepted) begin
         waiting_evict.deadline = edge_count + EVICT_STATUS_EDGES;
         waiting_evict = null;
+      end
+
+      // A configuration packet moves on only once the atom buffer is empty and no
+      // earlier reply is on its way to it. When dw_ready rises behind it, earlier
+      // packets can therefore owe no more atoms or replies than the skid buffer holds.
+      if (waiting_config != null && dw_ready === 1'b1 && edge_count > waiting_config_edge) begin
+        owed = 0;
+        foreach (expected_atoms[k]) begin
+          if (expected_atoms[k].number < waiting_config.number) begin
+            owed++;
+          end
+        end
+        config_moves++;
+        if (owed > most_owed) begin
+          most_owed = owed;
+        end
+        if (owed > SKID_ENTRIES) begin
+          fail($sformatf("packet %0d (%s) moved on with %0d earlier atoms or replies owed, the skid buffer holds %0d",
+                         waiting_config.number, packet_text(waiting_config.packet), owed, SKID_ENTRIES));
+        end
+        waiting_config = null;
       end
 
       // Status latency
@@ -1373,7 +1407,9 @@ module tamarack_zc_tb;
     int     slot;
     int     register;
     int     value;
+    int     taken;
     plane_t plane;
+    item_t  follower;
 
     for (int phase = 0; phase < 6; phase++) begin
       case (phase)
@@ -1428,6 +1464,36 @@ module tamarack_zc_tb;
       end
       wait_sent();
     end
+
+    // Configuration packets back to back under a held l2 output, a reset while
+    // the last one waits, and more of them from the first cycle after the reset
+    drain("before the configuration stall");
+    note("configuration packets back to back with l2_ready held low, then a reset");
+    l2_ready_percent = 0;
+    taken = packets_accepted;
+    read_register(8);
+    set_clear_depth(source.depth());
+    read_register(1);
+    clear_counters();
+    wait_edges(200);
+    note($sformatf("%0d of 4 configuration packets taken after 200 edges", packets_accepted - taken));
+    for (int k = 0; k < 6; k++) begin
+      follower.idle = 1'b0;
+      follower.cycles = 0;
+      follower.expect_code = -1;
+      case (k % 3)
+        0: config_packet(source, 2'd0, k == 0 ? 4'd8 : 4'd0, 3'd0, '0, follower.packet);
+        1: config_packet(source, 2'd1, 4'd0, 3'(source.range(0, 7)), '0, follower.packet);
+        default: config_packet(source, 2'd2, 4'd0, 3'd0, source.depth(), follower.packet);
+      endcase
+      followers.push_back(follower);
+    end
+    taken = packets_accepted;
+    apply_reset(3, 1);
+    wait_edges(200);
+    note($sformatf("%0d of 6 configuration packets taken in 200 edges after the reset", packets_accepted - taken));
+    l2_ready_percent = 100;
+    wait_sent();
     set_enables(3'b111);
     finish_test();
   endtask
@@ -1812,6 +1878,7 @@ module tamarack_zc_tb;
     model = new();
     latest_clear = null;
     waiting_evict = null;
+    waiting_config = null;
     foreach (packets_by_op[k]) begin
       packets_by_op[k] = 0;
     end
