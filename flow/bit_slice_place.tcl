@@ -137,8 +137,9 @@ proc place_slice {registers lane_top x_west x_east first_side sites_channel {row
 }
 
 # Put a register on the free site in a row nearest to x, in the orientation
-# of its row, and hold it there through global placement and legalisation
-proc place_register {inst x y sites_channel} {
+# of its row, and hold it there through global placement and legalisation.
+# Unless required, a row without a free site returns 0.
+proc place_register {inst x y sites_channel {required 1}} {
   set block [ord::get_db_block]
   set y_dbu [dbu $y]
   set width [[$inst getMaster] getWidth]
@@ -172,6 +173,9 @@ proc place_register {inst x y sites_channel} {
       }
     }
   }
+  if {$found eq "" && !$required} {
+    return 0
+  }
   if {$found eq ""} {
     utl::error FLW 944 [format "no free site near (%.3f, %.3f) for %s" $x $y [$inst getName]]
   }
@@ -180,6 +184,7 @@ proc place_register {inst x y sites_channel} {
   $inst setLocation $x_dbu $y_dbu
   $inst setPlacementStatus FIRM
   puts $sites_channel "[$inst getName]\t$x_dbu\t$y_dbu"
+  return 1
 }
 
 # Note the fixed cells, taps among them, that the registers must not overlap
@@ -199,14 +204,16 @@ set matcher [slice_registers u_matcher gen_lane]
 set matcher_count 0
 dict for {lane registers} $matcher {
   set lane_top [expr {$core_uy - $lane * $lane_height}]
-  incr matcher_count [place_slice $registers $lane_top [plan_x 10] [plan_x 62] west $sites_channel 2]
+  incr matcher_count [place_slice $registers $lane_top [plan_x 10] [plan_x 58] west $sites_channel 2]
 }
 
 # Evictor column lanes in the same bands, their first stage against the
 # macro band, so that columns 0 to 3 face the group 0 sample files in the
 # north half. Their registers take every other row: the last two stages
 # filled whole columns, whose registers close M2, and global routing
-# overflowed along them.
+# overflowed along them. The band is 20 um of the plan wide, against 52 for
+# the matcher, although the evictor has more registers: at 16 um the plane
+# files' read nets overflowed M2 and M4 where they cross it to the matcher.
 set row_east $core_ux
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -215,7 +222,7 @@ foreach row [$block getRows] {
   }
 }
 set evictor_east [expr {min([plan_x 80], $row_east) - 0.5}]
-set evictor_west [expr {$evictor_east - ([plan_x 80] - [plan_x 64])}]
+set evictor_west [expr {$evictor_east - ([plan_x 80] - [plan_x 60])}]
 set evictor [slice_registers u_evictor gen_column]
 set evictor_count 0
 dict for {column registers} $evictor {
@@ -229,3 +236,6 @@ puts "Bit slices: [dict size $matcher] matcher lanes with $matcher_count registe
 if {[dict size $matcher] != 8 || [dict size $evictor] != 8} {
   utl::error FLW 941 "expected 8 matcher lanes and 8 evictor column lanes"
 }
+
+# Hold the input registers beside their pins as well
+source $::env(LAYOUT_SCRIPTS)/port_register_place.tcl

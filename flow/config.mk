@@ -21,11 +21,17 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
-# Floorplan: the outline that 48% utilisation at 1.5 tall to 1 wide gave
-# the first synthesis of the full RTL (9,319 um2 of cells and macros), kept
-# fixed since then
-export DIE_AREA = 0 0 118.41 175.46
-export CORE_AREA = 2.16 2.16 116.21 173.07
+# Floorplan: a die of 2,170 sites by 651 rows, 1.5 tall to 1 wide, whose
+# core puts the first synthesis (9,318.6 um2 of cells and macros) at 48%
+export DIE_AREA = 0 0 117.18 175.77
+export CORE_AREA = 2.16 2.16 115.02 173.61
+
+# Every register, clock gate or register file that an input reaches through
+# logic alone lies within INPUT_REACH um of its pin, where the placement
+# holds it. scan_en, the shift enable of every scan flip-flop and clock
+# gate, is left to its buffer tree and has no bound.
+export INPUT_REACH = 10
+export INPUT_REACH_EXCEPTIONS = scan_en:none
 export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/floorplan.tcl
 
 # Signals route on M2 to M7 above the cells' pins on M1, and M8 and M9
@@ -57,9 +63,10 @@ export POST_RESIZE_TCL = $(LAYOUT_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/bit_slice_release.tcl
 
 # Global placement aims at 80% of the routing capacity, which spreads the
-# evictor's atom gathering, and the scan chains are stitched after it
+# evictor's atom gathering. After it the clock gates move to their registers
+# and the scan chains are stitched.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
-export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/global_place_finish.tcl
 
 # Clock tree: large LVT buffers from the clk pin, the register files on a
 # branch of their own, timing repaired at both corners after the tree
@@ -85,12 +92,6 @@ export SLEW_MARGIN = 20
 # and the scan enable tree repaired on the global routes
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/global_route_finish.tcl
-
-# Inputs whose first cell lies over 30 um from the pin get 0.16 ps more hold
-# margin for each um of that reach in a second repair on the global routes.
-# Routing took 18 ps from dw_mask[0], 117 um from its port buffer.
-export INPUT_HOLD_REACH = 30
-export INPUT_HOLD_PS_PER_UM = 0.16
 
 # Routing on M2 to M7 and filling every row come from the platform. The
 # final report takes M8 and M9 resistances from the extraction rules.

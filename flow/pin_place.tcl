@@ -50,22 +50,21 @@ proc place_group {names edge centre} {
   return $count
 }
 
-# West edge: each matcher lane takes its sample's depth, mask bit and two scan inputs
+# West edge: each matcher lane takes its sample's depth and two scan inputs
 set depth_bits [bus_bits dw_depth*]
-set mask_bits [bus_bits dw_mask*]
 set scan_in_bits [bus_bits scan_in*]
 set placed 0
 for {set k 0} {$k < 8} {incr k} {
   set lane_pins [concat [lrange $depth_bits [expr {24 * $k}] [expr {24 * $k + 23}]] \
-                   [lindex $mask_bits $k] \
                    [lrange $scan_in_bits [expr {2 * $k}] [expr {2 * $k + 1}]]]
   set centre [expr {$core_uy - ($k + 0.5) * $core_height / 8}]
   incr placed [place_group $lane_pins west $centre]
 }
 
-# West edge middle: clock, control and the plane, whose block term serves every lane
+# West edge middle: clock, the plane, whose block term serves every lane, and
+# the control fields and coverage mask, which the decoder takes as a whole
 set north [concat [bus_bits dw_plane_z*] [bus_bits dw_op*] dw_valid dw_ready rst_n scan_en \
-             [bus_bits dw_slot*] [bus_bits dw_block*]]
+             [bus_bits dw_slot*] [bus_bits dw_block*] [bus_bits dw_mask*]]
 set south [concat [bus_bits dw_plane_dx*] [bus_bits dw_plane_dy*]]
 incr placed [place_group [concat $north clk $south] west \
                [expr {$middle - ([llength $south] - [llength $north]) * $pin_pitch / 2}]]

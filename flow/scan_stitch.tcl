@@ -43,6 +43,29 @@ for {set k 0} {$k < $chain_count} {incr k} {
 }
 set chains [lmap chain [lsort -integer -decreasing -index 1 $chains] { lindex $chain 0 }]
 
+# Start each chain at the flip-flop nearest its scan_in pin, so that the
+# input meets a register beside the pin
+set heads {}
+foreach k $chains {
+  lassign [[$block findBTerm "scan_in\[$k\]"] getFirstPinLocation] found pin_x pin_y
+  set pin_x [microns $pin_x]
+  set pin_y [microns $pin_y]
+  set nearest -1
+  set distance 1e9
+  set index 0
+  foreach flop $flops {
+    lassign $flop inst x y
+    set reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$reach < $distance && ![dict exists $first_stages [$inst getName]]} {
+      set nearest $index
+      set distance $reach
+    }
+    incr index
+  }
+  dict set heads $k [lindex $flops $nearest 0]
+  set flops [lreplace $flops $nearest $nearest]
+}
+
 # Cut the flip-flops into one band of rows per chain, north to south, with
 # equal counts, then walk each band west to east in columns, turning at
 # each column's end
@@ -50,7 +73,7 @@ set flops [lsort -real -decreasing -index 2 $flops]
 set order {}
 set start 0
 for {set i 0} {$i < $chain_count} {incr i} {
-  set end [expr {($i + 1) * $flop_count / $chain_count}]
+  set end [expr {($i + 1) * [llength $flops] / $chain_count}]
   set band [lrange $flops $start [expr {$end - 1}]]
   set start $end
   set keyed {}
@@ -66,7 +89,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
   set last [llength $walk]
   while {[dict exists $first_stages [[lindex $walk [incr last -1]] getName]]} {}
   set walk [concat [lreplace $walk $last $last] [list [lindex $walk $last]]]
-  dict set order [lindex $chains $i] $walk
+  dict set order [lindex $chains $i] [concat [list [dict get $heads [lindex $chains $i]]] $walk]
 }
 
 # Stitch each chain: scan_in to the first SI, each QN to the next SI, and
