@@ -134,7 +134,7 @@ $(LAYOUT_CHECK): $(PLACE_DEF) $(STAMPS)/layout_check.sha256
 	@grep -h "^Layout check" $@
 
 # Floorplan and scan targets of the placed layout and the settings
-$(eval $(call stamp,floorplan_check,flow/check_floorplan.tcl flow/config.mk,$(PNR_CMD)))
+$(eval $(call stamp,floorplan_check,flow/check_floorplan.tcl flow/settings.tcl flow/config.mk,$(PNR_CMD)))
 $(FLOORPLAN_CHECK): $(PLACE_DEF) $(STAMPS)/floorplan_check.sha256
 	IN_DB=$(RESULTS)/3_place.odb $(PNR_CMD) flow/check_floorplan.tcl > $@ 2>&1 || { tail -30 $@; exit 1; }
 	@grep -h "^[A-Z][a-z -]*: " $@ | grep -v "^Error:"
@@ -285,7 +285,7 @@ LAYOUT_CASES := bit_slice_moved reserve_violation scan_swap_latch pin_place_extr
   constraints_unmatched_port constraints_unconstrained \
   layout_macro_overlap layout_supply_pin layout_macro_unfed layout_cell_overlap layout_grid_cut \
   floorplan_utilization floorplan_keep_out floorplan_pin_side floorplan_macro_flipped \
-  floorplan_plain_flop floorplan_scan_port floorplan_layer_setting floorplan_layer_pin
+  floorplan_plain_flop floorplan_scan_port floorplan_layer_setting floorplan_layer_pin floorplan_die_ratio
 TEST_DIR := $(BUILD)/place/test
 test: $(PLACE_DEF) $(PLACE_NETLIST) $(SYNTH_NETLIST)
 	@mkdir -p $(TEST_DIR)
@@ -440,9 +440,9 @@ $(VIEWS)/$(DESIGN).gds: $(FINAL_DEF)
 FINAL_CHECK_DIR := $(FINAL_DIR)/checks
 FINAL_CHECK_ENV = IN_DB=$(FINAL_DB) SITES=$(RESULTS)/bit_slice_sites.tsv \
   ABSTRACT_LEF=$(abspath $(VIEWS)/$(DESIGN).lef) CASE_DIR=$(abspath $(FINAL_CHECK_DIR))
-FINAL_CHECKS := check_reserve_routed check_abstract check_final_floorplan check_final_slices
+FINAL_CHECKS := check_reserve_routed check_abstract check_final_floorplan check_final_slices check_input_reach
 FINAL_CASES := reserve_violation reserve_routed_wire reserve_band_narrowed abstract_band_obstruction \
-  abstract_pin_inside final_floorplan_grown final_pin_side bit_slice_moved
+  abstract_pin_inside final_floorplan_grown final_pin_side bit_slice_moved input_reach_moved_pin
 .PHONY: final-checks
 final-checks: $(FINAL_DEF) $(VIEWS)/$(DESIGN).lef scripts/check_slvt_share.py tests/cases/slvt_share_over.py
 	@mkdir -p $(FINAL_CHECK_DIR); rm -f $(FINAL_CHECK_DIR)/results.txt; \

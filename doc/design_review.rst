@@ -81,7 +81,7 @@ such in the last column.
        accepted on the edges after ``rst_n`` fell and lost. Gated registers
        never saw the reset.
      - medium
-     - The first reset register at each edge forces ``dw_ready``,
+     - The first reset register of each port side forces ``dw_ready``,
        ``l2_valid`` and ``st_valid`` low. A packet accepted at the edge that
        first samples ``rst_n`` low is discarded. Every clock gate's enable
        includes the reset.

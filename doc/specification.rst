@@ -193,9 +193,11 @@ wide logic.
 Reset, scan and clock gating
 ----------------------------
 
-``rst_n`` is registered once at each edge that uses it first (the west edge
-for the input port, the east edge for the L2 and status ports). These first
-registers force ``dw_ready``, ``l2_valid`` and ``st_valid`` low. A second
+``rst_n`` is registered once for each port side that it resets (one register
+for the input port, one for the L2 and status ports). Both registers stand
+beside the ``rst_n`` pin, so the register of the L2 and status ports drives
+its reset across the block within the cycle. These first registers force
+``dw_ready``, ``l2_valid`` and ``st_valid`` low. A second
 register stage per region drives the synchronous resets of the logic, and
 the three signals rise only once it has released. Every register uses the
 synchronous reset or none, since ASAP7 scan flip-flops have no asynchronous
@@ -225,25 +227,77 @@ stay within 30 ps of the mean arrival.
 Floorplan
 ---------
 
-The outline is 1.5 tall to 1 wide at 48% starting utilization. Data flows
+The outline is fixed at RTL freeze from the first synthesis, whose cells and
+register files take 9,318.6 um2. At 48% starting utilization they need a
+core of 19,414 um2. The core stands 2.16 um (eight rows) inside the die on
+every side, and the die is 1.5 tall to 1 wide, so a die W wide holds a core
+of (W - 4.32) by (1.5 W - 4.32) um, which gives W = 117.4 um. On the
+placement grid of 0.054 um sites and 0.27 um rows, a die of 2,170 sites by
+651 rows is exactly 1.5 : 1:
+
+============ ===================== =====================
+Item         Die                   Core
+============ ===================== =====================
+size         117.18 by 175.77 um   112.86 by 171.45 um
+area         20,596.7 um2          19,349.9 um2
+utilization                        48.2% at the first synthesis
+============ ===================== =====================
+
+The die is the outline that the level above reserves. The floorplan check
+holds its height within one row (0.27 um) of 1.5 times its width. Data flows
 from west to east:
 
 =============== =========================================================
 x (um)          Contents
 =============== =========================================================
 0 to 10         input registers and decoder, against the west pins
-10 to 62        matcher, eight lane slices stacked north to south, lane 0
+10 to 58        matcher, eight lane slices stacked north to south, lane 0
                 north, pipeline registers in bit order, stages west to east
-62 to 80        allocator and tile state, and the evictor's eight column
-                lanes facing the sample macros, in bit order
+58 to 80        allocator and tile state, and the evictor's eight column
+                lanes (60 to 80) facing the sample macros, in bit order
 80 to 99        the ten macros, pins facing the logic
 99 to 115       packer buffer and the ``l2_`` and ``st_`` registers,
                 against the east pins
 =============== =========================================================
 
-The x positions above are the planning estimate for a core of about
-115 um by 174 um. The measured outline replaces them once the first
-synthesis has set the size.
+The x positions above are on a plan 115 um wide, scaled to the core's
+width. The evictor has more registers than the matcher in a band less than
+half as wide, and the plane files' read nets cross its band on their way to
+the matcher, so its band was widened from 16 to 20 um when global routing
+overflowed there (record Outline and input registers).
+
+Input registers
+~~~~~~~~~~~~~~~
+
+Each input's registers lie beside its pin, so that no unregistered input
+wire is long and hold at the inputs does not rest on a wire estimate. Every
+register, clock gate or register file that an input reaches through
+combinational cells and buffers alone (at a D, SI, SE or ENA pin, or a
+macro's input pin) must lie within 10 um of the input's pin on the final
+layout. The distance is the Manhattan distance from the centre of the
+input's pin to the reached pin. The placement script puts these cells on
+free sites beside the pin before global placement and holds them there
+until detailed routing. The busiest group, the plane and the control fields
+in the middle of the west edge, has about 115 pins in 16.5 um, and its
+cells fit within eight rows and 5.4 um of their pins, so 10 um leaves room
+for legalization.
+
+``dw_valid`` and ``l2_ready`` enable the clock gates of the port registers
+along their edges. Those clock gates stand beside the pin too, and their
+gated clocks reach the registers through the clock tree. ``rst_n`` is
+sampled by two registers beside its pin, one for the reset of each port.
+``clk`` drives the clock tree and is left out. One input has no bound:
+
+============ ====== ============================================================
+Input        Bound  Reason
+============ ====== ============================================================
+``scan_en``  none   shift enable of every scan flip-flop and clock gate, a
+                    buffer tree held at 0 in functional mode. Its reach is
+                    reported, not judged.
+============ ====== ============================================================
+
+The flow takes the limit and the exception from its settings
+``INPUT_REACH`` and ``INPUT_REACH_EXCEPTIONS``.
 
 Power grid and routing layers
 -----------------------------

@@ -155,9 +155,22 @@ Check (``make`` target)        What it holds                                  Fa
                                chains of the final netlist
 ``equiv``, ``equiv-final``     the placed and the final netlist equal the     ``equiv_inverted_``
                                RTL, with ``scan_en`` held at 0                ``output``
+``place``, ``test``            floorplan, scan, layout and constraint targets one case each in
+                               of the placed layout, among them the die ratio ``tests/cases``,
+                                                                              such as
+                                                                              ``floorplan_``
+                                                                              ``die_ratio``
 ``final-checks``               M7 bands in the layout and the abstract, SLVT  one case each in
-                               share, utilization, pin sides, bit slices      ``tests/cases``
+                               share, utilization, die ratio, pin sides, bit  ``tests/cases``,
+                               slices, input reach                            such as ``input_``
+                                                                              ``reach_moved_pin``
 ============================== ============================================== ==================
+
+Both checks were first run on the layout of the old outline, where they
+failed as they should: the die was 1.482 tall to 1 wide, 2.155 um short of
+1.5 times its width, and 101 of 317 inputs reached a register beyond their
+bound, ``dw_mask[0]`` by 116.2 um and ``l2_ready`` by 157.2 um (record
+Outline and input registers).
 
 Not covered
 -----------
@@ -171,3 +184,6 @@ Not covered
   sign-off's shift mode.
 * RTL assertions are checked in the developers' own Verilator and
   four-state runs; the sign-off's bench runs build without them.
+* The input reach check follows the netlist, not timing. A path that a
+  constant or a timing exception cuts still counts, and a register clock pin
+  reached through logic is not counted at all.

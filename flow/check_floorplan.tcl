@@ -13,24 +13,7 @@ proc fault {kind text} {
   puts "  $kind: $text"
 }
 
-# Read the flow's settings, which the environment may override
-set settings {}
-set config [open $::env(LAYOUT_SCRIPTS)/config.mk]
-while {[gets $config line] >= 0} {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
-  }
-}
-close $config
-proc setting {name} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {![dict exists $::settings $name]} {
-    utl::error FLW 1030 "the flow's settings lack $name"
-  }
-  return [dict get $::settings $name]
-}
+source $::env(LAYOUT_SCRIPTS)/settings.tcl
 
 # Compare the outline with the settings
 set die [$block getDieArea]
@@ -50,9 +33,19 @@ foreach setting_edge $core_setting placed_edge $core_placed step [list [$site ge
     break
   }
 }
-set aspect [expr {double([$core dy]) / [$core dx]}]
-if {abs($aspect - 1.5) > 0.03} {
-  fault utilization [format "the core is %.3f tall to 1 wide, not 1.5" $aspect]
+
+# Hold the die at 1.5 tall to 1 wide within one row. The core is left out,
+# because equal margins on all sides keep it from the same ratio.
+set row_height [$site getHeight]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set ratio_error [expr {abs(2 * [$die dy] - 3 * [$die dx]) / 2.0}]
+puts [format "Outline: die %.3f by %.3f um, %.4f tall to 1 wide, height %.3f um from 1.5 times the width (limit %.3f um)" \
+        $die_width $die_height [expr {$die_height / $die_width}] [expr {$ratio_error / $dbu}] \
+        [expr {double($row_height) / $dbu}]]
+if {$ratio_error > $row_height} {
+  fault outline [format "the die is %.3f by %.3f um, %.4f tall to 1 wide, not 1.5" \
+                   $die_width $die_height [expr {$die_height / $die_width}]]
 }
 
 # Hold utilization between the 48% of the outline and the placement density
