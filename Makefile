@@ -318,7 +318,8 @@ ci-function:
 	@grep -q "^SIGNOFF PARTIAL" $(BUILD)/function.log
 
 # Continuous integration: each step in turn, timed, all run whatever fails
-CI_STEPS := ci-function check-lanes bench-lanes four-state bench-cases place test equiv early final views final-checks scan-test equiv-final
+CI_STEPS := ci-function check-lanes bench-lanes four-state bench-cases place test equiv early final views pin-table final-checks \
+  check-views scan-test equiv-final
 ci:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/ci_times.txt; \
 	pass=0; fail=0; \
@@ -383,17 +384,19 @@ bench-lanes:
 VIEWS := build/views
 VIEW_WORK := $(VIEWS)/work
 FINAL_DB := $(RESULTS)/6_final.odb
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _ss.lib _ff.lib _slow.spef _fast.spef _func.sdc _shift.sdc .gds)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _pg.v _ss.lib _ff.lib _slow.spef _fast.spef _func.sdc _shift.sdc .gds)
 .PHONY: views
 views: $(VIEW_FILES)
 	@cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > SHA256SUMS
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS), listed in $(VIEWS)/SHA256SUMS"
 
-# Abstract with the M7 reserve bands left open, and the netlist
+# Abstract with the M7 reserve bands left open, and the netlist without and
+# with supply pins
 $(eval $(call stamp,abstract,flow/write_abstract.tcl,$(PNR_CMD)))
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(FINAL_DEF) $(STAMPS)/abstract.sha256
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v &: $(FINAL_DEF) $(STAMPS)/abstract.sha256
 	@mkdir -p $(VIEW_WORK)
 	IN_DB=$(FINAL_DB) OUT_LEF=$(VIEWS)/$(DESIGN).lef OUT_NETLIST=$(VIEWS)/$(DESIGN).v \
+	  OUT_SUPPLY_NETLIST=$(VIEWS)/$(DESIGN)_pg.v \
 	  $(PNR_CMD) flow/write_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
 	@grep -h "^Abstract" $(VIEW_WORK)/abstract.log
 
@@ -435,16 +438,83 @@ $(VIEWS)/$(DESIGN).gds: $(FINAL_DEF)
 	@mkdir -p $(dir $@)
 	cp $(FINAL_DIR)/$(DESIGN).gds $@
 
+# Outline, pin, supply and M7 reserve tables of the final layout. The
+# integration notes hold a pasted copy, so the target fails until they
+# match, then runs the failure cases of the table and of that comparison.
+PIN_TABLE := $(VIEWS)/pins.rst
+PIN_TABLE_DIR := $(VIEW_WORK)/pin_table
+PIN_TABLE_CASES := pin_table_missing_pin pin_table_inner_pin
+.PHONY: pin-table
+$(eval $(call stamp,pin_table,flow/report_pins.tcl flow/reserve_bands.tcl flow/plan.tcl,$(PNR_CMD)))
+$(PIN_TABLE): $(FINAL_DEF) $(STAMPS)/pin_table.sha256
+	@mkdir -p $(PIN_TABLE_DIR)
+	IN_DB=$(FINAL_DB) OUT_RST=$@ $(PNR_CMD) flow/report_pins.tcl > $(PIN_TABLE_DIR)/pins.log 2>&1 \
+	  || { tail -20 $(PIN_TABLE_DIR)/pins.log; exit 1; }
+	@grep -h "^Pin table" $(PIN_TABLE_DIR)/pins.log
+pin-table: $(PIN_TABLE) scripts/check_pin_table.py
+	@pass=0; fail=0; \
+	echo "== check_pin_table"; \
+	if python3 scripts/check_pin_table.py --generated $(PIN_TABLE) --doc doc/integration.rst; \
+	then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	for case in $(PIN_TABLE_CASES); do \
+	  echo "== $$case"; \
+	  if IN_DB=$(FINAL_DB) CASE_DIR=$(abspath $(PIN_TABLE_DIR)) $(PNR_CMD) tests/cases/$$case.tcl \
+	       > $(PIN_TABLE_DIR)/$$case.log 2>&1; \
+	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	  grep -h "^$$case:" $(PIN_TABLE_DIR)/$$case.log || echo "$$case: FAIL, no result line"; \
+	done; \
+	echo "== pin_table_stale_doc"; \
+	if python3 tests/cases/pin_table_stale_doc.py $(PIN_TABLE) doc/integration.rst $(PIN_TABLE_DIR)/stale.rst \
+	     > $(PIN_TABLE_DIR)/stale.log 2>&1; \
+	then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	grep -h "^pin_table_stale_doc:" $(PIN_TABLE_DIR)/stale.log || echo "pin_table_stale_doc: FAIL, no result line"; \
+	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+# Each timing view against the block's own timing at its corner, each corner
+# in a session of its own, then the failure cases on damaged copies of the
+# slow view
+VIEW_CHECK_DIR := $(VIEW_WORK)/checks
+VIEW_CHECK_ENV = IN_DB=$(FINAL_DB) SDC=constraints/func.sdc RTL_TOP=rtl/$(DESIGN).sv \
+  CASE_DIR=$(abspath $(VIEW_CHECK_DIR))
+VIEW_CASES := views_arc_scaled views_pin_flipped
+.PHONY: check-views
+check-views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib flow/check_timing_views.tcl
+	@mkdir -p $(VIEW_CHECK_DIR); rm -f $(VIEW_CHECK_DIR)/results.txt; \
+	for entry in ss:slow ff:fast; do \
+	  corner=$${entry%%:*}; spef=$${entry#*:}; \
+	  if [ $$corner = ff ]; then libs="$(VIEW_FF_LIBS)"; else libs="$(VIEW_LIBS)"; fi; \
+	  echo "== check_timing_views $$corner"; \
+	  if $(VIEW_CHECK_ENV) CORNER_NAME=$$corner VIEW_LIBS="$$libs" VIEW_LIB=$(VIEWS)/$(DESIGN)_$$corner.lib \
+	       IN_SPEF=$(VIEWS)/$(DESIGN)_$$spef.spef $(PNR_CMD) flow/check_timing_views.tcl \
+	       > $(VIEW_CHECK_DIR)/$$corner.log 2>&1; \
+	  then echo "check_timing_views_$$corner PASS" >> $(VIEW_CHECK_DIR)/results.txt; \
+	  else echo "check_timing_views_$$corner FAIL" >> $(VIEW_CHECK_DIR)/results.txt; fi; \
+	  grep -h "^Timing view check\|^  \|^\[ERROR\|^Error" $(VIEW_CHECK_DIR)/$$corner.log; \
+	done; \
+	for case in $(VIEW_CASES); do \
+	  echo "== $$case"; \
+	  if $(VIEW_CHECK_ENV) CORNER_NAME=ss VIEW_LIB=$(VIEWS)/$(DESIGN)_ss.lib IN_SPEF=$(VIEWS)/$(DESIGN)_slow.spef \
+	       $(PNR_CMD) tests/cases/$$case.tcl > $(VIEW_CHECK_DIR)/$$case.log 2>&1; \
+	  then echo "$$case PASS" >> $(VIEW_CHECK_DIR)/results.txt; \
+	  else echo "$$case FAIL" >> $(VIEW_CHECK_DIR)/results.txt; fi; \
+	  grep -h "^$$case:" $(VIEW_CHECK_DIR)/$$case.log || echo "$$case: FAIL, no result line"; \
+	done; \
+	echo "== view checks"; \
+	awk '{ printf "%-28s %s\n", $$1, $$2 } $$2 == "PASS" { pass++ } $$2 != "PASS" { fail++ } \
+	  END { printf "%d passed, %d failed\n", pass, fail; exit fail > 0 }' $(VIEW_CHECK_DIR)/results.txt
+
 # Own checks of the final layout and the abstract, then the failure case of
 # each, all run whatever fails
 FINAL_CHECK_DIR := $(FINAL_DIR)/checks
 FINAL_CHECK_ENV = IN_DB=$(FINAL_DB) SITES=$(RESULTS)/bit_slice_sites.tsv \
-  ABSTRACT_LEF=$(abspath $(VIEWS)/$(DESIGN).lef) CASE_DIR=$(abspath $(FINAL_CHECK_DIR))
+  ABSTRACT_LEF=$(abspath $(VIEWS)/$(DESIGN).lef) SUPPLY_NETLIST=$(abspath $(VIEWS)/$(DESIGN)_pg.v) \
+  CASE_DIR=$(abspath $(FINAL_CHECK_DIR))
 FINAL_CHECKS := check_reserve_routed check_abstract check_final_floorplan check_final_slices check_input_reach
 FINAL_CASES := reserve_violation reserve_routed_wire reserve_band_narrowed abstract_band_obstruction \
-  abstract_pin_inside final_floorplan_grown final_pin_side bit_slice_moved input_reach_moved_pin
+  abstract_pin_inside abstract_pin_layer abstract_supply_layer abstract_supply_unconnected \
+  final_floorplan_grown final_pin_side bit_slice_moved input_reach_moved_pin
 .PHONY: final-checks
-final-checks: $(FINAL_DEF) $(VIEWS)/$(DESIGN).lef scripts/check_slvt_share.py tests/cases/slvt_share_over.py
+final-checks: $(FINAL_DEF) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pg.v scripts/check_slvt_share.py tests/cases/slvt_share_over.py
 	@mkdir -p $(FINAL_CHECK_DIR); rm -f $(FINAL_CHECK_DIR)/results.txt; \
 	for check in $(FINAL_CHECKS); do \
 	  echo "== $$check"; \
@@ -478,7 +548,7 @@ final-checks: $(FINAL_DEF) $(VIEWS)/$(DESIGN).lef scripts/check_slvt_share.py te
 # Sign-off from a clean build: every level to GDS and the views, the sign-off
 # command, then the own checks, each run whatever failed before it
 SIGNOFF_OUT ?= build/signoff_run
-SIGNOFF_STEPS := final-checks scan-test equiv-final four-state check-lanes bench-lanes bench-cases
+SIGNOFF_STEPS := final-checks check-views scan-test equiv-final four-state check-lanes bench-lanes bench-cases
 .PHONY: signoff signoff-run
 signoff:
 	rm -rf $(BUILD) $(VIEWS) $(SIGNOFF_OUT) build/signoff.log

@@ -2,28 +2,270 @@ Tamarack-ZC integration notes
 =============================
 
 Tamarack-ZC is delivered as one hard macro, placed once per memory partition
-(16 in the GPU). This page tells you what the macro needs from the level
-above it and what it guarantees. The behaviour at the ports is in the
+(16 instances in the GPU). This page tells you what the macro needs from the
+level above it and what it guarantees. The behaviour at the ports is in the
 interface description, and the block's plan is in the specification.
 
-Outline and pins
-----------------
+The outline, pin, supply and band tables are the output of ``make pin-table``
+on the final layout of run ``PIN_TABLE_RUN``. The target writes them to
+``build/views/pins.rst`` and fails until this page holds the same tables.
+The other figures come from the final layout of the build of commit
+``514a9c8``, which run ``views`` also used, unless the text names another
+run.
 
-============== ====================================================
-Item           Value
-============== ====================================================
-die            118.41 um wide by 175.46 um tall
-core           2.16 um inside the die on every side
-west edge      ``dw_*`` (``dw_ready`` included), ``clk`` at the
-               middle, ``rst_n``, ``scan_en``, ``scan_in``
-east edge      ``l2_*`` (``l2_ready`` included), ``st_*``,
-               ``scan_out``
-signal layers  M2 to M7 inside the block
-supply pins    VDD and VSS straps on M9
-============== ====================================================
+Outline and orientation
+-----------------------
 
-The depth-test unit abuts the west edge and the L2 crossbar port the east
-edge, so the port budgets below leave most of each cycle to the level above.
+============= ===========================================================
+Item          Value
+============= ===========================================================
+die           118.410 by 175.460 um, lower left corner at (0.000, 0.000)
+core          (2.160, 2.160) to (116.208, 173.070), 114.048 by 170.910 um
+signal pins   639 of 0.240 by 0.024 um on M4
+on tracks     639 pin centres on a track of their layer
+M4 tracks     y from 0.012 um, pitch 0.048 um
+M4 tracks, MX y from 0.056 um
+M7 tracks     x from 0.016 um, pitch 0.064 um
+M7 tracks, MY x from 0.058 um
+============= ===========================================================
+
+Positions on this page, in the abstract and in the GDS are measured from
+the lower left corner of the die. Each M7 reserve band spans whole M7
+tracks.
+
+The views describe the macro in R0, and every figure on this page holds in
+that orientation. No level above exists here, so no other orientation was
+placed or checked. The abstract states no symmetry. In R0 the pins and the
+bands fall on your M4 and M7 tracks when your tracks start as the block's
+do and the instance's origin lies on a multiple of each pitch.
+
+A mirrored instance keeps its pin shapes, straps and bands, but they move:
+
+* MX keeps every pin on its edge, so the depth-test unit still faces the
+  west edge and the L2 crossbar the east edge, but the order along each edge
+  is reversed. The bands and straps keep their x. The first M4 track above
+  the instance's lower edge then lies at the offset of the row marked MX,
+  so shift the origin in y by the difference to keep the pins on your
+  tracks.
+* MY moves the depth-write port, ``clk``, ``rst_n``, ``scan_en`` and
+  ``scan_in`` to the east edge and the L2 and status ports and ``scan_out``
+  to the west edge. The bands and straps are mirrored in x, so they no
+  longer line up with those of an R0 instance at the same x, and the first
+  M7 track east of the instance's west edge lies at the offset of the row
+  marked MY. Shift the origin in x by the difference to keep the bands on
+  your M7 tracks.
+* R180 combines both.
+* R90 and R270 would turn the M4 pins, the M7 bands and the M9 straps across
+  their layers' routing direction. Do not rotate the macro.
+
+Signal pins
+-----------
+
+The table gives each bus by its lowest and highest pin centre (y from the
+lower left corner of the die), the pitch inside a group of adjacent pins,
+and the number of groups that the bus is split into along the edge.
+The abstract holds every pin's exact shape. The depth-test unit abuts the
+west edge and the L2 crossbar port the east edge.
+
+=========== ===================== ========= ==== ===== ====== ======= ===== ======
+Interface   Ports                 Direction Edge Layer y from y to    Pitch Groups
+=========== ===================== ========= ==== ===== ====== ======= ===== ======
+depth write ``dw_depth[191:0]``   input     west M4    11.388 164.268 0.144 8
+depth write ``dw_mask[7:0]``      input     west M4    11.244 160.812 --    8
+depth write ``dw_plane_z[31:0]``  input     west M4    89.772 94.236  0.144 1
+depth write ``dw_op[1:0]``        input     west M4    89.484 89.628  0.144 1
+depth write ``dw_valid``          input     west M4    89.340 89.340  --    1
+depth write ``dw_ready``          output    west M4    89.196 89.196  --    1
+depth write ``dw_slot[4:0]``      input     west M4    88.188 88.764  0.144 1
+depth write ``dw_block[2:0]``     input     west M4    87.756 88.044  0.144 1
+depth write ``dw_plane_dx[27:0]`` input     west M4    83.580 87.468  0.144 1
+depth write ``dw_plane_dy[27:0]`` input     west M4    79.548 83.436  0.144 1
+L2 atoms    ``l2_data[255:0]``    output    east M4    10.764 164.748 0.144 8
+L2 atoms    ``l2_valid``          output    east M4    91.020 91.020  --    1
+L2 atoms    ``l2_ready``          input     east M4    90.876 90.876  --    1
+L2 atoms    ``l2_last``           output    east M4    90.732 90.732  --    1
+L2 atoms    ``l2_reply``          output    east M4    90.588 90.588  --    1
+L2 atoms    ``l2_atom[2:0]``      output    east M4    90.156 90.444  0.144 1
+L2 atoms    ``l2_tile[31:0]``     output    east M4    85.548 90.012  0.144 1
+status      ``st_valid``          output    east M4    85.404 85.404  --    1
+status      ``st_slot[4:0]``      output    east M4    84.684 85.260  0.144 1
+status      ``st_code[2:0]``      output    east M4    84.252 84.540  0.144 1
+clock       ``clk``               input     west M4    87.612 87.612  --    1
+reset       ``rst_n``             input     west M4    89.052 89.052  --    1
+scan        ``scan_in[15:0]``     input     west M4    10.956 160.668 0.144 8
+scan        ``scan_out[15:0]``    output    east M4    10.476 160.140 0.144 8
+scan        ``scan_en``           input     west M4    88.908 88.908  --    1
+=========== ===================== ========= ==== ===== ====== ======= ===== ======
+
+Supply and static drop
+----------------------
+
+The supply pins are the block's M9 straps, which run over nearly the whole
+height. Connect every strap to your grid.
+
+======= ===== ========= ====== ===== ====== ============ =========== ================
+Port    Layer Direction Straps Width Pitch  First centre Last centre Length
+======= ===== ========= ====== ===== ====== ============ =========== ================
+``VDD`` M9    vertical  9      1.600 12.288 16.280       114.584     2.151 to 173.079
+``VSS`` M9    vertical  9      1.600 12.288 13.680       111.984     2.151 to 173.079
+======= ===== ========= ====== ===== ====== ============ =========== ================
+
+The specification allows a static drop of 3% on each rail. The block's own
+grid takes its measured drop out of that, and the rest is the share of the
+level above, from your supply to the straps::
+
+    share of the level above = 3% - drop inside the block
+
+==== ================== ===================
+Rail Drop inside block  Share of the level
+                        above
+==== ================== ===================
+VDD  2.31% (16.1 mV)    0.69% (4.9 mV)
+VSS  2.08% (14.5 mV)    0.92% (6.5 mV)
+==== ================== ===================
+
+The drop inside the block comes from the sign-off of run ``signoff_margins``,
+on the activity of the testbench workload with 2 mW added to each register
+file. The percentages are of 0.70 V. The block drew 60.9 mW on that
+workload, so 16 instances draw about 0.97 W.
+
+Clock
+-----
+
+``clk`` carries ``core_clk`` at 1000 ps. The clock tree is built inside the
+block from the pin, and its insertion delay is the mean arrival of the clock
+at the block's registers, counted from the edge at the ``clk`` pin with the
+constraints' ``BUFx4_ASAP7_75t_L`` driver on it.
+
+=================================== ========= =========
+Figure (routed report)              SS        FF
+=================================== ========= =========
+mean arrival at the registers       238.4 ps  142.9 ps
+port registers, farthest from mean  10.7 ps   8.5 ps
+register-file lead on the mean      51.7 ps   21.3 ps
+``clk`` pin capacitance (Liberty)   7.36 fF   8.28 fF
+=================================== ========= =========
+
+The registers on port paths must stay within 30 ps of the mean, which keeps
+the port budgets below valid for each of them. The register files hang on a
+branch of their own that arrives ahead of the registers, for their read
+paths and their 50 ps hold. Both the skew and the lead are inside the macro
+and need nothing from you.
+
+The Liberty views give the tree as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of ``clk`` (149 to 292 ps at SS over the slew
+range), so a tree builder that reads them can balance the macro's registers
+with yours.
+
+Port budgets
+------------
+
+Port delays count from the mean arrival of the clock at the block's
+registers, in both directions. The level above has the port delay of each
+interface, and the block has the rest of the 1000 ps cycle, before the
+30 ps of setup uncertainty.
+
+============== ========= =========== ======= ================================
+Ports          Direction Level above Block   Note
+============== ========= =========== ======= ================================
+``dw_*``       in        400 ps      600 ps  from the depth-test unit
+``rst_n``      in        400 ps      600 ps
+``l2_ready``   in        500 ps      500 ps  loads only the skid buffer
+``dw_ready``   out       400 ps      600 ps  from a register
+``l2_*``       out       500 ps      500 ps  from registers
+``st_*``       out       450 ps      550 ps  from registers
+============== ========= =========== ======= ================================
+
+The depth-test unit has 40% of each cycle on ``dw_*``, the L2 link is split
+evenly, and the status cache has 45% on ``st_*``.
+
+Because the delays count from the registers' clock rather than from the
+pin, an input with a 400 ps budget may reach its pin up to 638 ps after the
+edge at the ``clk`` pin at SS (400 ps plus the 238.4 ps insertion delay).
+The minimum port delays are 0, so an input must not change before the clock
+reaches the block's registers. The hold arcs of the FF view ask ``dw_valid``
+to stay stable 62 to 115 ps after the edge at the ``clk`` pin, depending on
+the slews.
+
+Plan the level above to the budgets. The Liberty views hold the block as it
+was built, and on most ports it needs less than its share (the SS view asks
+``dw_valid`` to be set up only 61 to 161 ps before the edge at the ``clk``
+pin). Timing with the views therefore shows slack at the ports that a later
+layout of the block need not keep.
+
+Inputs are driven as if by ``BUFx4_ASAP7_75t_L``. Outputs are sized for
+5 fF (10 fF on ``l2_*``).
+
+Hold margin for flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path of the block, ports included, keeps at least 10 ps of hold slack
+at FF (10.2 ps in run ``signoff_margins``, 10.5 ps in the routed report).
+The margin is there for flat timing at the level above, which the
+specification expects to read hold 4 to 6 ps worse than the block alone.
+Your own hold fixing must not count on more than these 10 ps. A flat run
+whose hold uncertainty or early derate is harsher than the block's (8 ps and
+0.95) spends part of this margin, and the paths that then fail lie inside
+the macro, where you cannot repair them.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. Two registers sample it, one for
+the depth-write port and one for the L2 and status ports, and each drives a
+second stage that resets the logic behind its port one cycle later. It has
+the 400 ps input budget of the table above.
+
+========================================== =====================================
+Event                                      Behaviour
+========================================== =====================================
+first edge that samples ``rst_n`` low      a packet accepted at this edge is
+                                           discarded
+from the cycle after that edge             ``dw_ready``, ``l2_valid`` and
+                                           ``st_valid`` are low, so no transfer
+                                           is offered or accepted
+during the reset                           a tile cut off on ``l2_*`` ends
+                                           without ``l2_last``, and packets in
+                                           the pipeline give no status
+first edge that samples ``rst_n`` high     the reset ends
+third edge after that one                  ``dw_ready`` is sampled high (the
+                                           interface allows four)
+packet offered in the first cycle after    held with ``dw_valid`` high and
+the reset                                  accepted at that third edge
+after the reset                            ``l2_valid`` and ``st_valid`` rise
+                                           only for the output of a new packet
+========================================== =====================================
+
+One cycle of ``rst_n`` low is enough. The reset state is given in the
+interface description (section Reset). The testbench run ``reset`` (seed 1,
+eight lanes) applies resets of one to four cycles in mid-traffic and
+mid-tile, and ``dw_ready`` was sampled high at the third edge after each of
+its eight resets. In one of them the waiting packet was first offered in the
+cycle after the reset ended.
+
+Scan
+----
+
+In functional mode hold ``scan_en`` low. The constraints hold it at 0 and
+the Liberty views have no arc on it. With ``scan_en`` high the block shifts
+at up to 200 MHz (5000 ps in shift mode, with 1000 ps for the level above
+on every port) through 16 chains, from ``scan_in[k]`` on the west edge to
+``scan_out[k]`` on the east edge.
+
+The scan flip-flops have only an inverted output, so every stage inverts
+the bit. A chain with an even count of flip-flops returns each bit as it was
+shifted in, and a chain with an odd count returns it inverted.
+
+=================================== =========== ===============
+Chains                              Flip-flops  ``scan_out``
+=================================== =========== ===============
+0, 1, 3, 4, 6, 8, 9, 11, 12, 14     642 each    as shifted in
+2, 5, 7, 10, 13, 15                 643 each    inverted
+=================================== =========== ===============
+
+The counts come from the stitching record of the layout (10,278 flip-flops
+in all). ``make scan-test`` shifted a random stream through the final
+netlist and found each chain's length and polarity as listed.
 
 M7 reserve
 ----------
@@ -31,67 +273,41 @@ M7 reserve
 One third of the M7 tracks belongs to the level above, for the memory
 crossbar that crosses the depth backends. The block leaves M7 free in bands
 of 32 tracks every 96 tracks, starting at the first M7 track of the die and
-running the full height. No block shape, supply via landing included, lies
-in a band, and the abstract leaves the bands free. Route the crossbar only in
-the bands.
+running the full height. Each band reaches half a track pitch beyond its
+outer tracks, and the die edges cut the first and last bands. No block
+shape, supply via landing included, lies in a band, and the abstract leaves
+the bands free. Route the crossbar only in the bands.
 
-Clock and reset
----------------
-
-``clk`` carries ``core_clk`` at 1000 ps. The clock tree is built inside the
-block from the pin. ``rst_n`` is synchronous and active low, and is sampled
-by one register at each edge of the block, so it needs only the 400 ps input
-budget below. Hold ``rst_n`` low for at least one cycle.
-
-Timing budgets
---------------
-
-Port delays count from the mean arrival of the clock at the block's
-registers, in both directions.
-
-================= ========= ========= ============================
-Ports             Input     Output    Note
-================= ========= ========= ============================
-``dw_*``          400 ps              from the depth-test unit
-``dw_ready``                400 ps    from a register
-``rst_n``         400 ps
-``l2_ready``      500 ps              loads only the skid buffer
-``l2_*`` out                500 ps    from registers
-``st_*``                    450 ps    from registers
-scan ports        1000 ps   1000 ps   shift mode, 5000 ps period
-================= ========= ========= ============================
-
-Inputs are driven as if by ``BUFx4_ASAP7_75t_L``. Outputs are sized for
-5 fF (10 fF on ``l2_*``). Hold keeps at least 10 ps at FF on every path of
-the block, ports included (10.2 ps, run ``signoff_margins``), to leave room
-for flat timing at the level above, which can read hold a few picoseconds
-worse than the block alone.
-
-Modes
------
-
-In functional mode hold ``scan_en`` low. In shift mode (``scan_en`` high,
-up to 200 MHz) the sixteen chains run from ``scan_in[k]`` on the west edge to
-``scan_out[k]`` on the east edge, through inverting scan flip-flops.
-
-Power
------
-
-The block draws its supply from the M9 straps. The static drop inside the
-block is held to the specification's 3% per rail, and the drop of the level
-above adds to it, so budget the share above accordingly. The block's own
-drop is 2.31% on VDD and 2.08% on VSS, fed over its M9 pins (run
-``signoff_margins``). The register files'
-clocks are gated by their enables.
+==== ======= ======= ===== ======
+Band x from  x to    Width Tracks
+==== ======= ======= ===== ======
+0    0.000   2.032   2.032 32
+1    6.128   8.176   2.048 32
+2    12.272  14.320  2.048 32
+3    18.416  20.464  2.048 32
+4    24.560  26.608  2.048 32
+5    30.704  32.752  2.048 32
+6    36.848  38.896  2.048 32
+7    42.992  45.040  2.048 32
+8    49.136  51.184  2.048 32
+9    55.280  57.328  2.048 32
+10   61.424  63.472  2.048 32
+11   67.568  69.616  2.048 32
+12   73.712  75.760  2.048 32
+13   79.856  81.904  2.048 32
+14   86.000  88.048  2.048 32
+15   92.144  94.192  2.048 32
+16   98.288  100.336 2.048 32
+17   104.432 106.480 2.048 32
+18   110.576 112.624 2.048 32
+19   116.720 118.410 1.690 26
+==== ======= ======= ===== ======
 
 Views
 -----
 
-The hand-off views are the GDS, the abstract LEF, Liberty at SS and FF, the
-netlist, SPEF and the SDC of both modes. The register files have a typical
-Liberty view only, so their timing inside the macro's Liberty carries the
-10% derate of the sign-off.
-
+The hand-off views are the GDS, the abstract LEF, Liberty at SS and FF, two
+netlists (without and with supply pins), SPEF and the SDC of both modes.
 ``make views`` writes them from the final layout into ``build/views``,
 with their checksums in ``SHA256SUMS``.
 
@@ -101,6 +317,8 @@ File                                                 Contents
 ``tamarack_zc.gds``                                  the streamed layout
 ``tamarack_zc.lef``                                  abstract: size, pins, obstructions by layer
 ``tamarack_zc.v``                                    netlist without taps, fill and decap
+``tamarack_zc_pg.v``                                 the same cells, each with its ``VDD`` and
+                                                     ``VSS`` pins tied to the supply ports
 ``tamarack_zc_ss.lib``, ``tamarack_zc_ff.lib``       timing at SS and FF, functional mode
 ``tamarack_zc_slow.spef``, ``tamarack_zc_fast.spef`` parasitics of the routed wires
 ``tamarack_zc_func.sdc``, ``tamarack_zc_shift.sdc``  constraints of each mode
@@ -108,8 +326,28 @@ File                                                 Contents
 
 The abstract leaves the M7 bands open: no obstruction or pin shape of the
 block lies in them, although the block's own layout keeps them as routing
-obstructions. Signal pins lie on the west and east edges as listed above,
-and the supply pins are the M9 straps.
+obstructions. Every pin of the abstract has exactly the shape and layer of
+the layout's pin. Signal pins lie on the west and east edges as listed
+above (on M4), and the supply pins are the M9 straps. ``make final-checks``
+checks all of this on the abstract, and checks that every cell of
+``tamarack_zc_pg.v`` ties both supply pins to the ports.
+
+Use the views as follows:
+
+================================== ==============================================
+Task at the level above            Views
+================================== ==============================================
+floorplan, placement and routing   ``tamarack_zc.lef``
+timing with the macro as one cell  ``tamarack_zc_ss.lib``, ``tamarack_zc_ff.lib``
+flat timing, and timing in shift   ``tamarack_zc.v`` with the SPEF of the corner
+mode                               and ``tamarack_zc_func.sdc`` or
+                                   ``tamarack_zc_shift.sdc``
+gate-level simulation              ``tamarack_zc.v`` with the kit's cell models
+                                   and models of the register files
+LVS and netlists with supplies     ``tamarack_zc_pg.v``
+the merged GDS                     ``tamarack_zc.gds`` and the register files'
+                                   layouts
+================================== ==============================================
 
 Each Liberty view was written with one corner loaded, from the functional
 constraints without their input drivers, so an input arc holds no driver
@@ -125,3 +363,85 @@ arrival at SS.
 
 The kit has no layout for the register files, so the GDS holds their cells
 empty. Merge their layouts at the level above, or treat them as boxes.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view models the block at one corner from its pins. Every input
+has a setup and a hold arc to the rising edge of ``clk``, and every output a
+latest and an earliest arc from it (the earliest in the timing groups with
+an ``sdf_cond``). ``clk`` carries the tree latency, the minimum period and
+the pulse width. Keep these points in mind when you time the macro:
+
+* Every arc starts at the ``clk`` pin and leaves the clock uncertainty out.
+  Apply your own uncertainty at the level above.
+* The setup and hold arcs hold the derates of the block's functional
+  constraints. The clock-to-output arcs hold no derate. Derate the macro's
+  cell delays as you derate your own cells, and leave its checks as they
+  are.
+* The output tables are indexed by the total capacitance of the net at the
+  pin, the block's own wire to the pin included. The pin's capacitance
+  gives that wire (3.78 fF on ``dw_ready`` at SS). Read the tables at your
+  load plus that wire.
+* No port's worst path starts or ends at a register file, so no compared
+  arc rests on the files' typical-only view.
+
+``make check-views`` compares each view with the block's own timing at its
+corner. It loads the routed layout with that corner's cell libraries, the
+corner's SPEF from the views and ``constraints/func.sdc`` as it stands,
+drivers and loads included, then sets the clock uncertainty to 0. For each
+port and each data edge it takes the block's worst path and computes the
+figure below, and reads the view's table at the slews and load that the
+block has there, by linear interpolation.
+
+================== ================================================ ===============================
+Arc                Block figure                                     View read at
+================== ================================================ ===============================
+setup of input P   capture edge at ``clk`` minus the required time  ``clk`` slew early, P slew late
+                   at P
+hold of input P    required time at P minus the capture edge at     ``clk`` slew late, P slew early
+                   ``clk``
+latest output O    latest arrival at O minus the launch edge at     ``clk`` slew late, total
+                   ``clk``, timed without derates                   capacitance of the net at O
+earliest output O  earliest arrival at O minus the launch edge at   ``clk`` slew early, same load
+                   ``clk``, timed without derates
+================== ================================================ ===============================
+
+The clock edges are taken at the ``clk`` pin after its driving cell, where
+the view starts, and the required times leave out the reconvergence credit,
+which the level above cannot share with the block. The check also compares
+the capacitance of the ``clk`` pin with that of the block's clock net, and
+the direction of every pin with the top module's port list in
+``rtl/tamarack_zc.sv``.
+
+Every arc must agree within 5 ps, and the ``clk`` capacitance within 1% or
+0.05 fF, whichever is larger. The figures behind these limits come from run
+``views``. Timed with ideal port transitions, where the tables begin, the
+block and the SS view agreed within 0.05 ps on every input arc and within
+0.8 ps on every output arc, whose loads fall between the table's points. At
+the slews that the ``BUFx4_ASAP7_75t_L`` drivers give, the input arcs
+differ by up to 3.4 ps at SS and 1.5 ps at FF. The largest differences are
+on ``dw_mask[0]`` to ``dw_mask[2]``, whose farthest cells lie 116 to 72 um
+from their pins. They also appear with an ideal ramp at the port: at 20 ps,
+a point of the table, the setup arcs of these bits differed by 2.0 ps, and
+their cause was not found. The hold arcs of these bits read up to 3.0 ps
+below the block's at SS, which is optimistic, so keep that within your hold
+margin.
+
+The faults that the check must show are larger than 5 ps. Hold uncertainty
+left in an arc moves it by 8 ps, and derates left out of the setup and hold
+arcs moved them by 16 to 21 ps at SS.
+
+What was not checked
+--------------------
+
+* No level above exists here. No 16 instances were placed together, no
+  crossbar was routed in the bands, and neither flat timing nor a drop
+  analysis was run at a top.
+* Only R0 was looked at. No mirrored instance went through DRC, LVS or
+  extraction.
+* The register files have a typical Liberty view only, which the sign-off
+  derates by 10%, and no layout.
+* No view models shift mode.
+* The reset figures come from the RTL testbench. The hold margin at the top
+  rests on the specification's estimate of 4 to 6 ps, not on a flat run.

@@ -162,8 +162,18 @@ Check (``make`` target)        What it holds                                  Fa
                                                                               ``die_ratio``
 ``final-checks``               M7 bands in the layout and the abstract, SLVT  one case each in
                                share, utilization, die ratio, pin sides, bit  ``tests/cases``,
-                               slices, input reach                            such as ``input_``
-                                                                              ``reach_moved_pin``
+                               slices, input reach, abstract pins against the such as ``input_``
+                               layout's, supply pins on M9, supply netlist    ``reach_moved_pin``
+                               connections
+``check-views``                each Liberty view against the block's own      ``views_arc_scaled``,
+                               timing at its corner, within 5 ps; pin         ``views_pin_flipped``
+                               directions against the RTL
+``pin-table``                  every port has a pin on an edge of the die;    ``pin_table_``
+                               the integration notes hold the tables of the   ``missing_pin``,
+                               final layout                                   ``pin_table_``
+                                                                              ``inner_pin``,
+                                                                              ``pin_table_``
+                                                                              ``stale_doc``
 ============================== ============================================== ==================
 
 Both checks were first run on the layout of the old outline, where they

@@ -68,9 +68,17 @@ foreach box [$master getObstructions] {
   incr obstructions
 }
 
-# Check that each port has a pin, signals on their interface's edge
+# Pin shape as layer and box, counted from the lower left corner of the die
+proc shape_key {box x0 y0} {
+  return [list [[$box getTechLayer] getName] [expr {[$box xMin] - $x0}] [expr {[$box yMin] - $y0}] \
+            [expr {[$box xMax] - $x0}] [expr {[$box yMax] - $y0}]]
+}
+
+# Check that each port has a pin where the layout has it, signals on their
+# interface's edge and supply pins on the M9 straps
 set west_ports {dw_* clk rst_n scan_en scan_in*}
 set east_ports {l2_* st_* scan_out*}
+set supply_layer M9
 set sides {west 0 east 0 supply 0}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -90,7 +98,30 @@ foreach bterm [$block getBTerms] {
     fault pins "pin $name has no shape"
     continue
   }
+
+  # Compare layers and shapes with the layout's pin
+  set written [lsort [lmap box $boxes {shape_key $box 0 0}]]
+  set drawn {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend drawn [shape_key $box [$die xMin] [$die yMin]]
+    }
+  }
+  set drawn [lsort $drawn]
+  set written_layers [lsort -unique [lmap key $written {lindex $key 0}]]
+  set drawn_layers [lsort -unique [lmap key $drawn {lindex $key 0}]]
+  if {$written_layers ne $drawn_layers} {
+    fault layers "pin $name is on $written_layers in the abstract and on $drawn_layers in the layout"
+  } elseif {$written ne $drawn} {
+    fault pins "pin $name differs from the layout's pin in its shapes"
+  }
+
   if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach layer $written_layers {
+      if {$layer ne $supply_layer} {
+        fault supply "supply pin $name has shapes on $layer"
+      }
+    }
     dict incr sides supply
     continue
   }
@@ -127,11 +158,46 @@ foreach layer {M2 M3 M4 M5 M6 M7} {
   }
 }
 
+# Count the supply connections of the netlist with supply pins. Every cell
+# that the netlists keep must tie both of its supply pins to the ports.
+set source [open $::env(SUPPLY_NETLIST)]
+set text [read $source]
+close $source
+set supplies {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    lappend supplies [$bterm getName]
+  }
+}
+set kept 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}} {
+    incr kept
+  }
+}
+if {![regexp "module [$block getName] \\((\[^)\]*)\\);" $text whole header]} {
+  fault netlist "the netlist with supply pins has no module [$block getName]"
+  set header ""
+}
+set header [regsub -all {[\s,]+} $header " "]
+set connected {}
+foreach supply $supplies {
+  if {$supply ni $header || ![regexp "\n\\s*inout $supply;" $text]} {
+    fault netlist "the netlist with supply pins has no inout port $supply"
+  }
+  set count [regexp -all "\\.$supply\\($supply\\)" $text]
+  lappend connected "$count on $supply"
+  if {$count != $kept} {
+    fault netlist "$count cells tie their $supply pin to the port, of $kept cells kept"
+  }
+}
+
 puts "Abstract: [$master getName] [format %.3f [microns [$master getWidth]]] x [format %.3f [microns [$master getHeight]]] um,\
       [dict get $sides west] pins on the west edge, [dict get $sides east] on the east edge, [dict get $sides supply] supply pins"
 puts "Abstract: $obstructions obstruction shapes, [llength $bands] M7 reserve bands, $in_bands shapes inside a band"
+puts "Abstract: supply netlist with $kept cells, supply pins tied [join $connected {, }]"
 set kinds [lsort -unique $faults]
 puts "Abstract check: [llength $faults] faults[expr {[llength $kinds] ? " ($kinds)" : ""}]"
 if {[llength $faults] > 0} {
-  utl::error FLW 1213 "the abstract breaks the reserve or the pin plan: $kinds"
+  utl::error FLW 1213 "the abstract or the supply netlist breaks the reserve, the pin plan or the supply: $kinds"
 }

@@ -34,3 +34,7 @@ foreach inst [$block getInsts] {
 }
 write_verilog -remove_cells $physical $::env(OUT_NETLIST)
 puts "Abstract: wrote $::env(OUT_NETLIST)"
+
+# Write the same cells again with their VDD and VSS pins tied to the supply ports
+write_verilog -include_pwr_gnd -remove_cells $physical $::env(OUT_SUPPLY_NETLIST)
+puts "Abstract: wrote $::env(OUT_SUPPLY_NETLIST) with supply pins"

@@ -51,6 +51,9 @@ setup repair                 setup repair after placement's sizing      WNS from
                              with the ``directed`` testbench run, then  hold 10.2 ps, drop 2.31% / 2.08%
                              ``make signoff`` from a clean clone        (record: Whole sign-off of the margins
                                                                         layout)
+``views``                    views rebuilt with a netlist with supply   every arc within 3.4 ps at SS and 1.5 ps
+                             pins, and each Liberty view compared with  at FF; output arcs carry no derate
+                             the block's own timing                     (record: Timing views against the block)
 ============================ ========================================== ===========================================
 
 Figures by run
