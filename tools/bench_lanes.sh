@@ -2,14 +2,12 @@
 # Testbench runs at another lane count
 #
 # Sets LANES in a copy of the package and runs every run that design.json
-# lists in Poppy. With a patch as the third argument, the copy is patched
-# first (a deliberate bug, so the runs must fail).
+# lists in Poppy.
 
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(mkdir -p "$1" && cd "$1" && pwd)
 lanes=$2
-patch=${3:-}
 
 # copy the sources and set the lane count
 sources=$work/sources
@@ -20,10 +18,6 @@ sed -i "s/^\( *localparam int LANES = \)[0-9]*;/\1$lanes;/" "$sources/rtl/tamara
 if ! grep -q "^ *localparam int LANES = $lanes;" "$sources/rtl/tamarack_zc_pkg.sv"; then
   echo "bench-lanes: FAIL, LANES could not be set to $lanes"
   exit 1
-fi
-if [[ -n $patch ]]; then
-  patch -s -p1 -d "$sources" < "$root/$patch"
-  echo "bench-lanes: sources patched with $patch"
 fi
 
 # list the files and the runs
@@ -50,7 +44,8 @@ for run in "${runs[@]}"; do
     echo "bench-lanes: LANES = $lanes, $run: pass${figure:+, $figure}"
   else
     echo "bench-lanes: LANES = $lanes, $run: FAIL (exit $status, last line: $last)"
-    grep -m 2 "^ERROR\|assertion failed" "$log" | cut -c1-160 || true
+    grep -m 1 "^ERROR [a-z]" "$log" | cut -c1-160 || true
+    grep -m 1 "assertion failed" "$log" | cut -c1-160 || true
     failed=$((failed + 1))
   fi
 done

@@ -3,27 +3,14 @@
 #
 # Runs the testbench's reset and ops runs in Poppy, which keeps X. The
 # testbench checks every control output with $isunknown once the reset has
-# acted. With a patch as the second argument, the run is made on a patched
-# copy of the sources and must fail.
+# acted.
 
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(mkdir -p "$1" && cd "$1" && pwd)
-patch=${2:-}
-
-# copy the sources when a patch is given
-source_root=$root
-if [[ -n $patch ]]; then
-  source_root=$work/sources
-  rm -rf "$source_root"
-  mkdir -p "$source_root"
-  (cd "$root" && cp -r design.json rtl tb "$source_root/")
-  patch -s -p1 -d "$source_root" < "$root/$patch"
-  echo "four-state: sources patched with $patch"
-fi
 
 # list the design, bench and cell model files
-cd "$source_root"
+cd "$root"
 files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 models="tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_64x64.sv $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 

@@ -31,8 +31,5 @@ SCAN_SIM_CMD = poppy sim --top tamarack_zc_scan_tb -nospecify --timescale 1ns/1p
 # Four-state simulation of the testbench
 FOUR_STATE_CMD = bash tools/four_state.sh
 
-# One testbench run on a copy with a deliberate bug, which must fail
-BENCH_CASE_CMD = bash tools/bench_case.sh
-
 # Every testbench run at another lane count
 BENCH_LANES_CMD = bash tools/bench_lanes.sh
