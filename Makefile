@@ -309,16 +309,16 @@ test: $(PLACE_DEF) $(PLACE_NETLIST) $(SYNTH_NETLIST)
 	fi; \
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 
-# Function checks of the sign-off: lock, design, bench, coverage and mutants
+# Function checks of the sign-off, and the deliberate bugs as its faults
 FUNCTION_OUT ?= $(BUILD)/function
 ci-function:
 	@mkdir -p $(BUILD)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT) -j $(THREADS) 2>&1 \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,faults --out $(FUNCTION_OUT) -j $(THREADS) 2>&1 \
 	  | tee $(BUILD)/function.log
 	@grep -q "^SIGNOFF PARTIAL" $(BUILD)/function.log
 
 # Continuous integration: each step in turn, timed, all run whatever fails
-CI_STEPS := ci-function check-lanes bench-lanes four-state bench-cases place test equiv early final views pin-table final-checks \
+CI_STEPS := ci-function check-lanes bench-lanes four-state place test equiv early final views pin-table final-checks \
   check-views scan-test equiv-final
 ci:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/ci_times.txt; \
@@ -340,45 +340,21 @@ clean:
 check-lanes:
 	scripts/check_lanes.sh
 
-# Four-state run after reset: no control output unknown, and a reset taken
-# off the L2 offer must be caught
+# Four-state run after reset: no control output unknown. The sign-off's
+# faults check runs this target and bench-lanes on copies with a deliberate
+# bug, and expects the testbench's error text in their output.
 FOUR_STATE_DIR := $(BUILD)/four_state
 .PHONY: four-state
 four-state:
 	@mkdir -p $(FOUR_STATE_DIR)
-	$(FOUR_STATE_CMD) $(FOUR_STATE_DIR)/clean
-	@if $(FOUR_STATE_CMD) $(FOUR_STATE_DIR)/unreset tests/cases/four_state_unreset_offer.patch \
-	     > $(FOUR_STATE_DIR)/unreset.txt 2>&1; \
-	  then echo "four_state_unreset_offer: FAIL, the patched run passed"; exit 1; \
-	  else echo "four_state_unreset_offer: pass, the patched run failed"; fi
+	$(FOUR_STATE_CMD) $(FOUR_STATE_DIR)
 
-# A testbench run must fail on each deliberate bug that it was written to
-# show (case name and run)
-BENCH_CASES := bench_ready_ignores_wait:directed bench_evict_without_gap:directed \
-  bench_bubble_word_zero:directed bench_raw_block_only:directed bench_clear_block_only:directed \
-  bench_config_ignores_reply:backpressure
-BENCH_CASE_DIR := $(BUILD)/bench_cases
-.PHONY: bench-cases
-bench-cases:
-	@mkdir -p $(BENCH_CASE_DIR)
-	@pass=0; fail=0; \
-	for entry in $(BENCH_CASES); do \
-	  case=$${entry%%:*}; run=$${entry#*:}; \
-	  if $(BENCH_CASE_CMD) $(BENCH_CASE_DIR)/$$case $$run tests/cases/$$case.patch; \
-	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
-	done; \
-	echo "bench cases: $$pass passed, $$fail failed"; test $$fail -eq 0
-
-# Every testbench run with LANES = 4, and a four-lane bug that must fail them
+# Every testbench run with LANES = 4
 BENCH_LANES_DIR := $(BUILD)/bench_lanes
 .PHONY: bench-lanes
 bench-lanes:
 	@mkdir -p $(BENCH_LANES_DIR)
-	$(BENCH_LANES_CMD) $(BENCH_LANES_DIR)/four 4
-	@if $(BENCH_LANES_CMD) $(BENCH_LANES_DIR)/no_write_gap 4 tests/cases/lanes4_no_write_gap.patch \
-	     > $(BENCH_LANES_DIR)/no_write_gap.txt 2>&1; \
-	  then echo "lanes4_no_write_gap: FAIL, the patched runs passed"; exit 1; \
-	  else echo "lanes4_no_write_gap: pass, $$(grep -h "passed," $(BENCH_LANES_DIR)/no_write_gap.txt)"; fi
+	$(BENCH_LANES_CMD) $(BENCH_LANES_DIR) 4
 
 # Hand-off views of the final layout, under build/views
 VIEWS := build/views
@@ -548,7 +524,7 @@ final-checks: $(FINAL_DEF) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pg.v script
 # Sign-off from a clean build: every level to GDS and the views, the sign-off
 # command, then the own checks, each run whatever failed before it
 SIGNOFF_OUT ?= build/signoff_run
-SIGNOFF_STEPS := final-checks check-views scan-test equiv-final four-state check-lanes bench-lanes bench-cases
+SIGNOFF_STEPS := final-checks check-views pin-table scan-test equiv-final four-state check-lanes bench-lanes
 .PHONY: signoff signoff-run
 signoff:
 	rm -rf $(BUILD) $(VIEWS) $(SIGNOFF_OUT) build/signoff.log

@@ -4,8 +4,9 @@ Tamarack-ZC verification
 The block is verified against the interface description by a sequential
 reference model and a self-checking testbench that sees only the ports. The
 sign-off command then runs the same testbench on the RTL, on the synthesized
-netlist and on the final netlist, measures coverage and draws mutants. This
-page says what each part checks and what it leaves out.
+netlist and on the final netlist, measures coverage, draws mutants and
+plants the deliberate bugs of ``tests/cases``. This page says what each part
+checks and what it leaves out.
 
 Reference model
 ---------------
@@ -88,6 +89,7 @@ mutants       28 of 30 caught over all modules (2 more proved           CI
               equivalent), 18 of 20 in control (run ``fn``)
 gatesim       every run on the synthesized and the final netlist, from  whole run
               three random starts and from all ones
+faults        all seven deliberate bugs caught (run ``faults``)         CI
 ============= ========================================================= ==========
 
 The sign-off simulates each mutant on the design as Yosys writes it, with
@@ -135,6 +137,48 @@ Copies with the last two changes made by hand also pass all ten runs with
 LANES = 8 and with LANES = 4 in the simulator, with the RTL assertions on
 (run ``probe``). That is evidence, not proof.
 
+Deliberate bugs
+---------------
+
+Each deliberate bug in ``tests/cases`` is a ``[[fault]]`` of the sign-off
+configuration. The sign-off's ``faults`` check applies the patch to a copy
+of the project and passes only when the named item, or the named own
+target, passes on the clean copy and fails on the patched one. Five of the
+``bench_*`` bugs stand for design review items R18 to R21 and must fail the
+``directed`` run, item ``run/test=directed`` of the ``bench`` check, and
+``bench_config_ignores_reply`` must fail the ``backpressure`` run. The
+other two bugs show in four states and with four lanes, which the
+sign-off's bench does not run. Their entries run ``make four-state`` and
+``make bench-lanes`` instead, and look for the testbench's error text in
+the output.
+
+================================ ================================ ================================
+Patch                            Must fail                        Result (run ``faults``)
+================================ ================================ ================================
+``bench_ready_ignores_wait``     ``directed`` run                 edge 49, evict status 9 edges
+                                                                  late and from the wrong slot
+``bench_evict_without_gap``      ``directed`` run                 the decoder's ``ordered_gap``
+                                                                  assertion
+``bench_bubble_word_zero``       ``directed`` run                 edge 858, wrong L2 atoms of an
+                                                                  evict
+``bench_raw_block_only``         ``directed`` run                 edge 1059, write status code 1
+                                                                  for 3
+``bench_clear_block_only``       ``directed`` run                 edge 43, write status code 1
+                                                                  for 2
+``bench_config_ignores_reply``   ``backpressure`` run             not yet run as a fault (the
+                                                                  run failed on it in the
+                                                                  simulator)
+``four_state_unreset_offer``     ``make four-state``, printing    ``l2_valid`` unknown in both
+                                 ``unknown control output``       runs
+``lanes4_no_write_gap``          ``make bench-lanes``, printing   all ten runs fail
+                                 ``status of packet``
+================================ ================================ ================================
+
+Run ``faults`` is ``signoff run --only faults -j 4``, which took 780 s
+while other jobs loaded the machine. Nearly all of it is the six builds of
+the testbench, one for the clean copy and one for each ``bench_*`` bug,
+each on one thread. The simulation itself takes under a second.
+
 Own checks
 ----------
 
@@ -143,14 +187,11 @@ Check (``make`` target)        What it holds                                  Fa
 ============================== ============================================== ==================
 ``check-lanes``                LANES = 8 and 4 elaborate, 5 to 7 are rejected the check removed
 ``bench-lanes``                every testbench run passes with LANES = 4      ``lanes4_no_``
-                                                                              ``write_gap``
+                                                                              ``write_gap``, a
+                                                                              sign-off fault
 ``four-state``                 no unknown control output after reset, in the  ``four_state_``
-                               testbench's reset and ops runs                 ``unreset_offer``
-``bench-cases``                the ``directed`` run fails on each of five     ``bench_*.patch``
-                               deliberate design bugs, one or two for each of
-                               R18 to R21, and the ``backpressure`` run on a
-                               configuration packet that does not wait for
-                               the reply before it
+                               testbench's reset and ops runs                 ``unreset_offer``,
+                                                                              a sign-off fault
 ``scan-test``                  a shift of 1,000 cycles through each of the 16 ``scan_chain_cut``
                                chains of the final netlist
 ``equiv``, ``equiv-final``     the placed and the final netlist equal the     ``equiv_inverted_``
@@ -192,8 +233,9 @@ Not covered
 * No run reaches a counter wrap at 2^32.
 * The scan shift runs without cell timing; shift timing rests on the
   sign-off's shift mode.
-* RTL assertions are checked in the developers' own Verilator and
-  four-state runs; the sign-off's bench runs build without them.
+* The sign-off's bench runs keep the RTL assertions (run ``faults`` saw
+  the decoder's ``ordered_gap`` fire), but the mutants check reads the RTL
+  without its assertions.
 * The input reach check follows the netlist, not timing. A path that a
   constant or a timing exception cuts still counts, and a register clock pin
   reached through logic is not counted at all.

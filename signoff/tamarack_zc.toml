@@ -27,3 +27,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan, with the clock gates' test enables moved to scan_en, and stitched by location after global placement into 16 chains whose ends replace the RTL's ties on scan_out"
+
+# Deliberate bugs that the directed run was written to catch (R18 to R21)
+[[fault]]
+patch = "tests/cases/bench_ready_ignores_wait.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+patch = "tests/cases/bench_evict_without_gap.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+patch = "tests/cases/bench_bubble_word_zero.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+patch = "tests/cases/bench_raw_block_only.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+patch = "tests/cases/bench_clear_block_only.patch"
+fails = "bench:run/test=directed"
+
+# A configuration packet that moves on before the earlier reply reaches the
+# packer, which the backpressure run's configuration stall was written to show
+[[fault]]
+patch = "tests/cases/bench_config_ignores_reply.patch"
+fails = "bench:run/test=backpressure"
+
+# Deliberate bugs that show only in four states or with four lanes, which
+# the bench check does not run
+[[fault]]
+name = "four_state_unreset_offer"
+patch = "tests/cases/four_state_unreset_offer.patch"
+command = "make four-state"
+says = "unknown control output"
+
+[[fault]]
+name = "lanes4_no_write_gap"
+patch = "tests/cases/lanes4_no_write_gap.patch"
+command = "make bench-lanes"
+says = "status of packet"
