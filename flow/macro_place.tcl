@@ -31,6 +31,28 @@ proc macro_size {inst} {
   return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
 
+# Step the west column east by whole sites until an M3 track crosses the
+# files' pins, which are 24 nm wide at the west edge. The column's nets come
+# from the logic on the low layers and reach the pins through M3. With the
+# pins between two M3 tracks, detailed routing left 678 violations along
+# the column's west edge (record Outline and input registers).
+proc align_to_m3 {x inst} {
+  set block [ord::get_db_block]
+  set pin_box [lindex [[lindex [[[$inst getMaster] findMTerm wclk] getMPins] 0] getGeometry] 0]
+  set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M3]] getGridX]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  set x [dbu [snap $x 0.054]]
+  for {set step 0} {$step < 40} {incr step} {
+    set pin_ux [expr {$x + [$pin_box xMax]}]
+    if {$origin + (($pin_ux - $origin) / $pitch) * $pitch >= $x + [$pin_box xMin]} {
+      return [microns $x]
+    }
+    incr x [dbu 0.054]
+  }
+  utl::error FLW 925 "no site within 40 of x = [microns $x] um puts an M3 track through the file pins"
+}
+
 # Place one column from north to south with even gaps, pins facing west
 proc place_column {stores x} {
   lassign [core_box] core_lx core_ly core_ux core_uy
@@ -100,6 +122,7 @@ if {$arrangement eq "columns"} {
   set macro_width [lindex [macro_size [dict get $::macros "sample 0 0"]] 0]
   set east_x [expr {$band_east - $macro_width}]
   set west_x [expr {$east_x - $channel - $macro_width}]
+  set west_x [align_to_m3 $west_x [dict get $::macros "sample 0 0"]]
   place_column {"sample 0 0" "plane 0" "plane 1" "plane 2" "sample 1 0"} $west_x
   place_column {"sample 0 1" "sample 0 2" "selector" "sample 1 1" "sample 1 2"} $east_x
 } elseif {$arrangement eq "ladder"} {
