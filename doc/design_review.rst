@@ -8,7 +8,8 @@ it. Rows R14 to R17 record changes made later, while the specification was
 written and the block laid out, which went through the same review. Rows
 R18 to R21 come from a second reading of the plan. Each held for the plan,
 and the design as built already handled each, which the ``directed`` run
-shows; no design change followed. Test names are runs of the testbench
+shows; no design change followed. Rows R22 to R27 come from a review of the
+landed layout, flow and checks, each with a fix. Test names are runs of the testbench
 (``+test=NAME``). A run that is not yet written or not yet passing is named as
 such in the last column.
 
@@ -240,3 +241,54 @@ such in the last column.
      - ``directed`` (the A and B tiles, and tiles with clear samples left
        only in blocks 0 and 4), ``bench_raw_block_only`` and
        ``bench_clear_block_only``.
+   * - R22
+     - The die was 118.41 by 175.46 um, 1.482 tall to 1 wide. The core was
+       1.5 : 1, but the level above reserves the die.
+     - medium
+     - The specification derives a die of 2,170 sites by 651 rows (117.18
+       by 175.77 um), exactly 1.5 : 1, from the first synthesis at 48%.
+     - The floorplan check in CI, and ``floorplan_die_ratio``.
+   * - R23
+     - ``dw_mask[0]`` reached its register 116 um from the pin, and 13 more
+       inputs lay over 30 um from their first cell, ``l2_ready`` 159 um from
+       clock gates that it enables. Their hold rested on an extra margin
+       derived from one path.
+     - medium
+     - Every register, clock gate and register-file pin that an input
+       reaches through logic is placed beside the pin and held there. The
+       mask pins join the control group. The extra margin is gone.
+     - ``check_input_reach`` in the final checks (12 um), and
+       ``input_reach_moved_pin``.
+   * - R24
+     - Global routing ended one track over on one gcell edge before
+       detailed routing.
+     - low
+     - The evictor's band is wider and M6 keeps 10%. At the new outline the
+       layout still ends one track over on one edge, with free tracks, and
+       detailed routing ends clean.
+     - Record Outline and input registers. Open in ``signoff/pending``.
+   * - R25
+     - With the reply count of the decoder cleared outside reset, a
+       configuration packet moved on before the earlier reply reached the
+       packer. Only an RTL assertion could see it, and the mutant runs have
+       none.
+     - medium
+     - Every testbench run checks at the ports that a configuration packet
+       moving on leaves no more earlier atoms or replies owed than the skid
+       buffer holds, and ``backpressure`` stalls configuration packets with
+       a reset among them.
+     - ``backpressure``, the mutant run, and ``bench_config_ignores_reply``.
+   * - R26
+     - The deliberate bugs ran under an own script, so the sign-off's
+       ``faults`` check was N/A.
+     - low
+     - Each is a ``[[fault]]`` of the sign-off configuration.
+     - ``faults`` in CI and in the whole sign-off.
+   * - R27
+     - The integration notes said that the port budgets leave most of each
+       cycle to the level above. With 400 ps of input delay the level above
+       has 40%.
+     - low
+     - The notes give each budget and the level above's share, and the die,
+       pins and M7 bands of the final layout.
+     - ``make pin-table``.

@@ -261,7 +261,12 @@ x (um)          Contents
 =============== =========================================================
 
 The x positions above are on a plan 115 um wide, scaled to the core's
-width. The evictor has more registers than the matcher in a band less than
+width. The ten files stand in two columns of five, pins facing west: sample
+group 0 north and group 1 south, the three plane files in the west column
+next to the matcher, the selector file in the east column. The files' pins
+are 24 nm squares on M4 at their west edge, and the west column, whose nets
+come from the logic on the low layers, steps east by whole sites until an M3
+track crosses them. The evictor has more registers than the matcher in a band less than
 half as wide, and the plane files' read nets cross its band on their way to
 the matcher, so its band was widened from 16 to 20 um when global routing
 overflowed there (record Outline and input registers).
@@ -273,14 +278,18 @@ Each input's registers lie beside its pin, so that no unregistered input
 wire is long and hold at the inputs does not rest on a wire estimate. Every
 register, clock gate or register file that an input reaches through
 combinational cells and buffers alone (at a D, SI, SE or ENA pin, or a
-macro's input pin) must lie within 10 um of the input's pin on the final
+macro's input pin) must lie within 12 um of the input's pin on the final
 layout. The distance is the Manhattan distance from the centre of the
 input's pin to the reached pin. The placement script puts these cells on
 free sites beside the pin before global placement and holds them there
-until detailed routing. The busiest group, the plane and the control fields
-in the middle of the west edge, has about 115 pins in 16.5 um, and its
-cells fit within eight rows and 5.4 um of their pins, so 10 um leaves room
-for legalization.
+until detailed routing. It starts 0.5 um inside the west edge of the core
+and 2 um inside the east edge, so that a cell's pin lies at most 4 um in
+from the port's pin, and looks up to 5.4 um along the row and eight rows
+(2.16 um) up and down for a free site, which keeps every reached pin within
+12 um. The
+busiest group, the plane and the control fields in the middle of the west
+edge, has about 115 pins in 16.5 um, and ``dw_valid`` and ``l2_ready`` each
+enable 40 or more clock gates, which all fit inside that window.
 
 ``dw_valid`` and ``l2_ready`` enable the clock gates of the port registers
 along their edges. Those clock gates stand beside the pin too, and their

@@ -39,17 +39,21 @@ if {[dict size $gates] != 20} {
   utl::error FLW 971 "expected 20 register-file clock gates, found [dict size $gates]"
 }
 
-# Hold the bit-slice registers on their sites through the tree and the
-# repair after it. Left free on the first stitched layout, they moved up to
-# 4 um when the tree was legalized and 18 um in the repair.
-set sites [open $::env(RESULTS_DIR)/bit_slice_sites.tsv]
+# Hold the bit-slice registers and the input registers and clock gates on
+# their sites through the tree and the repair after it. Left free on the
+# first stitched layout, slice registers moved up to 4 um when the tree was
+# legalized and 18 um in the repair, and the tree builder moved the clock
+# gates that dw_valid and l2_ready enable up to 80 um, to their registers.
 set held 0
-while {[gets $sites line] >= 0} {
-  set inst [$block findInst [lindex [split $line \t] 0]]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus FIRM
-    incr held
+foreach file {bit_slice_sites.tsv port_register_sites.tsv} {
+  set sites [open $::env(RESULTS_DIR)/$file]
+  while {[gets $sites line] >= 0} {
+    set inst [$block findInst [lindex [split $line \t] 0]]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
   }
+  close $sites
 }
-close $sites
-puts "Clock tree setup: $held bit-slice registers held on their sites"
+puts "Clock tree setup: $held bit-slice and input registers held on their sites"

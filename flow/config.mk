@@ -28,9 +28,10 @@ export CORE_AREA = 2.16 2.16 115.02 173.61
 
 # Every register, clock gate or register file that an input reaches through
 # logic alone lies within INPUT_REACH um of its pin, where the placement
-# holds it. scan_en, the shift enable of every scan flip-flop and clock
+# holds it: at most 4 um in from the pin, 5.4 um along the row and eight
+# rows away. scan_en, the shift enable of every scan flip-flop and clock
 # gate, is left to its buffer tree and has no bound.
-export INPUT_REACH = 10
+export INPUT_REACH = 12
 export INPUT_REACH_EXCEPTIONS = scan_en:none
 export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/floorplan.tcl
 
@@ -79,10 +80,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/clock_tree_finish.tcl
 export LAYOUT_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
-# Repair hold to 13 ps at both corners. Routing took about 4 ps from
+# Repair hold to 14 ps at both corners. Routing took up to 3.6 ps from
 # register paths near the margin, and the block must keep 10 ps at FF,
-# since flat timing at the top reads hold 4 to 6 ps worse.
-export HOLD_SLACK_MARGIN = 13
+# since flat timing at the top reads hold 4 to 6 ps worse. At 13 ps the
+# skid buffer's scan inputs came to 9.9 ps once the clock gates that
+# l2_ready enables stood beside its pin.
+export HOLD_SLACK_MARGIN = 14
 
 # Repair slew to 20% under the limits: on the routed wires the first
 # layout's repaired nets came up to 16 ps over the 320 ps of the slow corner
