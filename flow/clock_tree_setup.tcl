@@ -1,5 +1,7 @@
 # Clock tree setup
 
+source $::env(LAYOUT_SCRIPTS)/plan.tcl
+
 # Estimate clock wires as M5, which the upper levels of the tree take
 set_wire_rc -clock -layer M5
 
@@ -44,16 +46,5 @@ if {[dict size $gates] != 20} {
 # first stitched layout, slice registers moved up to 4 um when the tree was
 # legalized and 18 um in the repair, and the tree builder moved the clock
 # gates that dw_valid and l2_ready enable up to 80 um, to their registers.
-set held 0
-foreach file {bit_slice_sites.tsv port_register_sites.tsv} {
-  set sites [open $::env(RESULTS_DIR)/$file]
-  while {[gets $sites line] >= 0} {
-    set inst [$block findInst [lindex [split $line \t] 0]]
-    if {$inst ne "NULL"} {
-      $inst setPlacementStatus FIRM
-      incr held
-    }
-  }
-  close $sites
-}
+set held [set_site_status FIRM]
 puts "Clock tree setup: $held bit-slice and input registers held on their sites"

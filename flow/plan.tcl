@@ -41,3 +41,23 @@ proc m5_straps {} {
   set origin [microns [lindex $tracks 0]]
   return [list [expr {$origin + 34 * $pitch}] [expr {96 * $pitch}]]
 }
+
+# Set the placement status of the registers that the placement scripts put
+# on sites of their own, the bit slices and the input registers, and return
+# their count
+proc set_site_status {status} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach file {bit_slice_sites.tsv port_register_sites.tsv} {
+    set sites [open $::env(RESULTS_DIR)/$file]
+    while {[gets $sites line] >= 0} {
+      set inst [$block findInst [lindex [split $line \t] 0]]
+      if {$inst ne "NULL"} {
+        $inst setPlacementStatus $status
+        incr count
+      }
+    }
+    close $sites
+  }
+  return $count
+}
