@@ -7,11 +7,11 @@ level above it and what it guarantees. The behaviour at the ports is in the
 interface description, and the block's plan is in the specification.
 
 The outline, pin, supply and band tables are the output of ``make pin-table``
-on the final layout of run ``PIN_TABLE_RUN``. The target writes them to
+on the final layout of run ``signoff_outline``, the whole sign-off of the
+layout built from commit ``22fdf1d``. The target writes them to
 ``build/views/pins.rst`` and fails until this page holds the same tables.
-The other figures come from the final layout of the build of commit
-``514a9c8``, which run ``views`` also used, unless the text names another
-run.
+The other figures come from that run and its flow report, unless the text
+names another run.
 
 Outline and orientation
 -----------------------
@@ -19,14 +19,14 @@ Outline and orientation
 ============= ===========================================================
 Item          Value
 ============= ===========================================================
-die           118.410 by 175.460 um, lower left corner at (0.000, 0.000)
-core          (2.160, 2.160) to (116.208, 173.070), 114.048 by 170.910 um
+die           117.180 by 175.770 um, lower left corner at (0.000, 0.000)
+core          (2.160, 2.160) to (115.020, 173.610), 112.860 by 171.450 um
 signal pins   639 of 0.240 by 0.024 um on M4
 on tracks     639 pin centres on a track of their layer
 M4 tracks     y from 0.012 um, pitch 0.048 um
-M4 tracks, MX y from 0.056 um
+M4 tracks, MX y from 0.030 um
 M7 tracks     x from 0.016 um, pitch 0.064 um
-M7 tracks, MY x from 0.058 um
+M7 tracks, MY x from 0.044 um
 ============= ===========================================================
 
 Positions on this page, in the abstract and in the GDS are measured from
@@ -70,31 +70,31 @@ west edge and the L2 crossbar port the east edge.
 =========== ===================== ========= ==== ===== ====== ======= ===== ======
 Interface   Ports                 Direction Edge Layer y from y to    Pitch Groups
 =========== ===================== ========= ==== ===== ====== ======= ===== ======
-depth write ``dw_depth[191:0]``   input     west M4    11.388 164.268 0.144 8
-depth write ``dw_mask[7:0]``      input     west M4    11.244 160.812 --    8
-depth write ``dw_plane_z[31:0]``  input     west M4    89.772 94.236  0.144 1
-depth write ``dw_op[1:0]``        input     west M4    89.484 89.628  0.144 1
-depth write ``dw_valid``          input     west M4    89.340 89.340  --    1
-depth write ``dw_ready``          output    west M4    89.196 89.196  --    1
-depth write ``dw_slot[4:0]``      input     west M4    88.188 88.764  0.144 1
-depth write ``dw_block[2:0]``     input     west M4    87.756 88.044  0.144 1
-depth write ``dw_plane_dx[27:0]`` input     west M4    83.580 87.468  0.144 1
-depth write ``dw_plane_dy[27:0]`` input     west M4    79.548 83.436  0.144 1
-L2 atoms    ``l2_data[255:0]``    output    east M4    10.764 164.748 0.144 8
-L2 atoms    ``l2_valid``          output    east M4    91.020 91.020  --    1
-L2 atoms    ``l2_ready``          input     east M4    90.876 90.876  --    1
-L2 atoms    ``l2_last``           output    east M4    90.732 90.732  --    1
-L2 atoms    ``l2_reply``          output    east M4    90.588 90.588  --    1
-L2 atoms    ``l2_atom[2:0]``      output    east M4    90.156 90.444  0.144 1
-L2 atoms    ``l2_tile[31:0]``     output    east M4    85.548 90.012  0.144 1
-status      ``st_valid``          output    east M4    85.404 85.404  --    1
-status      ``st_slot[4:0]``      output    east M4    84.684 85.260  0.144 1
-status      ``st_code[2:0]``      output    east M4    84.252 84.540  0.144 1
-clock       ``clk``               input     west M4    87.612 87.612  --    1
-reset       ``rst_n``             input     west M4    89.052 89.052  --    1
-scan        ``scan_in[15:0]``     input     west M4    10.956 160.668 0.144 8
-scan        ``scan_out[15:0]``    output    east M4    10.476 160.140 0.144 8
-scan        ``scan_en``           input     west M4    88.908 88.908  --    1
+depth write ``dw_depth[191:0]``   input     west M4    11.340 164.700 0.144 8
+depth write ``dw_plane_z[31:0]``  input     west M4    91.212 95.676  0.144 1
+depth write ``dw_op[1:0]``        input     west M4    90.924 91.068  0.144 1
+depth write ``dw_valid``          input     west M4    90.780 90.780  --    1
+depth write ``dw_ready``          output    west M4    90.636 90.636  --    1
+depth write ``dw_slot[4:0]``      input     west M4    89.628 90.204  0.144 1
+depth write ``dw_block[2:0]``     input     west M4    89.196 89.484  0.144 1
+depth write ``dw_mask[7:0]``      input     west M4    88.044 89.052  0.144 1
+depth write ``dw_plane_dx[27:0]`` input     west M4    83.868 87.756  0.144 1
+depth write ``dw_plane_dy[27:0]`` input     west M4    79.836 83.724  0.144 1
+L2 atoms    ``l2_data[255:0]``    output    east M4    10.764 165.276 0.144 8
+L2 atoms    ``l2_valid``          output    east M4    91.260 91.260  --    1
+L2 atoms    ``l2_ready``          input     east M4    91.116 91.116  --    1
+L2 atoms    ``l2_last``           output    east M4    90.972 90.972  --    1
+L2 atoms    ``l2_reply``          output    east M4    90.828 90.828  --    1
+L2 atoms    ``l2_atom[2:0]``      output    east M4    90.396 90.684  0.144 1
+L2 atoms    ``l2_tile[31:0]``     output    east M4    85.788 90.252  0.144 1
+status      ``st_valid``          output    east M4    85.644 85.644  --    1
+status      ``st_slot[4:0]``      output    east M4    84.924 85.500  0.144 1
+status      ``st_code[2:0]``      output    east M4    84.492 84.780  0.144 1
+clock       ``clk``               input     west M4    87.900 87.900  --    1
+reset       ``rst_n``             input     west M4    90.492 90.492  --    1
+scan        ``scan_in[15:0]``     input     west M4    11.052 161.244 0.144 8
+scan        ``scan_out[15:0]``    output    east M4    10.476 160.668 0.144 8
+scan        ``scan_en``           input     west M4    90.348 90.348  --    1
 =========== ===================== ========= ==== ===== ====== ======= ===== ======
 
 Supply and static drop
@@ -106,8 +106,8 @@ height. Connect every strap to your grid.
 ======= ===== ========= ====== ===== ====== ============ =========== ================
 Port    Layer Direction Straps Width Pitch  First centre Last centre Length
 ======= ===== ========= ====== ===== ====== ============ =========== ================
-``VDD`` M9    vertical  9      1.600 12.288 16.280       114.584     2.151 to 173.079
-``VSS`` M9    vertical  9      1.600 12.288 13.680       111.984     2.151 to 173.079
+``VDD`` M9    vertical  9      1.600 12.288 16.280       114.584     2.151 to 173.619
+``VSS`` M9    vertical  9      1.600 12.288 13.680       111.984     2.151 to 173.619
 ======= ===== ========= ====== ===== ====== ============ =========== ================
 
 The specification allows a static drop of 3% on each rail. The block's own
@@ -120,11 +120,11 @@ level above, from your supply to the straps::
 Rail Drop inside block  Share of the level
                         above
 ==== ================== ===================
-VDD  2.31% (16.1 mV)    0.69% (4.9 mV)
-VSS  2.08% (14.5 mV)    0.92% (6.5 mV)
+VDD  2.49% (17.4 mV)    0.51% (3.6 mV)
+VSS  2.13% (14.9 mV)    0.87% (6.1 mV)
 ==== ================== ===================
 
-The drop inside the block comes from the sign-off of run ``signoff_margins``,
+The drop inside the block comes from the sign-off of run ``signoff_outline``,
 on the activity of the testbench workload with 2 mW added to each register
 file. The percentages are of 0.70 V. The block drew 60.9 mW on that
 workload, so 16 instances draw about 0.97 W.
@@ -140,10 +140,10 @@ constraints' ``BUFx4_ASAP7_75t_L`` driver on it.
 =================================== ========= =========
 Figure (routed report)              SS        FF
 =================================== ========= =========
-mean arrival at the registers       238.4 ps  142.9 ps
-port registers, farthest from mean  10.7 ps   8.5 ps
-register-file lead on the mean      51.7 ps   21.3 ps
-``clk`` pin capacitance (Liberty)   7.36 fF   8.28 fF
+mean arrival at the registers       246.6 ps  145.6 ps
+port registers, farthest from mean  15.0 ps   13.6 ps
+register-file lead on the mean      46.2 ps   19.1 ps
+``clk`` pin capacitance (Liberty)   8.19 fF   8.88 fF
 =================================== ========= =========
 
 The registers on port paths must stay within 30 ps of the mean, which keeps
@@ -153,7 +153,7 @@ paths and their 50 ps hold. Both the skew and the lead are inside the macro
 and need nothing from you.
 
 The Liberty views give the tree as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of ``clk`` (149 to 292 ps at SS over the slew
+``max_clock_tree_path`` arcs of ``clk`` (157 to 317 ps at SS over the slew
 range), so a tree builder that reads them can balance the macro's registers
 with yours.
 
@@ -180,16 +180,16 @@ The depth-test unit has 40% of each cycle on ``dw_*``, the L2 link is split
 evenly, and the status cache has 45% on ``st_*``.
 
 Because the delays count from the registers' clock rather than from the
-pin, an input with a 400 ps budget may reach its pin up to 638 ps after the
-edge at the ``clk`` pin at SS (400 ps plus the 238.4 ps insertion delay).
+pin, an input with a 400 ps budget may reach its pin up to 647 ps after the
+edge at the ``clk`` pin at SS (400 ps plus the 246.6 ps insertion delay).
 The minimum port delays are 0, so an input must not change before the clock
 reaches the block's registers. The hold arcs of the FF view ask ``dw_valid``
-to stay stable 62 to 115 ps after the edge at the ``clk`` pin, depending on
+to stay stable 50 to 111 ps after the edge at the ``clk`` pin, depending on
 the slews.
 
 Plan the level above to the budgets. The Liberty views hold the block as it
 was built, and on most ports it needs less than its share (the SS view asks
-``dw_valid`` to be set up only 61 to 161 ps before the edge at the ``clk``
+``dw_valid`` to be set up at most 93 ps before the edge at the ``clk``
 pin). Timing with the views therefore shows slack at the ports that a later
 layout of the block need not keep.
 
@@ -200,7 +200,7 @@ Hold margin for flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every path of the block, ports included, keeps at least 10 ps of hold slack
-at FF (10.2 ps in run ``signoff_margins``, 10.5 ps in the routed report).
+at FF (11.3 ps in run ``signoff_outline``, 10.4 ps in the routed report).
 The margin is there for flat timing at the level above, which the
 specification expects to read hold 4 to 6 ps worse than the block alone.
 Your own hold fixing must not count on more than these 10 ps. A flat run
@@ -300,7 +300,7 @@ Band x from  x to    Width Tracks
 16   98.288  100.336 2.048 32
 17   104.432 106.480 2.048 32
 18   110.576 112.624 2.048 32
-19   116.720 118.410 1.690 26
+19   116.720 117.180 0.460 7
 ==== ======= ======= ===== ======
 
 Views
@@ -420,13 +420,11 @@ Every arc must agree within 5 ps, and the ``clk`` capacitance within 1% or
 block and the SS view agreed within 0.05 ps on every input arc and within
 0.8 ps on every output arc, whose loads fall between the table's points. At
 the slews that the ``BUFx4_ASAP7_75t_L`` drivers give, the input arcs
-differ by up to 3.4 ps at SS and 1.5 ps at FF. The largest differences are
-on ``dw_mask[0]`` to ``dw_mask[2]``, whose farthest cells lie 116 to 72 um
-from their pins. They also appear with an ideal ramp at the port: at 20 ps,
-a point of the table, the setup arcs of these bits differed by 2.0 ps, and
-their cause was not found. The hold arcs of these bits read up to 3.0 ps
-below the block's at SS, which is optimistic, so keep that within your hold
-margin.
+differed by up to 3.4 ps at SS and 1.5 ps at FF in that run, most on
+``dw_mask[0]`` to ``dw_mask[2]``, whose farthest cells then lay 116 to 72 um
+from their pins, and the cause was not found. With every input's registers
+beside its pin (run ``signoff_outline``), the largest difference of any arc
+is 1.1 ps at SS and 0.4 ps at FF.
 
 The faults that the check must show are larger than 5 ps. Hold uncertainty
 left in an arc moves it by 8 ps, and derates left out of the setup and hold

@@ -86,10 +86,11 @@ Check         Result on the current RTL                                 Where
 bench         all ten runs pass                                         CI
 coverage      100% of lines and branches                                CI
 mutants       28 of 30 caught over all modules (2 more proved           CI
-              equivalent), 18 of 20 in control (run ``fn``)
+              equivalent), 18 of 20 in control (run ``fn``, and CI of
+              ``e15188f``)
 gatesim       every run on the synthesized and the final netlist, from  whole run
               three random starts and from all ones
-faults        all seven deliberate bugs caught (run ``faults``)         CI
+faults        all eight deliberate bugs caught (CI of ``e15188f``)      CI
 ============= ========================================================= ==========
 
 The sign-off simulates each mutant on the design as Yosys writes it, with
@@ -153,10 +154,11 @@ sign-off's bench does not run. Their entries run ``make four-state`` and
 the output.
 
 ================================ ================================ ================================
-Patch                            Must fail                        Result (run ``faults``)
+Patch                            Must fail                        Result (CI of ``e15188f``)
 ================================ ================================ ================================
-``bench_ready_ignores_wait``     ``directed`` run                 edge 49, evict status 9 edges
-                                                                  late and from the wrong slot
+``bench_ready_ignores_wait``     ``directed`` run                 edge 39, a configuration packet
+                                                                  moved on with 6 earlier atoms
+                                                                  or replies owed
 ``bench_evict_without_gap``      ``directed`` run                 the decoder's ``ordered_gap``
                                                                   assertion
 ``bench_bubble_word_zero``       ``directed`` run                 edge 858, wrong L2 atoms of an
@@ -165,19 +167,20 @@ Patch                            Must fail                        Result (run ``
                                                                   for 3
 ``bench_clear_block_only``       ``directed`` run                 edge 43, write status code 1
                                                                   for 2
-``bench_config_ignores_reply``   ``backpressure`` run             not yet run as a fault (the
-                                                                  run failed on it in the
-                                                                  simulator)
+``bench_config_ignores_reply``   ``backpressure`` run             edge 278, a configuration packet
+                                                                  moved on with 3 earlier atoms
+                                                                  or replies owed
 ``four_state_unreset_offer``     ``make four-state``, printing    ``l2_valid`` unknown in both
                                  ``unknown control output``       runs
 ``lanes4_no_write_gap``          ``make bench-lanes``, printing   all ten runs fail
                                  ``status of packet``
 ================================ ================================ ================================
 
-Run ``faults`` is ``signoff run --only faults -j 4``, which took 780 s
-while other jobs loaded the machine. Nearly all of it is the six builds of
-the testbench, one for the clean copy and one for each ``bench_*`` bug,
-each on one thread. The simulation itself takes under a second.
+The faults check took 287 s in the CI run of commit ``e15188f``, beside
+the mutants check on four threads, and 780 s alone in an earlier run on a
+loaded machine (run ``faults``). Nearly all of it is the builds of the
+testbench, one for the clean copy and one for each ``bench_*`` bug, each on
+one thread. The simulation itself takes under a second.
 
 Own checks
 ----------

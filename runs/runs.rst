@@ -54,6 +54,17 @@ setup repair                 setup repair after placement's sizing      WNS from
 ``views``                    views rebuilt with a netlist with supply   every arc within 3.4 ps at SS and 1.5 ps
                              pins, and each Liberty view compared with  at FF; output arcs carry no derate
                              the block's own timing                     (record: Timing views against the block)
+``outline_inputs``           die of 1.5 : 1, input registers and clock  overflow before detailed routing 7 to 0
+                             gates held beside their pins, wider        tracks; detailed routing 678 violations
+                             evictor band, M6 reserve 10%               at the west column's pins (record:
+                                                                        Outline and input registers)
+``pin_tracks``               west file column stepped to an M3 track    detailed routing 0 violations, overflow
+                             through its pins, clock gates held         1 track; hold at FF 9.9 ps at 13 ps of
+                             through the tree, hold repaired to 14 ps   repair, 10.4 ps at 14 ps (record:
+                                                                        Outline and input registers)
+``signoff_outline``          whole sign-off of the ``pin_tracks``       PASS with ``--record``; setup 35.2 ps,
+                             layout, then ``make signoff`` from a       hold 11.3 ps, drop 2.49% / 2.13%
+                             clean clone                                (record: Outline and input registers)
 ============================ ========================================== ===========================================
 
 Figures by run
@@ -78,4 +89,7 @@ routed            sign-off     +48.0     0         +6.0      199        121   8,
 signoff_first     sign-off     +47.5     0         +3.9      6          0     8,679.9
 margins           sign-off     +51.0     0         +10.2     1          --    --
 signoff_margins   sign-off     +51.0     0         +10.2     1          0     8,697.2
+outline_inputs    global route +27.8     --        --        0          --    --
+pin_tracks        routed       +32.9     0         +10.4     1          0     8,888.7
+signoff_outline   sign-off     +35.2     0         +11.3     1          0     8,795.8
 ================= ============ ========= ========= ========= ========== ===== ===========
