@@ -242,3 +242,9 @@ output setup slack. The final checks, the timing view check (every arc within
 
 Not run or not checked here: the figures of the A and D runs before A7 come
 from global routing alone, without detailed routing.
+
+``make signoff`` in a clean clone of commit ``f796e29``, which adds only
+documents and the record to ``22fdf1d``, rebuilt the same layout and gave
+SIGNOFF PASS with 29 checks passed, the record's 17 figures among them, and
+all eight own scripts passed (final checks, view check, pin table, scan
+shift, final equivalence, four-state, lane check, four-lane runs).

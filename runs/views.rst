@@ -152,3 +152,29 @@ Not checked
 * The failure cases run against the SS view only.
 * The supply netlist was counted, not simulated or compared with the
   layout. The SPEF and SDC views were rebuilt but not checked here.
+
+At the new outline
+------------------
+
+On the layout of run ``signoff_outline`` (commit ``22fdf1d``), ``make
+views``, ``make check-views`` and ``make final-checks`` ran again. Every
+view was rebuilt, and the comparison now finds every arc within 1.1 ps at
+SS and 0.4 ps at FF, since every input's registers lie beside its pin and
+the drift of ``dw_mask[0]`` to ``dw_mask[2]`` is gone:
+
+.. code-block:: text
+
+   Timing view check ss: clk capacitance 8.189 fF in the view, 8.189 fF in the block
+     dw_mask      input      8  -29.4 / -29.3 (-0.2)         151.1 / 150.9 (+0.3)
+     l2_data      output   256  447.0 / 446.2 (+0.8)         362.5 / 362.5 (+0.3)
+     st_code      output     3  559.0 / 558.1 (+1.1)         478.6 / 478.4 (-0.2)
+   Timing view check ss: 2548 arcs compared, 0 faults
+   Timing view check ff: clk capacitance 8.878 fF in the view, 8.878 fF in the block
+   Timing view check ff: 2548 arcs compared, 0 faults
+   Abstract: tamarack_zc 117.180 x 175.770 um, 319 pins on the west edge, 320 on the east edge, 2 supply pins
+   Abstract: supply netlist with 53554 cells, supply pins tied 53554 on VDD, 53554 on VSS
+   Abstract check: 0 faults
+
+Both failure cases failed the check as they must, and the final checks
+passed 19 of 19. As before, no port's worst path starts or ends at a
+register file, so no compared arc rests on the files' typical-only model.
