@@ -336,8 +336,8 @@ The register files draw their Liberty power plus the 2 mW that sign-off adds
 to each. On the core straps alone, one 0.12 um strap carried a whole file's
 current and the static drop reached 4.1%. With the files' own straps and a
 stack at every M8 strap it was 1.5% on VDD and 1.3% on VSS (run
-``signoff_first``), and with the stacks thinned it is 2.3% on VDD and 2.1%
-on VSS (run ``margins``), under the 3% limit.
+``signoff_first``), and with the stacks thinned it is 2.5% on VDD and 2.1%
+on VSS at the 1.5 : 1 outline (run ``signoff_outline``), under the 3% limit.
 
 Budgets
 -------

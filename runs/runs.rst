@@ -65,6 +65,8 @@ setup repair                 setup repair after placement's sizing      WNS from
 ``signoff_outline``          whole sign-off of the ``pin_tracks``       PASS with ``--record``; setup 35.2 ps,
                              layout, then ``make signoff`` from a       hold 11.3 ps, drop 2.49% / 2.13%
                              clean clone                                (record: Outline and input registers)
+``release_1_0``              ``make signoff`` and ``signoff run         both PASS on commit ``08f4949``, tagged
+                             --release`` from clean clones              ``v1.0`` (record: Release 1.0)
 ============================ ========================================== ===========================================
 
 Figures by run
