@@ -521,6 +521,31 @@ final-checks: $(FINAL_DEF) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pg.v script
 	awk '{ printf "%-28s %s\n", $$1, $$2 } $$2 == "PASS" { pass++ } $$2 != "PASS" { fail++ } \
 	  END { printf "%d passed, %d failed\n", pass, fail; exit fail > 0 }' $(FINAL_CHECK_DIR)/results.txt
 
+# Power and cell accounting of the final layout, with the power and activity
+# of a sign-off run of that layout (SIGNOFF_OUT), then its failure case. It
+# reads what is built and builds nothing, so run it after the sign-off run.
+ACCOUNT_DB ?= $(RESULTS)/6_final.odb
+ACCOUNT_NETLIST ?= $(SYNTH_NETLIST)
+ACCOUNT_DIR := $(FINAL_DIR)/account
+.PHONY: account
+account:
+	@mkdir -p $(ACCOUNT_DIR)
+	IN_DB=$(ACCOUNT_DB) OUT_TSV=$(ACCOUNT_DIR)/cells.tsv OUT_MASTERS=$(ACCOUNT_DIR)/masters.tsv \
+	  $(PNR_CMD) flow/account_cells.tcl > $(ACCOUNT_DIR)/cells.log 2>&1 || { tail -20 $(ACCOUNT_DIR)/cells.log; exit 1; }
+	@grep -h "^account:" $(ACCOUNT_DIR)/cells.log | tail -1
+	IN_DB=$(ACCOUNT_DB) LIBS="$(TYPICAL_LIBS)" SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef \
+	  ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl OUT_TSV=$(ACCOUNT_DIR)/clock_pins.tsv \
+	  $(PNR_CMD) flow/account_clock_pins.tcl > $(ACCOUNT_DIR)/clock_pins.log 2>&1 || { tail -20 $(ACCOUNT_DIR)/clock_pins.log; exit 1; }
+	@grep -h "^account:" $(ACCOUNT_DIR)/clock_pins.log | tail -1
+	python3 scripts/account.py --cells $(ACCOUNT_DIR)/cells.tsv --masters $(ACCOUNT_DIR)/masters.tsv \
+	  --clock-pins $(ACCOUNT_DIR)/clock_pins.tsv --netlist $(ACCOUNT_NETLIST) --signoff $(SIGNOFF_OUT) \
+	  > $(FINAL_DIR)/account.txt.new || { cat $(FINAL_DIR)/account.txt.new; rm -f $(FINAL_DIR)/account.txt.new; exit 1; }
+	mv $(FINAL_DIR)/account.txt.new $(FINAL_DIR)/account.txt
+	python3 tests/cases/account_power_truncated.py $(ACCOUNT_DIR)/cells.tsv $(ACCOUNT_DIR)/masters.tsv \
+	  $(ACCOUNT_DIR)/clock_pins.tsv $(ACCOUNT_NETLIST) $(SIGNOFF_OUT) $(ACCOUNT_DIR)/truncated \
+	  > $(ACCOUNT_DIR)/truncated.log 2>&1; status=$$?; grep -h "^account_power_truncated:" $(ACCOUNT_DIR)/truncated.log \
+	  || echo "account_power_truncated: FAIL, no result line"; exit $$status
+
 # Sign-off from a clean build: every level to GDS and the views, the sign-off
 # command, then the own checks, each run whatever failed before it
 SIGNOFF_OUT ?= build/signoff_run

@@ -67,6 +67,11 @@ setup repair                 setup repair after placement's sizing      WNS from
                              clean clone                                (record: Outline and input registers)
 ``release_1_0``              ``make signoff`` and ``signoff run         both PASS on commit ``08f4949``, tagged
                              --release`` from clean clones              ``v1.0`` (record: Release 1.0)
+``account_1_0``              cell and power accounting of release 1.0   13,230 cells added and 940 removed, among
+                             from run ``signoff_release``               them 3,893 hold buffers; the 1,644 buffers
+                                                                        behind clock gates draw 4.04 of 60.88 mW
+                                                                        (record: Power and cell accounting of
+                                                                        release 1.0)
 ============================ ========================================== ===========================================
 
 Figures by run
