@@ -12,8 +12,11 @@ ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) ROUTER_CTS_OPTIONS="$(ROUTER_CTS_OPTIONS)"
 
 # laypnr's tree builder spends skew on timing unless told otherwise. A slew
 # aim of 40 ps at the register clock pins brought the port registers within
-# 30 ps of the mean (record Routed layout)
-ROUTER_CTS_OPTIONS = -max_slew 40
+# 30 ps of the mean (record Routed layout). Once clock gates drove their
+# registers directly, a trial layout put them 40 ps from the mean, and a
+# bound of 20 ps on the tree's skew brought them to 16 ps (record Power and
+# area recovery).
+ROUTER_CTS_OPTIONS = -max_slew 40 -max_skew 20
 
 # Pictures come from OpenROAD itself, which can't read the router's databases
 PICTURE_EXE ?= $(shell command -v openroad)
