@@ -25,10 +25,14 @@ FLOORPLAN_CHECK := $(BUILD)/place/floorplan_check.txt
 
 # The flow's make, run stage by stage: this file tracks what changed. The
 # platform sets its own list of barred cells, so the full list is given on
-# the command line, with the flip-flops that have no scan twin.
+# the command line, with the flip-flops that have no scan twin. Of the weak
+# cells that the platform bars, the HB delay cells are freed for hold
+# repair, which otherwise strings small buffers.
 ORFS_WORK := $(abspath $(BUILD))/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(VARIANT)
-LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+WEAK_CELLS := $(filter-out HB%,$(shell awk '/^MACRO .*x1?p[0-9]/ { sub(/_ASAP7_75t_L$$/, "", $$2); print $$2 }' \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef))
+LAYOUT_DONT_USE := $(addsuffix _ASAP7*,$(WEAK_CELLS)) SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(ORFS_TOOLS) $(ORFS_ARGS)

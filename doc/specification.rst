@@ -212,13 +212,19 @@ ungated or under one gate for that edge, to keep their skew small.
 
 Flip-flops are swapped for SDFH scan flip-flops after the floorplan and
 stitched by location after global placement into 16 chains from the west
-edge to the east edge.
+edge to the east edge. The registers of a clock gate that drives them
+directly (see Clock) follow one another in a chain, so that a shift path
+seldom crosses from one gated clock to another.
 
 Clock
 -----
 
 ``clk`` sits at the middle of the west edge. The tree builder drives the
 whole tree from the pin, with clock wire RC taken from M5 and large buffers.
+A clock gate within 20 um of each of its registers drives them itself, with
+no buffer behind it, and is sized up until the clock slew at those
+registers is at most 70 ps at SS. A gate farther from one of its registers,
+such as one beside an input pin, gets a tree of its own.
 The macro clock pins are then taken off the register tree and hung on a
 branch of their own that arrives 40 to 60 ps before the registers, which
 helps the macros' 50 ps hold and their read paths. Registers on port paths

@@ -18,6 +18,49 @@ dict for {corner mean} $register_mean {
   puts [format "Clock tree: registers' mean arrival %.1f ps at %s" $mean $corner]
 }
 
+# Size up each clock gate that drives its registers directly until the
+# slew at their clock pins meets 70 ps at the slow corner. The x1 gates
+# reached 123 ps there and 73 ps at the typical corner, over the sign-off's
+# 60 ps limit, on the first layout whose gates drove their registers.
+set gate_slew 70.0
+set resized 0
+set held_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICGx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pins {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend clock_pins [get_pins "[[$iterm getInst] getName]/CLK"]
+    }
+  }
+  if {[llength $clock_pins] == 0} {
+    continue
+  }
+  foreach size {ICGx2 ICGx3 ICGx4 ICGx5} {
+    set slew [tcl::mathfunc::max {*}[lmap pin $clock_pins { get_property $pin slew_max }]]
+    if {$slew <= $gate_slew} {
+      break
+    }
+    replace_cell [$inst getName] ${size}_ASAP7_75t_L
+    incr resized
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend held_gates $inst
+    }
+  }
+}
+
+# Legalize the larger gates, those held beside their pins too, and hold
+# these again
+detailed_placement
+foreach inst [lsort -unique $held_gates] {
+  $inst setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+puts "Clock tree: $resized sizes up on clock gates that drive their registers directly"
+
 # Hang the register-file clock gates on a branch from the clock pin: a root
 # buffer beside the pin drives a buffer at the middle of the gates, which
 # drives all twenty

@@ -41,6 +41,23 @@ if {[dict size $gates] != 20} {
   utl::error FLW 971 "expected 20 register-file clock gates, found [dict size $gates]"
 }
 
+# Leave each clock gate whose registers all lie near it to drive them
+# itself. Given every gated net, the tree builder put a BUFx12f behind each
+# of the 1,517 gates, most of them for six or seven registers within 10 um
+# (record Power and cell accounting of release 1.0). Gates farther from
+# their registers, such as those held beside the input pins, still get a
+# tree.
+set gate_reach $::env(CLOCK_GATE_REACH)
+set near_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $clock_net
+      && [gate_drives_directly $inst $gate_reach]} {
+    lappend near_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set_cts_config -skip_nets $near_nets
+puts "Clock tree setup: [llength $near_nets] clock gates within $gate_reach um of their registers drive them unbuffered"
+
 # Hold the bit-slice registers and the input registers and clock gates on
 # their sites through the tree and the repair after it. Left free on the
 # first stitched layout, slice registers moved up to 4 um when the tree was

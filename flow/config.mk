@@ -76,6 +76,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(ROUTER_CTS_OPTIONS)
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/clock_tree_setup.tcl
+
+# A clock gate within this many um of each of its registers drives them with
+# no tree behind it, and the scan chains keep its registers together. An
+# ICGx1 into seven CLK pins and their wire (about 5 fF) stays well within its
+# 46 fF limit.
+export CLOCK_GATE_REACH = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/clock_tree_finish.tcl
 export LAYOUT_SDC = $(PROJECT_DIR)/constraints/func.sdc

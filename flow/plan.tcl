@@ -61,3 +61,18 @@ proc set_site_status {status} {
   }
   return $count
 }
+
+# Whether a clock gate lies within reach of every register it clocks, so
+# that it drives them with no tree behind it
+proc gate_drives_directly {gate reach} {
+  lassign [$gate getLocation] gate_x gate_y
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      if {[microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] > $reach} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
