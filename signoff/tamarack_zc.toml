@@ -68,3 +68,14 @@ name = "lanes4_no_write_gap"
 patch = "tests/cases/lanes4_no_write_gap.patch"
 command = "make bench-lanes"
 says = "status of packet"
+
+# Release 1.1 bounds: the standard cells' power on the workload and their
+# area, each 10% and 5% under release 1.0 (60.88 - 42.11 mW, 8,795.8 um2)
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.9
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8356
