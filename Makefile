@@ -313,11 +313,14 @@ test: $(PLACE_DEF) $(PLACE_NETLIST) $(SYNTH_NETLIST)
 	fi; \
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 
-# Function checks of the sign-off, and the deliberate bugs as its faults
+# Function checks of the sign-off. Its mutants and faults checks (465 s and
+# 308 s, in the 775 s that this step took of a 1,628 s CI run on an idle
+# machine) run in make signoff alone, since they judge the RTL and the
+# testbench, which seldom change.
 FUNCTION_OUT ?= $(BUILD)/function
 ci-function:
 	@mkdir -p $(BUILD)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,faults --out $(FUNCTION_OUT) -j $(THREADS) 2>&1 \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage --out $(FUNCTION_OUT) -j $(THREADS) 2>&1 \
 	  | tee $(BUILD)/function.log
 	@grep -q "^SIGNOFF PARTIAL" $(BUILD)/function.log
 
