@@ -283,7 +283,7 @@ such in the last column.
        ``faults`` check was N/A.
      - low
      - Each is a ``[[fault]]`` of the sign-off configuration.
-     - ``faults`` in CI and in the whole sign-off.
+     - ``faults`` in the whole sign-off, and in CI until release 1.1.
    * - R27
      - The integration notes said that the port budgets leave most of each
        cycle to the level above. With 400 ps of input delay the level above

@@ -7,8 +7,8 @@ level above it and what it guarantees. The behaviour at the ports is in the
 interface description, and the block's plan is in the specification.
 
 The outline, pin, supply and band tables are the output of ``make pin-table``
-on the final layout of run ``signoff_outline``, the whole sign-off of the
-layout built from commit ``22fdf1d``. The target writes them to
+on the final layout of run ``signoff_recovery``, the whole sign-off of the
+layout built from commit ``1df4909`` (release 1.1). The target writes them to
 ``build/views/pins.rst`` and fails until this page holds the same tables.
 The other figures come from that run and its flow report, unless the text
 names another run.
@@ -124,10 +124,10 @@ VDD  2.49% (17.4 mV)    0.51% (3.6 mV)
 VSS  2.13% (14.9 mV)    0.87% (6.1 mV)
 ==== ================== ===================
 
-The drop inside the block comes from the sign-off of run ``signoff_outline``,
+The drop inside the block comes from the sign-off of run ``signoff_recovery``,
 on the activity of the testbench workload with 2 mW added to each register
-file. The percentages are of 0.70 V. The block drew 60.9 mW on that
-workload, so 16 instances draw about 0.97 W.
+file. The percentages are of 0.70 V. The block drew 58.3 mW on that
+workload, so 16 instances draw about 0.93 W.
 
 Clock
 -----
@@ -140,10 +140,10 @@ constraints' ``BUFx4_ASAP7_75t_L`` driver on it.
 =================================== ========= =========
 Figure (routed report)              SS        FF
 =================================== ========= =========
-mean arrival at the registers       246.6 ps  145.6 ps
-port registers, farthest from mean  15.0 ps   13.6 ps
-register-file lead on the mean      46.2 ps   19.1 ps
-``clk`` pin capacitance (Liberty)   8.19 fF   8.88 fF
+mean arrival at the registers       239.0 ps  141.8 ps
+port registers, farthest from mean  16.8 ps   13.9 ps
+register-file lead on the mean      40.4 ps   17.7 ps
+``clk`` pin capacitance (Liberty)   13.31 fF  14.23 fF
 =================================== ========= =========
 
 The registers on port paths must stay within 30 ps of the mean, which keeps
@@ -153,7 +153,7 @@ paths and their 50 ps hold. Both the skew and the lead are inside the macro
 and need nothing from you.
 
 The Liberty views give the tree as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of ``clk`` (157 to 317 ps at SS over the slew
+``max_clock_tree_path`` arcs of ``clk`` (143 to 289 ps at SS over the slew
 range), so a tree builder that reads them can balance the macro's registers
 with yours.
 
@@ -181,15 +181,15 @@ evenly, and the status cache has 45% on ``st_*``.
 
 Because the delays count from the registers' clock rather than from the
 pin, an input with a 400 ps budget may reach its pin up to 647 ps after the
-edge at the ``clk`` pin at SS (400 ps plus the 246.6 ps insertion delay).
+edge at the ``clk`` pin at SS (400 ps plus the 239.0 ps insertion delay).
 The minimum port delays are 0, so an input must not change before the clock
 reaches the block's registers. The hold arcs of the FF view ask ``dw_valid``
-to stay stable 50 to 111 ps after the edge at the ``clk`` pin, depending on
+to stay stable 30 to 80 ps after the edge at the ``clk`` pin, depending on
 the slews.
 
 Plan the level above to the budgets. The Liberty views hold the block as it
 was built, and on most ports it needs less than its share (the SS view asks
-``dw_valid`` to be set up at most 93 ps before the edge at the ``clk``
+``dw_valid`` to be set up at most 194 ps before the edge at the ``clk``
 pin). Timing with the views therefore shows slack at the ports that a later
 layout of the block need not keep.
 
@@ -200,7 +200,7 @@ Hold margin for flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every path of the block, ports included, keeps at least 10 ps of hold slack
-at FF (11.3 ps in run ``signoff_outline``, 10.4 ps in the routed report).
+at FF (10.8 ps in run ``signoff_recovery``, 11.8 ps in the routed report).
 The margin is there for flat timing at the level above, which the
 specification expects to read hold 4 to 6 ps worse than the block alone.
 Your own hold fixing must not count on more than these 10 ps. A flat run
@@ -424,7 +424,8 @@ differed by up to 3.4 ps at SS and 1.5 ps at FF in that run, most on
 ``dw_mask[0]`` to ``dw_mask[2]``, whose farthest cells then lay 116 to 72 um
 from their pins, and the cause was not found. With every input's registers
 beside its pin (run ``signoff_outline``), the largest difference of any arc
-is 1.1 ps at SS and 0.4 ps at FF.
+was 1.1 ps at SS and 0.4 ps at FF, and on the layout of release 1.1 (run
+``signoff_recovery``) it is 1.3 ps at SS and 0.9 ps at FF.
 
 The faults that the check must show are larger than 5 ps. Hold uncertainty
 left in an arc moves it by 8 ps, and derates left out of the setup and hold

@@ -85,13 +85,17 @@ Check         Result on the current RTL                                 Where
 ============= ========================================================= ==========
 bench         all ten runs pass                                         CI
 coverage      100% of lines and branches                                CI
-mutants       28 of 30 caught over all modules (2 more proved           CI
+mutants       28 of 30 caught over all modules (2 more proved           whole run
               equivalent), 18 of 20 in control (run ``fn``, and CI of
               ``e15188f``)
 gatesim       every run on the synthesized and the final netlist, from  whole run
               three random starts and from all ones
-faults        all eight deliberate bugs caught (CI of ``e15188f``)      CI
+faults        all eight deliberate bugs caught (CI of ``e15188f``)      whole run
 ============= ========================================================= ==========
+
+CI runs bench and coverage. The mutants and faults checks run in the whole
+sign-off (``make signoff``) alone since release 1.1, to keep CI near 20
+minutes.
 
 The sign-off simulates each mutant on the design as Yosys writes it, with
 no assertions, so a mutant is caught only by what the testbench sees at the

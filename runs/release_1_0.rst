@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``08f4949``, tagged ``v1.0``. It holds the layout of
+Release 1.0 is commit ``08f4949``. It holds the layout of
 commit ``22fdf1d`` as signed off in run ``signoff_outline``, with the
 record and the documents of the later commits. Two runs from clean clones of
 ``08f4949`` on four threads made it a release:

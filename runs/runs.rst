@@ -65,13 +65,25 @@ setup repair                 setup repair after placement's sizing      WNS from
 ``signoff_outline``          whole sign-off of the ``pin_tracks``       PASS with ``--record``; setup 35.2 ps,
                              layout, then ``make signoff`` from a       hold 11.3 ps, drop 2.49% / 2.13%
                              clean clone                                (record: Outline and input registers)
-``release_1_0``              ``make signoff`` and ``signoff run         both PASS on commit ``08f4949``, tagged
-                             --release`` from clean clones              ``v1.0`` (record: Release 1.0)
+``release_1_0``              ``make signoff`` and ``signoff run         both PASS on commit ``08f4949``
+                             --release`` from clean clones              (record: Release 1.0)
 ``account_1_0``              cell and power accounting of release 1.0   13,230 cells added and 940 removed, among
                              from run ``signoff_release``               them 3,893 hold buffers; the 1,644 buffers
                                                                         behind clock gates draw 4.04 of 60.88 mW
                                                                         (record: Power and cell accounting of
                                                                         release 1.0)
+``ci_idle``                  ``.ci/run`` on an idle machine, commit     all 15 steps pass in 1,628 s; mutants and
+                             ``7a7c7cb``                                faults moved to ``make signoff`` (record:
+                                                                        CI time)
+``P1`` to ``P12``            clock gates driving their registers, scan  P11 kept: 486 tree and 1,740 hold buffers,
+                             chains by clock gate, HB cells, tree skew  16.21 mW and 8,268.9 um2 of standard cells,
+                             bound and slew aim, gate sizing            1 edge of overflow (record: Power and area
+                                                                        recovery)
+``A1`` to ``A3``             placement swelling, a second full global   3 to 6 edges of overflow, none zero
+                             route, M3 and M5 reserves at 20%           (record: Power and area recovery)
+``signoff_recovery``         whole sign-off of P11 with ``--record``    PASS, 29 checks, lock and goals included;
+                             on a clean build of ``1df4909``, then      setup 34.4 ps, hold 10.8 ps, 58.32 mW
+                             ``make account``                           (record: Power and area recovery)
 ============================ ========================================== ===========================================
 
 Figures by run
@@ -99,4 +111,7 @@ signoff_margins   sign-off     +51.0     0         +10.2     1          0     8,
 outline_inputs    global route +27.8     --        --        0          --    --
 pin_tracks        routed       +32.9     0         +10.4     1          0     8,888.7
 signoff_outline   sign-off     +35.2     0         +11.3     1          0     8,795.8
+P7                sign-off     +38.8     0         +12.2     6          --    8,219.8
+P11               routed       +25.4     0         +11.8     1          0     8,268.9
+signoff_recovery  sign-off     +34.4     0         +10.8     1          0     8,268.9
 ================= ============ ========= ========= ========= ========== ===== ===========
