@@ -27,5 +27,27 @@ faults checks judge the RTL and the testbench, which change seldom, and
 CI (commit ``1df4909``), which now runs lock, design, bench and coverage
 there.
 
-CI after the move is timed on the commit of release 1.1, on an idle machine
-(record Release 1.1).
+After the move, ``.ci/run`` was timed the same way on commit ``0dd9219``:
+857 s, 14.3 minutes.
+
+============ ====== ======
+Step         Before After
+============ ====== ======
+ci-function  775 s  168 s
+place        137 s  147 s
+test         77 s   11 s
+equiv        29 s   31 s
+early        187 s  187 s
+final        308 s  190 s
+views        33 s   36 s
+others       82 s   87 s
+total        1628 s 857 s
+============ ====== ======
+
+That run failed one step: ``test`` stopped after 11 s on the case
+``equiv_inverted_output``, whose port buffer had become an HB delay cell
+(record Release 1.1). The step took 77 s when it passed in the run before
+the move, so a passing run on an idle machine takes about 15.5 minutes
+(923 s). CI of commit
+``845e43a``, with the case mended, passed all 15 steps in 1,130 s beside the
+two whole sign-offs of release 1.1, with the test step at 78 s.

@@ -72,9 +72,9 @@ setup repair                 setup repair after placement's sizing      WNS from
                                                                         behind clock gates draw 4.04 of 60.88 mW
                                                                         (record: Power and cell accounting of
                                                                         release 1.0)
-``ci_idle``                  ``.ci/run`` on an idle machine, commit     all 15 steps pass in 1,628 s; mutants and
-                             ``7a7c7cb``                                faults moved to ``make signoff`` (record:
-                                                                        CI time)
+``ci_idle``                  ``.ci/run`` on an idle machine, commits    1,628 s before; mutants and faults moved
+                             ``7a7c7cb`` and ``0dd9219``                to ``make signoff``; 857 s after, with one
+                                                                        case failing early (record: CI time)
 ``P1`` to ``P12``            clock gates driving their registers, scan  P11 kept: 486 tree and 1,740 hold buffers,
                              chains by clock gate, HB cells, tree skew  16.21 mW and 8,268.9 um2 of standard cells,
                              bound and slew aim, gate sizing            1 edge of overflow (record: Power and area
@@ -84,6 +84,9 @@ setup repair                 setup repair after placement's sizing      WNS from
 ``signoff_recovery``         whole sign-off of P11 with ``--record``    PASS, 29 checks, lock and goals included;
                              on a clean build of ``1df4909``, then      setup 34.4 ps, hold 10.8 ps, 58.32 mW
                              ``make account``                           (record: Power and area recovery)
+``release_1_1``              ``make signoff`` and ``signoff run         both PASS with 30 checks, lock and record
+                             --release`` from clean clones of           included (record: Release 1.1)
+                             ``845e43a``
 ============================ ========================================== ===========================================
 
 Figures by run
