@@ -577,3 +577,6 @@ signoff-run:
 	@mkdir -p build
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee build/signoff.log
 	@grep -q "^SIGNOFF PASS" build/signoff.log
+
+# ECO of release 1.2 on the routed database of release 1.1
+include eco/eco1.mk
