@@ -1,22 +1,38 @@
 #!/usr/bin/env bash
 # Testbench runs at another lane count
 #
-# Sets LANES in a copy of the package and runs every run that design.json
-# lists in Poppy.
+# Sets LANES in a copy of the package and runs in Poppy every run that the
+# design file (design.json, or DESIGN_JSON) lists.
 
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(mkdir -p "$1" && cd "$1" && pwd)
 lanes=$2
 
-# copy the sources and set the lane count
+# copy the files that the design file names, from DESIGN_JSON if given
+cd "$root"
+design=${DESIGN_JSON:-design.json}
+if [[ ! -f $design ]]; then
+  echo "bench-lanes: FAIL, no design file $design"
+  exit 1
+fi
+mapfile -t named < <(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' "$design")
 sources=$work/sources
 rm -rf "$sources"
 mkdir -p "$sources"
-(cd "$root" && cp -r design.json rtl tb "$sources/")
-sed -i "s/^\( *localparam int LANES = \)[0-9]*;/\1$lanes;/" "$sources/rtl/tamarack_zc_pkg.sv"
-if ! grep -q "^ *localparam int LANES = $lanes;" "$sources/rtl/tamarack_zc_pkg.sv"; then
-  echo "bench-lanes: FAIL, LANES could not be set to $lanes"
+cp --parents "${named[@]}" tb/models/*.sv "$sources/"
+cp "$design" "$sources/design.json"
+echo "bench-lanes: ${#named[@]} files of $design copied to $sources"
+
+# set the lane count in the copy of the package
+package=$(printf '%s\n' "${named[@]}" | grep -m 1 '/tamarack_zc_pkg\.sv$' || true)
+if [[ -z $package ]]; then
+  echo "bench-lanes: FAIL, $design names no tamarack_zc_pkg.sv"
+  exit 1
+fi
+sed -i "s/^\( *localparam int LANES = \)[0-9]*;/\1$lanes;/" "$sources/$package"
+if ! grep -q "^ *localparam int LANES = $lanes;" "$sources/$package"; then
+  echo "bench-lanes: FAIL, LANES could not be set to $lanes in $package"
   exit 1
 fi
 

@@ -9,9 +9,14 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(mkdir -p "$1" && cd "$1" && pwd)
 
-# list the design, bench and cell model files
+# list the design, bench and cell model files, from DESIGN_JSON if it names a design file
 cd "$root"
-files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+design=${DESIGN_JSON:-design.json}
+if [[ ! -f $design ]]; then
+  echo "four-state: FAIL, no design file $design"
+  exit 1
+fi
+files=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' "$design")
 models="tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_64x64.sv $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 # run each test and read its last line
@@ -30,5 +35,5 @@ for test in reset ops; do
   fi
 done
 
-echo "four-state: $((2 - failed)) passed, $failed failed"
+echo "four-state ($design): $((2 - failed)) passed, $failed failed"
 test $failed -eq 0
