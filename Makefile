@@ -261,23 +261,34 @@ $(eval $(call stamp,grid_picture,flow/grid_picture.tcl,$(PICTURE_CMD)))
 $(FINAL_DIR)/grid.png: $(FINAL_DEF) $(STAMPS)/grid_picture.sha256
 	IN_DEF=$< OUT_PNG=$@ $(PICTURE_CMD) flow/grid_picture.tcl > $(FINAL_DIR)/grid_picture.log 2>&1
 
-# Equivalence of the final netlist with the RTL
+# ECO of release 1.2 on the routed database of release 1.1
+include eco/eco1.mk
+
+# Hand-off layout of release 1.2: the ECO'd database. The equivalence, scan
+# shift, views and own checks below judge it.
+HANDOFF_DIR := $(ECO_FINAL_DIR)
+HANDOFF_DEF := $(ECO_FINAL_DEF)
+HANDOFF_DB := $(ECO_FINAL_DB)
+HANDOFF_HINTS := $(dir $(ECO_SYNTH))hints
+HANDOFF_RTL = $(ECO_RTL_FILES)
+
+# Equivalence of the hand-off netlist with its RTL
 FINAL_EQUIV := $(BUILD)/equiv/final/result.txt
 equiv-final: $(FINAL_EQUIV)
-$(FINAL_EQUIV): $(FINAL_DEF) $(SYNTH_NETLIST) $(STAMPS)/equiv.sha256
-	$(EQUIV_CMD) $(dir $@) $(FINAL_DIR)/$(DESIGN).v $(SYNTH_HINTS) $(THREADS) $(EQUIV_BUDGET) $(DESIGN) $(RTL_FILES)
+$(FINAL_EQUIV): $(HANDOFF_DEF) $(ECO_SYNTH) $(STAMPS)/equiv.sha256
+	$(EQUIV_CMD) $(dir $@) $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_HINTS) $(THREADS) $(EQUIV_BUDGET) $(DESIGN) $(HANDOFF_RTL)
 
-# Scan shift through every chain of the final netlist, and through a copy
+# Scan shift through every chain of the hand-off netlist, and through a copy
 # with one chain cut, which must fail
-SCAN_TEST := $(FINAL_DIR)/scan_shift.txt
+SCAN_TEST := $(HANDOFF_DIR)/scan_shift.txt
 scan-test: $(SCAN_TEST)
 $(eval $(call stamp,scan_test,scripts/scan_shift.py tb/tamarack_zc_scan_tb.sv $(wildcard tb/models/fakeregfile_*.sv) \
   tests/cases/scan_chain_cut.py,$(SCAN_SIM_CMD)))
-$(SCAN_TEST): $(FINAL_DEF) $(STAMPS)/scan_test.sha256
-	python3 scripts/scan_shift.py --netlist $(FINAL_DIR)/$(DESIGN).v --chains $(FINAL_DIR)/scan_chains.tsv \
+$(SCAN_TEST): $(HANDOFF_DEF) $(STAMPS)/scan_test.sha256
+	python3 scripts/scan_shift.py --netlist $(HANDOFF_DIR)/$(DESIGN).v --chains $(HANDOFF_DIR)/scan_chains.tsv \
 	  --work $(BUILD)/scan_shift/final --simulator "$(SCAN_SIM_CMD)" > $@.part 2>&1 || { cat $@.part; exit 1; }
-	python3 tests/cases/scan_chain_cut.py $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/scan_chains.tsv $(BUILD)/scan_shift/cut.v
-	@if python3 scripts/scan_shift.py --netlist $(BUILD)/scan_shift/cut.v --chains $(FINAL_DIR)/scan_chains.tsv \
+	python3 tests/cases/scan_chain_cut.py $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/scan_chains.tsv $(BUILD)/scan_shift/cut.v
+	@if python3 scripts/scan_shift.py --netlist $(BUILD)/scan_shift/cut.v --chains $(HANDOFF_DIR)/scan_chains.tsv \
 	     --work $(BUILD)/scan_shift/cut --simulator "$(SCAN_SIM_CMD)" > $(BUILD)/scan_shift/cut.txt 2>&1; \
 	  then echo "scan_chain_cut: FAIL, the cut chain passed"; exit 1; \
 	  else grep -h "FAIL" $(BUILD)/scan_shift/cut.txt; echo "scan_chain_cut: PASS, the cut chain failed"; fi
@@ -363,10 +374,9 @@ bench-lanes:
 	@mkdir -p $(BENCH_LANES_DIR)
 	$(BENCH_LANES_CMD) $(BENCH_LANES_DIR) 4
 
-# Hand-off views of the final layout, under build/views
+# Hand-off views of the hand-off layout, under build/views
 VIEWS := build/views
 VIEW_WORK := $(VIEWS)/work
-FINAL_DB := $(RESULTS)/6_final.odb
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _pg.v _ss.lib _ff.lib _slow.spef _fast.spef _func.sdc _shift.sdc .gds)
 .PHONY: views
 views: $(VIEW_FILES)
@@ -376,9 +386,9 @@ views: $(VIEW_FILES)
 # Abstract with the M7 reserve bands left open, and the netlist without and
 # with supply pins
 $(eval $(call stamp,abstract,flow/write_abstract.tcl,$(PNR_CMD)))
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v &: $(FINAL_DEF) $(STAMPS)/abstract.sha256
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v &: $(HANDOFF_DEF) $(STAMPS)/abstract.sha256
 	@mkdir -p $(VIEW_WORK)
-	IN_DB=$(FINAL_DB) OUT_LEF=$(VIEWS)/$(DESIGN).lef OUT_NETLIST=$(VIEWS)/$(DESIGN).v \
+	IN_DB=$(HANDOFF_DB) OUT_LEF=$(VIEWS)/$(DESIGN).lef OUT_NETLIST=$(VIEWS)/$(DESIGN).v \
 	  OUT_SUPPLY_NETLIST=$(VIEWS)/$(DESIGN)_pg.v \
 	  $(PNR_CMD) flow/write_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
 	@grep -h "^Abstract" $(VIEW_WORK)/abstract.log
@@ -398,13 +408,13 @@ $(VIEW_WORK)/timing_view.sdc: $(STAMPS)/timing_view_sdc.sha256
 VIEW_FF_LIBS := $(foreach vt,L SL R,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_FF_nldm_*)))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 $(eval $(call stamp,timing_view,flow/write_timing_view.tcl,$(PNR_CMD) $(VIEW_FF_LIBS)))
-$(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_slow.spef &: $(FINAL_DEF) $(VIEW_WORK)/timing_view.sdc $(STAMPS)/timing_view.sha256
-	IN_DB=$(FINAL_DB) SDC=$(VIEW_WORK)/timing_view.sdc CORNER_NAME=ss \
+$(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_slow.spef &: $(HANDOFF_DEF) $(VIEW_WORK)/timing_view.sdc $(STAMPS)/timing_view.sha256
+	IN_DB=$(HANDOFF_DB) SDC=$(VIEW_WORK)/timing_view.sdc CORNER_NAME=ss \
 	  OUT_LIB=$(VIEWS)/$(DESIGN)_ss.lib OUT_SPEF=$(VIEWS)/$(DESIGN)_slow.spef \
 	  $(PNR_CMD) flow/write_timing_view.tcl > $(VIEW_WORK)/ss.log 2>&1 || { tail -20 $(VIEW_WORK)/ss.log; exit 1; }
 	@grep -h "^Timing view" $(VIEW_WORK)/ss.log
-$(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_fast.spef &: $(FINAL_DEF) $(VIEW_WORK)/timing_view.sdc $(STAMPS)/timing_view.sha256
-	IN_DB=$(FINAL_DB) SDC=$(VIEW_WORK)/timing_view.sdc CORNER_NAME=ff VIEW_LIBS="$(VIEW_FF_LIBS)" \
+$(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_fast.spef &: $(HANDOFF_DEF) $(VIEW_WORK)/timing_view.sdc $(STAMPS)/timing_view.sha256
+	IN_DB=$(HANDOFF_DB) SDC=$(VIEW_WORK)/timing_view.sdc CORNER_NAME=ff VIEW_LIBS="$(VIEW_FF_LIBS)" \
 	  OUT_LIB=$(VIEWS)/$(DESIGN)_ff.lib OUT_SPEF=$(VIEWS)/$(DESIGN)_fast.spef \
 	  $(PNR_CMD) flow/write_timing_view.tcl > $(VIEW_WORK)/ff.log 2>&1 || { tail -20 $(VIEW_WORK)/ff.log; exit 1; }
 	@grep -h "^Timing view" $(VIEW_WORK)/ff.log
@@ -413,13 +423,13 @@ $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_fast.spef &: $(FINAL_DEF) $(VIEW_WO
 $(foreach mode,$(basename $(notdir $(CONSTRAINTS))),\
   $(eval $(call stamp,mode_$(mode),constraints/$(mode).sdc flow/write_mode_sdc.tcl,$(PNR_CMD))))
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(STAMPS)/mode_%.sha256
-	IN_DB=$(FINAL_DB) IN_SPEF=$(VIEWS)/$(DESIGN)_slow.spef SDC=constraints/$*.sdc OUT_SDC=$@ \
+	IN_DB=$(HANDOFF_DB) IN_SPEF=$(VIEWS)/$(DESIGN)_slow.spef SDC=constraints/$*.sdc OUT_SDC=$@ \
 	  $(PNR_CMD) flow/write_mode_sdc.tcl > $(VIEW_WORK)/$*_sdc.log 2>&1 || { tail -20 $(VIEW_WORK)/$*_sdc.log; exit 1; }
 	@grep -h "^Constraints" $(VIEW_WORK)/$*_sdc.log
 
-$(VIEWS)/$(DESIGN).gds: $(FINAL_DEF)
+$(VIEWS)/$(DESIGN).gds: $(HANDOFF_DEF)
 	@mkdir -p $(dir $@)
-	cp $(FINAL_DIR)/$(DESIGN).gds $@
+	cp $(HANDOFF_DIR)/$(DESIGN).gds $@
 
 # Outline, pin, supply and M7 reserve tables of the final layout. The
 # integration notes hold a pasted copy, so the target fails until they
@@ -429,9 +439,9 @@ PIN_TABLE_DIR := $(VIEW_WORK)/pin_table
 PIN_TABLE_CASES := pin_table_missing_pin pin_table_inner_pin
 .PHONY: pin-table
 $(eval $(call stamp,pin_table,flow/report_pins.tcl flow/reserve_bands.tcl flow/plan.tcl,$(PNR_CMD)))
-$(PIN_TABLE): $(FINAL_DEF) $(STAMPS)/pin_table.sha256
+$(PIN_TABLE): $(HANDOFF_DEF) $(STAMPS)/pin_table.sha256
 	@mkdir -p $(PIN_TABLE_DIR)
-	IN_DB=$(FINAL_DB) OUT_RST=$@ $(PNR_CMD) flow/report_pins.tcl > $(PIN_TABLE_DIR)/pins.log 2>&1 \
+	IN_DB=$(HANDOFF_DB) OUT_RST=$@ $(PNR_CMD) flow/report_pins.tcl > $(PIN_TABLE_DIR)/pins.log 2>&1 \
 	  || { tail -20 $(PIN_TABLE_DIR)/pins.log; exit 1; }
 	@grep -h "^Pin table" $(PIN_TABLE_DIR)/pins.log
 pin-table: $(PIN_TABLE) scripts/check_pin_table.py
@@ -441,7 +451,7 @@ pin-table: $(PIN_TABLE) scripts/check_pin_table.py
 	then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	for case in $(PIN_TABLE_CASES); do \
 	  echo "== $$case"; \
-	  if IN_DB=$(FINAL_DB) CASE_DIR=$(abspath $(PIN_TABLE_DIR)) $(PNR_CMD) tests/cases/$$case.tcl \
+	  if IN_DB=$(HANDOFF_DB) CASE_DIR=$(abspath $(PIN_TABLE_DIR)) $(PNR_CMD) tests/cases/$$case.tcl \
 	       > $(PIN_TABLE_DIR)/$$case.log 2>&1; \
 	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	  grep -h "^$$case:" $(PIN_TABLE_DIR)/$$case.log || echo "$$case: FAIL, no result line"; \
@@ -457,7 +467,7 @@ pin-table: $(PIN_TABLE) scripts/check_pin_table.py
 # in a session of its own, then the failure cases on damaged copies of the
 # slow view
 VIEW_CHECK_DIR := $(VIEW_WORK)/checks
-VIEW_CHECK_ENV = IN_DB=$(FINAL_DB) SDC=constraints/func.sdc RTL_TOP=rtl/$(DESIGN).sv \
+VIEW_CHECK_ENV = IN_DB=$(HANDOFF_DB) SDC=constraints/func.sdc RTL_TOP=rtl/$(DESIGN).sv \
   CASE_DIR=$(abspath $(VIEW_CHECK_DIR))
 VIEW_CASES := views_arc_scaled views_pin_flipped
 .PHONY: check-views
@@ -488,8 +498,8 @@ check-views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib flow/check_timi
 
 # Own checks of the final layout and the abstract, then the failure case of
 # each, all run whatever fails
-FINAL_CHECK_DIR := $(FINAL_DIR)/checks
-FINAL_CHECK_ENV = IN_DB=$(FINAL_DB) SITES=$(RESULTS)/bit_slice_sites.tsv \
+FINAL_CHECK_DIR := $(HANDOFF_DIR)/checks
+FINAL_CHECK_ENV = IN_DB=$(HANDOFF_DB) SITES=$(RESULTS)/bit_slice_sites.tsv \
   ABSTRACT_LEF=$(abspath $(VIEWS)/$(DESIGN).lef) SUPPLY_NETLIST=$(abspath $(VIEWS)/$(DESIGN)_pg.v) \
   CASE_DIR=$(abspath $(FINAL_CHECK_DIR))
 FINAL_CHECKS := check_reserve_routed check_abstract check_final_floorplan check_final_slices check_input_reach
@@ -497,7 +507,7 @@ FINAL_CASES := reserve_violation reserve_routed_wire reserve_band_narrowed abstr
   abstract_pin_inside abstract_pin_layer abstract_supply_layer abstract_supply_unconnected \
   final_floorplan_grown final_pin_side bit_slice_moved input_reach_moved_pin
 .PHONY: final-checks
-final-checks: $(FINAL_DEF) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pg.v scripts/check_slvt_share.py tests/cases/slvt_share_over.py
+final-checks: $(HANDOFF_DEF) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pg.v scripts/check_slvt_share.py tests/cases/slvt_share_over.py
 	@mkdir -p $(FINAL_CHECK_DIR); rm -f $(FINAL_CHECK_DIR)/results.txt; \
 	for check in $(FINAL_CHECKS); do \
 	  echo "== $$check"; \
@@ -507,7 +517,7 @@ final-checks: $(FINAL_DEF) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pg.v script
 	  grep -h -v "^read \|^generated-by\|^\[INFO" $(FINAL_CHECK_DIR)/$$check.log; \
 	done; \
 	echo "== check_slvt_share"; \
-	if python3 scripts/check_slvt_share.py --netlist $(FINAL_DIR)/$(DESIGN).v > $(FINAL_CHECK_DIR)/check_slvt_share.log 2>&1; \
+	if python3 scripts/check_slvt_share.py --netlist $(HANDOFF_DIR)/$(DESIGN).v > $(FINAL_CHECK_DIR)/check_slvt_share.log 2>&1; \
 	then echo "check_slvt_share PASS" >> $(FINAL_CHECK_DIR)/results.txt; \
 	else echo "check_slvt_share FAIL" >> $(FINAL_CHECK_DIR)/results.txt; fi; \
 	cat $(FINAL_CHECK_DIR)/check_slvt_share.log; \
@@ -519,7 +529,7 @@ final-checks: $(FINAL_DEF) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pg.v script
 	  grep -h "^$$case:" $(FINAL_CHECK_DIR)/$$case.log || echo "$$case: FAIL, no result line"; \
 	done; \
 	echo "== slvt_share_over"; \
-	if python3 tests/cases/slvt_share_over.py $(FINAL_DIR)/$(DESIGN).v $(FINAL_CHECK_DIR)/slvt_share_over.v \
+	if python3 tests/cases/slvt_share_over.py $(HANDOFF_DIR)/$(DESIGN).v $(FINAL_CHECK_DIR)/slvt_share_over.v \
 	     > $(FINAL_CHECK_DIR)/slvt_share_over.log 2>&1; \
 	then echo "slvt_share_over PASS" >> $(FINAL_CHECK_DIR)/results.txt; \
 	else echo "slvt_share_over FAIL" >> $(FINAL_CHECK_DIR)/results.txt; fi; \
@@ -553,30 +563,39 @@ account:
 	  > $(ACCOUNT_DIR)/truncated.log 2>&1; status=$$?; grep -h "^account_power_truncated:" $(ACCOUNT_DIR)/truncated.log \
 	  || echo "account_power_truncated: FAIL, no result line"; exit $$status
 
-# Sign-off from a clean build: every level to GDS and the views, the sign-off
-# command, then the own checks, each run whatever failed before it
+# Sign-off from a clean build: the layout of release 1.1 to GDS, its ECO and
+# the views, the sign-off command on both configurations side by side, then
+# the own checks of the hand-off layout, each run whatever failed before it
 SIGNOFF_OUT ?= build/signoff_run
-SIGNOFF_STEPS := final-checks check-views pin-table scan-test equiv-final four-state check-lanes bench-lanes
-.PHONY: signoff signoff-run
+ECO_SIGNOFF_OUT ?= build/signoff_run_$(ECO)
+SIGNOFF_STEPS := final-checks check-views pin-table scan-test equiv-final four-state eco-four-state check-lanes \
+  bench-lanes eco-bench-lanes
+.PHONY: signoff signoff-run signoff-run-eco signoff-runs
 signoff:
-	rm -rf $(BUILD) $(VIEWS) $(SIGNOFF_OUT) build/signoff.log
+	rm -rf $(BUILD) $(ECO_DIR) $(VIEWS) $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) build/signoff.log build/signoff_$(ECO).log
 	@mkdir -p build; rm -f build/signoff_times.txt; \
-	for step in build signoff-run $(SIGNOFF_STEPS); do \
+	for step in build signoff-runs $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; start=$$(date +%s); \
-	  if [ $$step = build ]; then targets="final views"; else targets=$$step; fi; \
+	  if [ $$step = build ]; then targets="final eco-final views"; \
+	  elif [ $$step = signoff-runs ]; then targets="-j 2 signoff-run signoff-run-eco"; else targets=$$step; fi; \
 	  if $(MAKE) --no-print-directory $$targets; then result=PASS; else result=FAIL; fi; \
 	  echo "$$step $$result $$(( $$(date +%s) - start ))" >> build/signoff_times.txt; \
 	done; \
 	echo "== summary"; \
-	verdict=$$(grep -h "^SIGNOFF " build/signoff.log 2>/dev/null | tail -1); echo "$${verdict:-no sign-off verdict}"; \
+	for log in build/signoff.log build/signoff_$(ECO).log; do \
+	  verdict=$$(grep -h "^SIGNOFF " $$log 2>/dev/null | tail -1); echo "$${verdict:-no sign-off verdict in $$log}"; \
+	done; \
 	awk '{ printf "%-14s %-5s %6d s\n", $$1, $$2, $$3 } $$2 == "PASS" { pass++ } $$2 != "PASS" { fail++ } \
 	  END { printf "%d passed, %d failed\n", pass, fail; exit fail > 0 }' build/signoff_times.txt
 
-# The sign-off command on the built layout; only a full pass counts
+# The sign-off command on each built layout; only a full pass counts
 signoff-run:
 	@mkdir -p build
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee build/signoff.log
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) > build/signoff.log 2>&1; \
+	  cat build/signoff.log
 	@grep -q "^SIGNOFF PASS" build/signoff.log
-
-# ECO of release 1.2 on the routed database of release 1.1
-include eco/eco1.mk
+signoff-run-eco: $(ECO_DESIGN)
+	@mkdir -p build
+	signoff run signoff/$(DESIGN)_$(ECO).toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) > build/signoff_$(ECO).log 2>&1; \
+	  cat build/signoff_$(ECO).log
+	@grep -q "^SIGNOFF PASS" build/signoff_$(ECO).log
