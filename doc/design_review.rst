@@ -9,7 +9,9 @@ written and the block laid out, which went through the same review. Rows
 R18 to R21 come from a second reading of the plan. Each held for the plan,
 and the design as built already handled each, which the ``directed`` run
 shows; no design change followed. Rows R22 to R27 come from a review of the
-landed layout, flow and checks, each with a fix. Test names are runs of the testbench
+landed layout, flow and checks, each with a fix. Row R28 records the
+functional change of release 1.2, and the section below the table works its
+cases through the patched RTL. Test names are runs of the testbench
 (``+test=NAME``). A run that is not yet written or not yet passing is named as
 such in the last column.
 
@@ -292,3 +294,131 @@ such in the last column.
      - The notes give each budget and the level above's share, and the die,
        pins and M7 bands of the final layout.
      - ``make pin-table``.
+   * - R28
+     - In release 1.1 an evict of an empty slot sends status code 0, the
+       code of a slot that is simply empty. The status cache cannot see that the
+       depth-test unit evicted a slot that it had not opened, and only
+       ERRORS, read by a configuration packet, records it.
+     - low
+     - From release 1.2 the status register sends code 7 where the
+       evictor's format is 0. The evictor, the counters, the atoms and the
+       cycle timing are unchanged, so ERRORS still counts the evict and no
+       atom leaves. The change is a patch to a copy of the frozen RTL,
+       built into the layout of release 1.1 by a functional ECO.
+     - The patched testbench's directed cases for (a) to (d) in section
+       Release 1.2 cases.
+
+Release 1.2 cases
+-----------------
+
+The cases of R28 were worked through the RTL as patched for release 1.2.
+Cycle *c* lies between edges *c* and *c+1*, and the evict is in S1 in cycle
+*e*. The figures are for LANES = 8. With LANES = 4, ``dw_ready`` is also
+low in cycle *e+1*, so a packet behind the evict is accepted one edge
+later, and every step from the S4 read on comes one cycle later.
+
+Once it has left S0, an evict of an empty slot always takes these steps:
+
+======== ======================================================================
+Cycle    Evict of an empty slot
+======== ======================================================================
+*e*      S1; the evictor starts and is busy from the next edge;
+         ``dw_ready`` low
+*e+1*    bubble in S1; ``dw_ready`` high again
+*e+3*    S4 reads the slot's open bit, 0, taking the updates of the packets
+         in S5 and S6 first
+*e+4*    S5; the evictor loads the open bit (``tile_open`` = 0), and the
+         update for S6 leaves the slot empty
+*e+5*    S6 writes the open bit 0 and sends no status; in the evictor's
+         choice cycle ``atom_valid`` stays low and the eviction ends, so the
+         evictor is idle from *e+6*
+*e+6*    bubble in S6; ``format_valid`` high with format 0; ERRORS counts at
+         the end of the cycle, and ATOMS does not, since the atom count of
+         format 0 is 0; the status register loads the slot and code 7
+*e+7*    ``st_valid`` high for one cycle with ``st_code`` = 7, sampled at
+         edge *e+8*
+======== ======================================================================
+
+The status is sampled six edges after edge *e+2*, the first that samples
+``dw_ready`` high behind the evict, which meets the interface's limit.
+
+(a) Evict of a slot that an evict has just emptied
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Evict E1 closes the open slot *s* from S1 in cycle *e1*, and evict E2 of
+slot *s* is offered at once behind it. E2 is accepted at edge *e1+2* and
+waits in S0 with ``dw_ready`` low while the evictor is busy with E1. With
+room in the packer, E1's last atom enters it at the end of cycle *e1+6*
+for a plane atom, *e1+7* for differential atoms or *e1+11* for raw atoms,
+so E2 reaches S1 in cycle *e* = *e1+7*, *e1+8* or *e1+12*. E1's S6 wrote
+the open bit 0 at the end of cycle *e1+5*, and E1's status (4 to 6) left
+in cycle *e1+7*. No packet for slot *s* is in S5 or S6 when E2 reads the
+bit in cycle *e+3*, so E2 reads the flip-flop, finds the slot empty and
+takes the steps above: code 7, ERRORS one higher, no atom.
+
+If E1 also found the slot empty, the evictor is idle from *e1+6*, E2
+reaches S1 in that cycle, and both evicts send code 7 and count in ERRORS.
+
+(b) Evict of an empty slot under a low ``l2_ready``, behind waiting atoms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``l2_ready`` low the packer takes up to eight atoms, six in its buffer
+and two in the skid buffer. The evictor is idle once an evict's last atom
+is in the packer, whether or not L2 has taken it.
+
+When the earlier evict's atoms all fit, such as a raw tile into an empty
+packer, the evictor goes idle as the last one enters the packer, and the
+evict of the empty slot reaches S1 in the next cycle although ``l2_ready``
+is still low. It then takes the steps above. It hands no atom to the packer
+and ``st_*`` has no back-pressure, so ``l2_ready`` does not delay it.
+
+When they do not fit, such as a raw tile behind another raw tile, the
+evictor stays busy and the evict of the empty slot waits in S0 with
+``dw_ready`` low. A packet offered behind it stalls, and STALLS counts those
+cycles as it does behind any waiting evict in release 1.1. Once L2 has taken
+enough atoms for the last one to enter the packer, the evict reaches S1 in
+the next cycle and takes the steps above. Its code 7 is sampled six edges
+after the first edge that samples ``dw_ready`` high, and the earlier tile's
+atoms leave whole and in order, since the evict adds nothing to ``l2_*``.
+
+(c) Evict of an empty slot in the first cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let edge *h* be the first that samples ``rst_n`` high. The port reset
+registers are low from cycle *h* and the second reset stage from cycle
+*h+1*. The second stage is still high in cycle *h*, so every slot's open
+bit, the pipeline's valid bits, the evictor's steps and busy flag, and the
+counters are cleared at the end of that cycle. This holds for a reset of any
+length, one cycle included, and for slots that were open before it.
+
+An evict offered in cycle *h* sees ``dw_ready`` low in cycles *h* and *h+1*,
+cleared by the port reset at edge *h* and by the second stage at edge
+*h+1*, and high in cycle *h+2*. It is accepted at edge *h+3* and is in S1
+in cycle *e* = *h+3* with the evictor idle. No packet is ahead of it, so its
+S4 read in cycle *h+6* finds the slot empty, and the steps above follow:
+``format_valid`` in cycle *h+9*, ERRORS 1 at the end of that cycle, and
+code 7 on ``st_*`` in cycle *h+10*, sampled at edge *h+11*. The evictor's
+own copy of the open bit is not reset and may hold 1 from a tile that the
+reset cut off, but the evict loads it again in its S5 (cycle *h+7*), before
+the format cycle.
+
+(d) Configuration read of ERRORS behind it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet offered at once behind the evict is accepted at edge
+*e+2* and waits in S0, because the evictor is busy until the end of cycle
+*e+5*. With the packer empty and no reply on its way, the packet reaches
+S1 in cycle *e+6*, S5 in *e+10* and S6 in *e+11*, where it reads ERRORS.
+ERRORS counted the evict at the end of cycle *e+6*, so the reply includes
+it. The reply enters the packer at the end of cycle *e+11* and leaves after
+every earlier atom. In case (b) the packet also waits for the packer to
+empty, which only moves its S6 later, so the reply includes the evict
+there too. After the reset of case (c) the reply is 1.
+
+Outcome
+~~~~~~~
+
+No case shows a fault. In each, the evict of the empty slot sends one
+status with code 7 in the cycle where release 1.1 sends code 0, emits no
+atom and counts once in ERRORS, and every other output is as in
+release 1.1.

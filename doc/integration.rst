@@ -243,6 +243,27 @@ mid-tile, and ``dw_ready`` was sampled high at the third edge after each of
 its eight resets. In one of them the waiting packet was first offered in the
 cycle after the reset ended.
 
+Status codes
+------------
+
+The status cache receives one status on ``st_*`` for every write, clear and
+evict, with the codes that the interface description gives. Release 1.2
+adds code 7 and changes nothing else:
+
+====================== =========== ===========
+Status of              Release 1.1 Release 1.2
+====================== =========== ===========
+write or clear         1 to 3      1 to 3
+evict of an open slot  4 to 6      4 to 6
+evict of an empty slot 0           7
+====================== =========== ===========
+
+Code 7 means that the depth-test unit evicted a slot that held no tile,
+which is a fault in that unit's slot tracking. Record the slot as empty,
+which it is, and treat the status as an error report rather than as the
+slot's state. ERRORS counts these evicts in both releases. A status cache
+built for release 1.1 must be changed to accept code 7.
+
 Scan
 ----
 
@@ -309,7 +330,9 @@ Views
 The hand-off views are the GDS, the abstract LEF, Liberty at SS and FF, two
 netlists (without and with supply pins), SPEF and the SDC of both modes.
 ``make views`` writes them from the final layout into ``build/views``,
-with their checksums in ``SHA256SUMS``.
+with their checksums in ``SHA256SUMS``. The views of release 1.2 are
+written from the layout database of release 1.1 as changed by the
+functional ECO of release 1.2.
 
 ==================================================== ===========================================
 File                                                 Contents

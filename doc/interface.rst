@@ -97,12 +97,22 @@ Code Meaning
 4    stored as one plane atom (reported by an evict)
 5    stored as two differential atoms (reported by an evict)
 6    stored as six raw atoms (reported by an evict)
-7    not used
+7    an evict found its slot empty (reported by the evict)
 ==== ======================================================================
 
-An evict's code describes the tile that the evict closed. Because statuses
-leave in stream order, it always comes before the status of a packet that
-reopens the slot.
+Code 7 is not a tile state. It tells you that the depth-test unit evicted a
+slot that held no tile, which is a fault in that unit's tracking of its
+slots. The slot is empty afterwards, as it was before. From release 1.2 no
+status carries code 0, which remains the state of a slot after a reset or an
+evict.
+
+Release 1.1 sends code 0 for an evict of an empty slot and never sends
+code 7. Everything else at the ports, timing included, is the same in both
+releases.
+
+An evict's code describes the tile that the evict closed, or reports with
+code 7 that there was none. Because statuses leave in stream order, it
+always comes before the status of a packet that reopens the slot.
 
 Packets
 -------
@@ -166,7 +176,7 @@ that holds is used:
 * raw, in every other case.
 
 The status code is the format's (4, 5 or 6). An evict of an empty slot emits
-no atom, counts an error, and gives status code 0.
+no atom, counts in ERRORS, and gives status code 7 (code 0 in release 1.1).
 
 Configuration (``dw_op`` = 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,12 +332,12 @@ evict, then a write to the same slot               the write reopens the slot at
                                                    CLEAR_DEPTH after the evict;
                                                    the evict's atoms hold the old
                                                    tile, and its status (4 to 6,
-                                                   or 0 for an empty slot)
+                                                   or 7 for an empty slot)
                                                    leaves before the write's
 clear of an open slot                              the old tile is discarded with
                                                    no output
 evict of an empty slot                             no atom, ERRORS counts, status
-                                                   code 0
+                                                   code 7 (0 in release 1.1)
 configuration read during an eviction              the read waits for the format
                                                    choice, and its reply follows
                                                    the tile's atoms

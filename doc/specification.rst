@@ -151,6 +151,18 @@ eviction. A packet behind the evict reaches S1 in cycle *e+2* at the earliest
 (*e+3* with LANES = 4) and writes back five cycles later, after the last read
 of the evict, so only the writes ahead of the evict need merging. The unit is idle again once its last atom is in the packer.
 
+An evict whose slot is empty has no tile to write. Its choice cycle
+(*e+L+1*) raises no atom and ends the eviction, so the unit is idle again
+from cycle *e+L+2*, and the format is 0. The counters take the format as it
+is, so the evict counts in ERRORS and adds nothing to ATOMS. The status
+register loads code 7 in place of that 0, which lets the status cache tell
+a fault in the depth-test unit's slot tracking from a slot that is simply
+empty.
+
+Release 1.1 sends the format itself, code 0, as the status of such an evict.
+The RTL of release 1.2 differs from that of release 1.1 in this mapping
+alone, and the block's cycle timing is the same in both.
+
 Packer
 ~~~~~~
 
