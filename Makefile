@@ -324,20 +324,19 @@ test: $(PLACE_DEF) $(PLACE_NETLIST) $(SYNTH_NETLIST)
 	fi; \
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 
-# Function checks of the sign-off. Its mutants and faults checks (465 s and
-# 308 s, in the 775 s that this step took of a 1,628 s CI run on an idle
-# machine) run in make signoff alone, since they judge the RTL and the
-# testbench, which seldom change.
+# Function checks of the sign-off, mutants included. Its faults check
+# (308 s of a 1,628 s CI run on an idle machine) runs in make signoff alone,
+# since it judges the testbench, which seldom changes.
 FUNCTION_OUT ?= $(BUILD)/function
 ci-function:
 	@mkdir -p $(BUILD)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage --out $(FUNCTION_OUT) -j $(THREADS) 2>&1 \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT) -j $(THREADS) 2>&1 \
 	  | tee $(BUILD)/function.log
 	@grep -q "^SIGNOFF PARTIAL" $(BUILD)/function.log
 
-# Continuous integration: each step in turn, timed, all run whatever fails
-CI_STEPS := ci-function check-lanes bench-lanes four-state place test equiv early final views pin-table final-checks \
-  check-views scan-test equiv-final
+# Continuous integration: each step in turn, timed, all run whatever fails.
+# Routing, GDS, the views and their checks run in make signoff.
+CI_STEPS := ci-function check-lanes bench-lanes four-state place test equiv early eco-source eco-function
 ci:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/ci_times.txt; \
 	pass=0; fail=0; \
