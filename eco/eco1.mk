@@ -110,7 +110,7 @@ ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_FINAL_DEF := $(ECO_FINAL_DIR)/$(DESIGN).def
 ECO_FINAL_DB := $(ECO_RESULTS)/6_final.odb
 .PHONY: eco-final
-eco-final: $(ECO_FINAL_DEF)
+eco-final: $(ECO_FINAL_DEF) $(ECO_FINAL_DIR)/$(DESIGN).png
 $(ECO_FINAL_DEF): $(ECO_ROUTED)
 	@mkdir -p $(dir $@)
 	@echo "final: $(ECO)"

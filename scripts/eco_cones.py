@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
-"""ECO cone comparison"""
+"""ECO cone collection"""
 
 import argparse
-import hashlib
 import re
 import sys
 from collections import defaultdict
@@ -91,7 +90,6 @@ class Netlist:
                     if net in self.driver:
                         sys.exit(f"eco_cones: FAIL, net {net} has two drivers in {path}")
                     self.driver[net] = (name, pin)
-        self.memo = {}
 
     def is_register(self, name):
         return self.instances[name][0].startswith(("DFF", "SDF"))
@@ -100,61 +98,10 @@ class Netlist:
         cell = self.instances[name][0]
         return self.is_register(name) or cell.startswith("fakeregfile")
 
-    def signature(self, net):
-        """Hash a net's fan-in cone, named only by the registers, macros and ports that bound it."""
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.memo:
-                stack.pop()
-                continue
-            if current in self.inputs:
-                self.memo[current] = digest("port", current)
-                stack.pop()
-                continue
-            if current not in self.driver:
-                sys.exit(f"eco_cones: FAIL, net {current} has no driver")
-            name, pin = self.driver[current]
-            if self.is_boundary(name):
-                self.memo[current] = digest("boundary", name, pin)
-                stack.pop()
-                continue
-            cell, connections = self.instances[name]
-            inputs = sorted((p, n) for p, n in connections.items() if p not in self.outputs_of[cell])
-            pending = [n for _, n in inputs if n not in self.memo]
-            if pending:
-                stack.extend(pending)
-                continue
-            self.memo[current] = digest(function_of(cell), pin, *[f"{p}={self.memo[n]}" for p, n in inputs])
-            stack.pop()
-        return self.memo[net]
-
-    def register_signature(self, name):
-        cell, connections = self.instances[name]
-        inputs = sorted((p, n) for p, n in connections.items() if p not in self.outputs_of[cell])
-        return digest(*[f"{p}={self.signature(n)}" for p, n in inputs])
-
-    def boundary_behind(self, net):
-        """List the registers, macros and ports that a net's fan-in cone starts from."""
-        found = set()
-        stack = [net]
-        seen = set()
-        while stack:
-            current = stack.pop()
-            if current in seen or current in self.inputs:
-                continue
-            seen.add(current)
-            name, _ = self.driver[current]
-            if self.is_boundary(name):
-                found.add(name)
-                continue
-            cell, connections = self.instances[name]
-            stack.extend(n for p, n in connections.items() if p not in self.outputs_of[cell])
-        return found
-
-    def cone(self, nets):
-        """List the gates behind the given nets, up to registers, macros and ports."""
+    def fan_in(self, nets):
+        """Walk back from nets to registers, macros and ports; give the gates and the bounds."""
         gates = set()
+        bounds = set()
         stack = list(nets)
         seen = set()
         while stack:
@@ -163,22 +110,15 @@ class Netlist:
                 continue
             seen.add(net)
             name, _ = self.driver[net]
-            if self.is_boundary(name) or name in gates:
+            if self.is_boundary(name):
+                bounds.add(name)
+                continue
+            if name in gates:
                 continue
             gates.add(name)
             cell, connections = self.instances[name]
             stack.extend(n for p, n in connections.items() if p not in self.outputs_of[cell])
-        return gates
-
-
-def function_of(cell):
-    """Name a cell by its function, without drive strength or threshold voltage."""
-    base = re.sub(r"_ASAP7_75t_[A-Z]+$", "", cell)
-    return re.sub(r"x[0-9p]+f?$", "", base)
-
-
-def digest(*parts):
-    return hashlib.sha1("|".join(parts).encode()).hexdigest()[:20]
+        return gates, bounds
 
 
 def changed_registers(path, netlist):
@@ -236,7 +176,7 @@ def main():
             print(f"eco_cones: note, {word} changed and is no register or port; its registers are listed below")
             continue
         for port in bits:
-            if not new.boundary_behind(port) & set(changed):
+            if not new.fan_in([port])[1] & set(changed):
                 sys.exit(f"eco_cones: FAIL, output {port} changed with no changed register behind it")
         print(f"eco_cones: note, output {word} changed through the registers below")
     print(f"eco_cones: {len(changed)} of {len(new_boundary)} registers and macros changed fan-in")
@@ -261,7 +201,7 @@ def main():
                     sys.exit(f"eco_cones: FAIL, {name} is clocked by {new_driver}, was {old_driver}")
                 continue
             roots.append((name, pin, net))
-    gates = new.cone(net for _, _, net in roots)
+    gates = new.fan_in(net for _, _, net in roots)[0]
 
     # Write the table: roots, then cells with each pin's net, where a net is
     # new, or a register's, macro's or port's own
