@@ -305,8 +305,9 @@ such in the last column.
        cycle timing are unchanged, so ERRORS still counts the evict and no
        atom leaves. The change is a patch to a copy of the frozen RTL,
        built into the layout of release 1.1 by a functional ECO.
-     - The patched testbench's directed cases for (a) to (d) in section
-       Release 1.2 cases.
+     - The ECO's patched testbench (``eco/eco1_bench.patch``): ``directed``
+       for (a), (b) and (d), ``reset`` for (c) and (d), in the ECO's
+       configuration; cases in section Release 1.2 cases.
 
 Release 1.2 cases
 -----------------

@@ -85,7 +85,7 @@ Check         Result on the current RTL                                 Where
 ============= ========================================================= ==========
 bench         all ten runs pass                                         CI
 coverage      100% of lines and branches                                CI
-mutants       28 of 30 caught over all modules (2 more proved           whole run
+mutants       28 of 30 caught over all modules (2 more proved           CI
               equivalent), 18 of 20 in control (run ``fn``, and CI of
               ``e15188f``)
 gatesim       every run on the synthesized and the final netlist, from  whole run
@@ -93,9 +93,11 @@ gatesim       every run on the synthesized and the final netlist, from  whole ru
 faults        all eight deliberate bugs caught (CI of ``e15188f``)      whole run
 ============= ========================================================= ==========
 
-CI runs bench and coverage. The mutants and faults checks run in the whole
-sign-off (``make signoff``) alone since release 1.1, to keep CI near 20
-minutes.
+CI runs bench, coverage and mutants. Release 1.1 had moved the mutants
+check out of CI to save its 465 s; release 1.2 puts it back and keeps CI near
+20 minutes by leaving the clock tree, routing, GDS and views to ``make
+signoff`` (record CI time). The faults check runs in the whole sign-off
+alone.
 
 The sign-off simulates each mutant on the design as Yosys writes it, with
 no assertions, so a mutant is caught only by what the testbench sees at the
@@ -185,6 +187,45 @@ the mutants check on four threads, and 780 s alone in an earlier run on a
 loaded machine (run ``faults``). Nearly all of it is the builds of the
 testbench, one for the clean copy and one for each ``bench_*`` bug, each on
 one thread. The simulation itself takes under a second.
+
+Release 1.2
+-----------
+
+Release 1.2 gives status code 7 for an evict of an empty slot. The locked
+testbench and model stay those of release 1.1. ``eco/eco1_bench.patch``
+changes a copy of them under ``build/eco1/src``, beside the patched RTL, and
+the ECO's configuration (``signoff/tamarack_zc_eco1.toml``) runs that copy:
+
+* the model gives code 7, still with no atom and a count in ERRORS;
+* every expectation of code 0 for an evict of an empty slot in the
+  ``hazard``, ``ops`` and ``directed`` runs becomes 7;
+* after every reset of the ``reset`` run, an evict of an empty slot and a
+  read of ERRORS go first, in the first cycle after the reset ends, and the
+  testbench fails if that evict is not the first packet taken;
+* the ``directed`` run ends with two sections: with ``l2_ready`` held low,
+  an evict of a raw tile, a second evict of the same slot, an evict of
+  another raw tile and an evict of an empty slot while their atoms wait,
+  then a read of ERRORS; and four rounds of an evict of an open slot, a
+  second evict of the same slot 2 to 4 edges behind it, and a read of
+  ERRORS.
+
+On the patched RTL the patched testbench passes all ten runs with line and
+branch coverage at 100% (467 lines, 274 branches). On the release 1.1 RTL it
+fails eight runs, first with ``status of packet 37 (evict slot 3 ...):
+expected slot 3 code 7, seen slot 3 code 0`` in ``directed``. The unpatched
+testbench still passes on the frozen RTL. The ECO's faults are the eight of
+release 1.1, each rebuilt into the patched copy by ``make eco-source`` (the
+four-state and four-lane ones run ``make eco-four-state`` and ``make
+eco-bench-lanes``), and ``eco1_empty_evict_code_zero``, which undoes the
+change and fails ``directed``: all nine were caught in a run of the faults
+check alone.
+
+Weaknesses of the patched testbench: one of the eight resets of the
+``reset`` run ends on the edge where the next one begins, so its evict is
+discarded as the reset rules say and only seven are checked; held packets
+now follow that evict and read, so the ``reset`` run's later stimulus
+differs from release 1.1; no check of its own says that code 0 never
+appears, which rests on every status being compared with the model.
 
 Own checks
 ----------

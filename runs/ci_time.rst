@@ -51,3 +51,34 @@ the move, so a passing run on an idle machine takes about 15.5 minutes
 (923 s). CI of commit
 ``845e43a``, with the case mended, passed all 15 steps in 1,130 s beside the
 two whole sign-offs of release 1.1, with the test step at 78 s.
+
+Release 1.2
+-----------
+
+Release 1.2 put the mutants check back into CI and took out what CI did
+not have to run: the clock tree, routing, GDS, the views and their checks,
+the scan shift and the final equivalence, which ``make signoff`` runs. CI
+also applies the ECO's patches to a clean copy (``eco-source``) and runs the
+ECO configuration's lock, design and bench checks on it (``eco-function``).
+``.ci/run`` was timed the same way on commit ``8a00ebe``, from a clean clone
+with an empty ``HOME`` and nothing else running: it passed all 10 steps in
+1,021 s, 17.0 minutes.
+
+============ ====== ==================================================
+Step         Time   Work
+============ ====== ==================================================
+ci-function  432 s  sign-off checks lock, design, bench, coverage and
+                    mutants, four threads; mutants took 430 s, beside
+                    bench (160 s) and coverage (163 s)
+check-lanes  7 s    lane-count elaboration
+bench-lanes  7 s    every testbench run with LANES = 4
+four-state   1 s    reset and ops runs in four states
+place        128 s  synthesis, floorplan and placement
+test         71 s   the layout checks on damaged copies
+equiv        30 s   equivalence of the placed netlist
+early        238 s  early sign-off of the placement
+eco-source   0 s    the ECO's patches applied to a copy
+eco-function 107 s  the ECO configuration's lock, design and bench
+total        1021 s
+============ ====== ==================================================
+
