@@ -6,12 +6,16 @@ Tamarack-ZC is delivered as one hard macro, placed once per memory partition
 level above it and what it guarantees. The behaviour at the ports is in the
 interface description, and the block's plan is in the specification.
 
-The outline, pin, supply and band tables are the output of ``make pin-table``
-on the final layout of run ``signoff_recovery``, the whole sign-off of the
-layout built from commit ``1df4909`` (release 1.1). The target writes them to
-``build/views/pins.rst`` and fails until this page holds the same tables.
-The other figures come from that run and its flow report, unless the text
-names another run.
+Release 1.2 is the layout of release 1.1 changed by a functional ECO, which
+keeps its outline, pins, pin order, placement and clock tree (the sign-off's
+``frozen`` check). The outline, pin, supply and band tables are the output of
+``make pin-table`` on the ECO'd layout of release 1.2, and equal those of
+release 1.1. The target writes them to ``build/views/pins.rst`` and fails
+until this page holds the same tables. The other figures come from run
+``signoff_recovery``, the whole sign-off of the layout of release 1.1 (built
+from commit ``1df4909``), and its flow report, unless the text names another
+run. Run ``signoff_eco1`` of the ECO'd layout gives the same slack, drop and
+clock figures to 0.3 ps, 0.01% and 0.5 ps (record ECO 1).
 
 Outline and orientation
 -----------------------
@@ -448,7 +452,8 @@ differed by up to 3.4 ps at SS and 1.5 ps at FF in that run, most on
 from their pins, and the cause was not found. With every input's registers
 beside its pin (run ``signoff_outline``), the largest difference of any arc
 was 1.1 ps at SS and 0.4 ps at FF, and on the layout of release 1.1 (run
-``signoff_recovery``) it is 1.3 ps at SS and 0.9 ps at FF.
+``signoff_recovery``) it is 1.3 ps at SS and 0.9 ps at FF. The views of
+release 1.2, from the ECO'd layout, give 1.3 ps at SS and 0.9 ps at FF as well.
 
 The faults that the check must show are larger than 5 ps. Hold uncertainty
 left in an arc moves it by 8 ps, and derates left out of the setup and hold

@@ -87,6 +87,14 @@ setup repair                 setup repair after placement's sizing      WNS from
 ``release_1_1``              ``make signoff`` and ``signoff run         both PASS with 30 checks, lock and record
                              --release`` from clean clones of           included (record: Release 1.1)
                              ``845e43a``
+``eco1_trial``               the ECO's stage on the routed database of  16 cells added, 8 removed, 0 moved, 48
+                             1.1 and two partial sign-offs of the ECO   nets rerouted; setup 34.2 ps, hold
+                             configuration                              10.8 ps, 16.215 mW (record ECO 1)
+``ci_1_2``                   ``.ci/run`` on an idle machine with the    all 10 steps in 1,021 s (record CI time)
+                             mutants check back, commit ``8a00ebe``
+``signoff_eco1``,            ``signoff run --record`` of both           both PASS, 30 and 29 checks; ECO: setup
+``signoff_base_1_2``         configurations on a clean build of         34.2 ps, hold 10.8 ps, 16.215 mW, 16 cells
+                             ``8a00ebe``                                added, 48 nets rerouted (record ECO 1)
 ============================ ========================================== ===========================================
 
 Figures by run
@@ -117,4 +125,5 @@ signoff_outline   sign-off     +35.2     0         +11.3     1          0     8,
 P7                sign-off     +38.8     0         +12.2     6          --    8,219.8
 P11               routed       +25.4     0         +11.8     1          0     8,268.9
 signoff_recovery  sign-off     +34.4     0         +10.8     1          0     8,268.9
+signoff_eco1      sign-off     +34.2     0         +10.8     1          0     8,269.6
 ================= ============ ========= ========= ========= ========== ===== ===========
