@@ -95,6 +95,9 @@ setup repair                 setup repair after placement's sizing      WNS from
 ``signoff_eco1``,            ``signoff run --record`` of both           both PASS, 30 and 29 checks; ECO: setup
 ``signoff_base_1_2``         configurations on a clean build of         34.2 ps, hold 10.8 ps, 16.215 mW, 16 cells
                              ``8a00ebe``                                added, 48 nets rerouted (record ECO 1)
+``release_1_2``              ``make signoff`` from a clean clone and    both configurations PASS (30 and 31
+                             ``signoff run --release`` of the ECO's     checks), all 12 steps; release bars PASS
+                             configuration, ``b7f6696``                 with 31 checks (record: Release 1.2)
 ============================ ========================================== ===========================================
 
 Figures by run
