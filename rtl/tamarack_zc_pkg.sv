@@ -40,6 +40,7 @@ package tamarack_zc_pkg;
   localparam logic [2:0] STATUS_PLANE = 3'd4;
   localparam logic [2:0] STATUS_DIFFERENTIAL = 3'd5;
   localparam logic [2:0] STATUS_RAW = 3'd6;
+  localparam logic [2:0] STATUS_EVICT_EMPTY = 3'd7;
 
   // configuration commands
   localparam logic [1:0] COMMAND_READ = 2'd0;

@@ -69,6 +69,14 @@ patch = "tests/cases/lanes4_no_write_gap.patch"
 command = "make bench-lanes"
 says = "status of packet"
 
+# The status register takes the evictor's format unchanged, so an evict of
+# an empty slot gives code 0 as before release 1.2; every run with such an
+# evict shows it
+[[fault]]
+name = "empty_evict_code_zero"
+patch = "tests/cases/empty_evict_code_zero.patch"
+fails = "bench:run/test=directed"
+
 # Release 1.1 bounds: the standard cells' power on the workload and their
 # area, each 10% and 5% under release 1.0 (60.88 - 42.11 mW, 8,795.8 um2)
 [[goal]]

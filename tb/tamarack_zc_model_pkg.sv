@@ -42,6 +42,10 @@ package tamarack_zc_model_pkg;
   localparam int RAW_ATOMS = 6;
   localparam int REGISTER_COUNT = 10;
 
+  // Kept here rather than taken from the RTL package, so that the model also
+  // builds against the RTL of release 1.1, whose package lacks it.
+  localparam logic [2:0] STATUS_EMPTY_EVICT = 3'd7;
+
   typedef bit [PLANE_BITS-1:0] plane_t;
   typedef bit [DEPTH_BITS-1:0] depth_t;
 
@@ -365,7 +369,7 @@ package tamarack_zc_model_pkg;
       if (!open[slot]) begin
         evicts_empty++;
         count(REGISTER_ERRORS);
-        statuses.push_back('{slot: packet.slot, code: STATUS_EMPTY});
+        statuses.push_back('{slot: packet.slot, code: STATUS_EMPTY_EVICT});
         return;
       end
 
