@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 FLOORPLAN_SCRIPTS := $(addprefix flow/,config.mk plan.tcl floorplan.tcl pin_place.tcl scan_swap.tcl \
   macro_place.tcl tapcell.tcl pdn.tcl pdn_finish.tcl check_reserve.tcl)
-PLACE_SCRIPTS := $(addprefix flow/,bit_slice_place.tcl place_repair.tcl bit_slice_release.tcl bit_slice_check.tcl)
+PLACE_SCRIPTS := $(addprefix flow/,bit_slice_place.tcl spare_place.tcl place_repair.tcl bit_slice_release.tcl bit_slice_check.tcl)
 PLACE_SCRIPTS += flow/port_register_place.tcl flow/global_place_finish.tcl flow/clock_gate_place.tcl flow/scan_stitch.tcl
 
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v

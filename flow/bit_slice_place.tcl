@@ -239,3 +239,6 @@ if {[dict size $matcher] != 8 || [dict size $evictor] != 8} {
 
 # Hold the input registers beside their pins as well
 source $::env(LAYOUT_SCRIPTS)/port_register_place.tcl
+
+# Fix the spare cell groups on the sites left free
+source $::env(LAYOUT_SCRIPTS)/spare_place.tcl

@@ -63,6 +63,20 @@ export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/bit_slice_place.tcl
 export POST_RESIZE_TCL = $(LAYOUT_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/bit_slice_release.tcl
 
+# Spare cells for changes in the metal layers alone, fixed before global
+# placement: ECO 1's cone of 16 cells, two hold-delay cells and a buffer,
+# four scan flip-flops and two tie cells a group, shared among the units by
+# their registers. The count follows from the area that the goal leaves, and
+# the reach from the count (specification, Spare cells).
+export SPARE_CELLS = INVx1 INVx1 INVx1 NAND2x1 AND2x2 OR3x1 OR4x1 OR4x1 \
+                     AO21x1 AO21x1 AO21x1 OA21x2 OA22x2 MAJx2 OA331x1 \
+                     HB1xp67 HB1xp67 BUFx2
+export SPARE_FLOPS = 4
+export SPARE_FLAVOUR = L
+export SPARE_GROUPS = 19
+export SPARE_UNITS = matcher allocator evictor packer
+export SPARE_REACH = 36
+
 # Global placement aims at 80% of the routing capacity, which spreads the
 # evictor's atom gathering. After it the clock gates move to their registers
 # and the scan chains are stitched.
