@@ -261,21 +261,21 @@ $(eval $(call stamp,grid_picture,flow/grid_picture.tcl,$(PICTURE_CMD)))
 $(FINAL_DIR)/grid.png: $(FINAL_DEF) $(STAMPS)/grid_picture.sha256
 	IN_DEF=$< OUT_PNG=$@ $(PICTURE_CMD) flow/grid_picture.tcl > $(FINAL_DIR)/grid_picture.log 2>&1
 
-# ECO of release 1.2 on the routed database of release 1.1
-include eco/eco1.mk
+# ECO stage, its targets named by ECO=name
+include eco/eco.mk
 
-# Hand-off layout of release 1.2: the ECO'd database. The equivalence, scan
+# Hand-off layout: the base layout of make final. The equivalence, scan
 # shift, views and own checks below judge it.
-HANDOFF_DIR := $(ECO_FINAL_DIR)
-HANDOFF_DEF := $(ECO_FINAL_DEF)
-HANDOFF_DB := $(ECO_FINAL_DB)
-HANDOFF_HINTS := $(dir $(ECO_SYNTH))hints
-HANDOFF_RTL = $(ECO_RTL_FILES)
+HANDOFF_DIR := $(FINAL_DIR)
+HANDOFF_DEF := $(FINAL_DEF)
+HANDOFF_DB := $(RESULTS)/6_final.odb
+HANDOFF_HINTS := $(SYNTH_HINTS)
+HANDOFF_RTL = $(RTL_FILES)
 
 # Equivalence of the hand-off netlist with its RTL
 FINAL_EQUIV := $(BUILD)/equiv/final/result.txt
 equiv-final: $(FINAL_EQUIV)
-$(FINAL_EQUIV): $(HANDOFF_DEF) $(ECO_SYNTH) $(STAMPS)/equiv.sha256
+$(FINAL_EQUIV): $(HANDOFF_DEF) $(SYNTH_NETLIST) $(STAMPS)/equiv.sha256
 	$(EQUIV_CMD) $(dir $@) $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_HINTS) $(THREADS) $(EQUIV_BUDGET) $(DESIGN) $(HANDOFF_RTL)
 
 # Scan shift through every chain of the hand-off netlist, and through a copy
@@ -336,7 +336,7 @@ ci-function:
 
 # Continuous integration: each step in turn, timed, all run whatever fails.
 # Routing, GDS, the views and their checks run in make signoff.
-CI_STEPS := ci-function check-lanes bench-lanes four-state place test equiv early eco-source eco-function
+CI_STEPS := ci-function check-lanes bench-lanes four-state eco-test place test equiv early
 ci:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/ci_times.txt; \
 	pass=0; fail=0; \
@@ -562,39 +562,29 @@ account:
 	  > $(ACCOUNT_DIR)/truncated.log 2>&1; status=$$?; grep -h "^account_power_truncated:" $(ACCOUNT_DIR)/truncated.log \
 	  || echo "account_power_truncated: FAIL, no result line"; exit $$status
 
-# Sign-off from a clean build: the layout of release 1.1 to GDS, its ECO and
-# the views, the sign-off command on both configurations side by side, then
-# the own checks of the hand-off layout, each run whatever failed before it
+# Sign-off from a clean build: the base layout to GDS and the views, the
+# sign-off command on the base configuration, then the own checks of the
+# hand-off layout, each run whatever failed before it
 SIGNOFF_OUT ?= build/signoff_run
-ECO_SIGNOFF_OUT ?= build/signoff_run_$(ECO)
-SIGNOFF_STEPS := final-checks check-views pin-table scan-test equiv-final four-state eco-four-state check-lanes \
-  bench-lanes eco-bench-lanes
-.PHONY: signoff signoff-run signoff-run-eco signoff-runs
+SIGNOFF_STEPS := final-checks check-views pin-table scan-test equiv-final four-state check-lanes bench-lanes
+.PHONY: signoff signoff-run
 signoff:
-	rm -rf $(BUILD) $(ECO_DIR) $(VIEWS) $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) build/signoff.log build/signoff_$(ECO).log
+	rm -rf $(BUILD) $(VIEWS) $(SIGNOFF_OUT) build/signoff.log
 	@mkdir -p build; rm -f build/signoff_times.txt; \
-	for step in build signoff-runs $(SIGNOFF_STEPS); do \
+	for step in build signoff-run $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; start=$$(date +%s); \
-	  if [ $$step = build ]; then targets="final eco-final views"; \
-	  elif [ $$step = signoff-runs ]; then targets="-j 2 signoff-run signoff-run-eco"; else targets=$$step; fi; \
+	  if [ $$step = build ]; then targets="final views"; else targets=$$step; fi; \
 	  if $(MAKE) --no-print-directory $$targets; then result=PASS; else result=FAIL; fi; \
 	  echo "$$step $$result $$(( $$(date +%s) - start ))" >> build/signoff_times.txt; \
 	done; \
 	echo "== summary"; \
-	for log in build/signoff.log build/signoff_$(ECO).log; do \
-	  verdict=$$(grep -h "^SIGNOFF " $$log 2>/dev/null | tail -1); echo "$${verdict:-no sign-off verdict in $$log}"; \
-	done; \
+	verdict=$$(grep -h "^SIGNOFF " build/signoff.log 2>/dev/null | tail -1); echo "$${verdict:-no sign-off verdict in build/signoff.log}"; \
 	awk '{ printf "%-14s %-5s %6d s\n", $$1, $$2, $$3 } $$2 == "PASS" { pass++ } $$2 != "PASS" { fail++ } \
 	  END { printf "%d passed, %d failed\n", pass, fail; exit fail > 0 }' build/signoff_times.txt
 
-# The sign-off command on each built layout; only a full pass counts
+# The sign-off command on the built layout; only a full pass counts
 signoff-run:
 	@mkdir -p build
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) > build/signoff.log 2>&1; \
 	  cat build/signoff.log
 	@grep -q "^SIGNOFF PASS" build/signoff.log
-signoff-run-eco: $(ECO_DESIGN)
-	@mkdir -p build
-	signoff run signoff/$(DESIGN)_$(ECO).toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) > build/signoff_$(ECO).log 2>&1; \
-	  cat build/signoff_$(ECO).log
-	@grep -q "^SIGNOFF PASS" build/signoff_$(ECO).log

@@ -120,7 +120,7 @@ port skew            16.3 ps                    16.3 ps
 standard-cell power  16.213 mW                  16.215 mW
 total power          58.317 mW                  58.319 mW
 standard-cell area   8,268.9 um2                8,269.6 um2
-synthesized cells    41,254                     41,357
+synthesized cells    41,264                     41,367
 placed cells         50,156                     50,164
 wire length          664,972 um                 665,518 um
 static drop          2.49%                      2.49%
@@ -133,6 +133,11 @@ cells removed        --                         8
 cells moved          --                         0
 nets rerouted        --                         48
 ==================== ========================== ==========================
+
+The synthesized cells in this table were corrected from 41,254 and 41,357,
+the sign-off's figure ``synth_cells``, which leaves out the ten register
+files, to the count that synthesis gives (FLOW-040 in the synthesis logs of
+the release 1.2 build) and that the text above uses.
 
 The scan shift through all 16 chains, the equivalence of the final netlist
 with the patched RTL (32 s), the views, the view checks, the pin table and

@@ -167,8 +167,18 @@ def main():
         sys.exit(f"eco_cones: FAIL, registers or macros differ (added {added}, removed {removed})")
 
     # Take the registers that the RTL comparison found changed
-    if not any(re.match(r"^Found \d+ \$equiv cells in equiv", line) for line in open(arguments.compare)):
+    log = open(arguments.compare).read().splitlines()
+    if not any(re.match(r"^Found \d+ \$equiv cells in equiv", line) for line in log):
         sys.exit(f"eco_cones: FAIL, no comparison result in {arguments.compare}")
+
+    # A log cut off inside the list would give too few registers, so its
+    # unproven lines must add up to the count that the comparison states
+    counts = [int(match.group(1)) for match in
+              (re.match(r"^\s*Of those cells \d+ are proven and (\d+) are unproven", line) for line in log) if match]
+    listed = sum(1 for line in log if re.match(r"^\s*Unproven \$equiv ", line))
+    if len(counts) != 1 or counts[0] != listed:
+        stated = counts[0] if len(counts) == 1 else "no count of"
+        sys.exit(f"eco_cones: FAIL, {arguments.compare} states {stated} unproven signals and lists {listed}")
     changed, unmatched = changed_registers(arguments.compare, new)
     for word in unmatched:
         bits = [port for port in new.outputs if port == word or port.startswith(word + "[")]

@@ -1,0 +1,209 @@
+# ECO stage
+
+# Cone finder on the small netlists in tests/cases: its table must equal the
+# expected one, and a comparison log that lost its result or part of its
+# list must stop it. Needs no ECO.
+ECO_TEST_DIR := $(BUILD)/eco_test
+ECO_TEST_LEFS := $(filter-out %tech_1x_201209.lef,$(VIEW_LEFS))
+ECO_TEST_INPUTS := --old tests/cases/eco_cones_old.v --new tests/cases/eco_cones_new.v --lef $(ECO_TEST_LEFS)
+ECO_TEST_EXPECTED ?= tests/cases/eco_cones_expected.tsv
+ECO_TEST_CASES := eco_cones_unproven_lost eco_cones_unproven_cut
+.PHONY: eco-test
+eco-test:
+	@rm -rf $(ECO_TEST_DIR); mkdir -p $(ECO_TEST_DIR); pass=0; fail=0; \
+	echo "== eco_cones"; \
+	if python3 scripts/eco_cones.py $(ECO_TEST_INPUTS) --compare tests/cases/eco_cones_compare.txt \
+	     --out $(ECO_TEST_DIR)/cones.tsv > $(ECO_TEST_DIR)/cones.log 2>&1; then \
+	  cat $(ECO_TEST_DIR)/cones.log; \
+	  grep -v "^#" $(ECO_TEST_DIR)/cones.tsv > $(ECO_TEST_DIR)/cones_found.tsv; \
+	  grep -v "^#" $(ECO_TEST_EXPECTED) > $(ECO_TEST_DIR)/cones_expected.tsv; \
+	  if diff $(ECO_TEST_DIR)/cones_expected.tsv $(ECO_TEST_DIR)/cones_found.tsv; then \
+	    pass=$$((pass + 1)); echo "eco_cones: PASS, the table equals $(ECO_TEST_EXPECTED)"; \
+	  else fail=$$((fail + 1)); echo "eco_cones: FAIL, the table differs from $(ECO_TEST_EXPECTED)"; fi; \
+	else \
+	  fail=$$((fail + 1)); cat $(ECO_TEST_DIR)/cones.log; echo "eco_cones: FAIL, the cone finder stopped on good inputs"; \
+	fi; \
+	for case in $(ECO_TEST_CASES); do \
+	  echo "== $$case"; \
+	  if python3 tests/cases/$$case.py tests/cases/eco_cones_compare.txt $(ECO_TEST_DIR)/$$case \
+	       $(ECO_TEST_INPUTS) > $(ECO_TEST_DIR)/$$case.log 2>&1; \
+	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	  grep -h "^$$case:" $(ECO_TEST_DIR)/$$case.log || echo "$$case: FAIL, no result line"; \
+	done; \
+	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+# The ECO's name selects its patches, configuration, build folder and flow
+# variant, as in make eco-layout ECO=name
+ECO ?=
+ECO_TARGETS := eco-source eco-synth eco-cones eco-layout eco-final eco-equiv eco-function eco-four-state \
+  eco-bench-lanes signoff-run-eco
+.PHONY: $(ECO_TARGETS)
+ECO_DIR := build/$(ECO)
+ECO_RTL_PATCH := eco/$(ECO)_rtl.patch
+ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
+
+# Refuse a missing name, one that would share a folder or flow variant with
+# the base layout, and an ECO without its RTL patch
+ifeq ($(strip $(ECO)),)
+ECO_ERROR := no ECO named; run it as make $(firstword $(MAKECMDGOALS) eco-layout) ECO=name, with its patches in eco/name_*.patch
+else ifneq ($(shell printf '%s\n' '$(subst ',-,$(ECO))' | grep -cxE '[a-z][a-z0-9_]*'),1)
+ECO_ERROR := the ECO's name must be lower-case letters, digits and underscores, starting with a letter
+else ifneq ($(filter $(ECO),flow views signoff_run $(VARIANT)),)
+ECO_ERROR := the ECO's name $(ECO) is taken by the base layout's build folder or flow variant
+else ifeq ($(wildcard $(ECO_RTL_PATCH)),)
+ECO_ERROR := no patch $(ECO_RTL_PATCH) for ECO $(ECO)
+endif
+
+ifneq ($(ECO_ERROR),)
+$(ECO_TARGETS):
+	$(error $@: $(ECO_ERROR))
+else
+
+# RTL patch first, then the others in name order
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_PATCHES := $(ECO_RTL_PATCH) $(filter-out $(ECO_RTL_PATCH),$(sort $(wildcard eco/$(ECO)_*.patch)))
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_STAMP := eco_$(ECO)
+
+# Patched copy of the RTL and testbench, and a design file that names it
+eco-source: $(ECO_DESIGN)
+$(eval $(call stamp,$(ECO_STAMP)_source,$(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv),))
+$(ECO_DESIGN): $(STAMPS)/$(ECO_STAMP)_source.sha256
+	rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco-source: applying $$patch"; \
+	  patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; \
+	  design = json.load(open("design.json")); \
+	  prefix = sys.argv[1] + "/"; \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  design["model"] = prefix + design["model"]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE) $@
+
+# Synthesis of the patched copy, with the script and settings of the base
+ECO_SYNTH := $(ECO_DIR)/synth/$(DESIGN).v
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+eco-synth: $(ECO_SYNTH)
+$(eval $(call stamp,$(ECO_STAMP)_synth,$(ECO_PATCHES) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT),$(SYNTH_CMD) $(THREADS)))
+$(ECO_SYNTH): $(ECO_DESIGN) $(STAMPS)/$(ECO_STAMP)_synth.sha256
+	@mkdir -p $(dir $@)
+	@echo "eco-synth: $(words $(RTL_FILES)) patched RTL files of $(ECO), $(THREADS) threads"
+	$(SYNTH_CMD) $@ $(dir $@)reports $(THREADS) $(ECO_RTL_FILES) > $(dir $@)synth.log 2>&1 \
+	  || (tail -20 $(dir $@)synth.log; exit 1)
+	@grep -h "FLOW-040" $(dir $@)synth.log
+
+# Register-by-register comparison of the base and the patched RTL, whose
+# unproven registers are the ones whose fan-in changed
+ECO_COMPARE := $(ECO_DIR)/compare.log
+$(eval $(call stamp,$(ECO_STAMP)_compare,$(ECO_PATCHES) $(RTL_FILES) scripts/eco_compare.sh scripts/eco_stubs.v,))
+$(ECO_COMPARE): $(ECO_DESIGN) $(STAMPS)/$(ECO_STAMP)_compare.sha256
+	bash scripts/eco_compare.sh $(ECO_DIR)/compare scripts/eco_stubs.v "$(RTL_FILES)" "$(ECO_RTL_FILES)" > $@.part 2>&1 \
+	  || { tail -20 $@.part; exit 1; }
+	@grep -h "^eco_compare" $@.part
+	mv $@.part $@
+
+# The new cones of the changed registers, taken from the patched netlist,
+# then the cut-log case on this ECO's own comparison
+ECO_CONES := $(ECO_DIR)/cones.tsv
+$(eval $(call stamp,$(ECO_STAMP)_cones,scripts/eco_cones.py tests/cases/eco_cones_unproven_lost.py,))
+$(ECO_CONES): $(ECO_SYNTH) $(ECO_COMPARE) $(SYNTH_NETLIST) $(STAMPS)/$(ECO_STAMP)_cones.sha256
+	python3 scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH) --compare $(ECO_COMPARE) \
+	  --lef $(ECO_TEST_LEFS) --out $@.part > $(ECO_DIR)/cones.log 2>&1 \
+	  || { cat $(ECO_DIR)/cones.log; rm -f $@.part; exit 1; }
+	@grep -h "^eco_cones: [0-9]\|^  " $(ECO_DIR)/cones.log
+	python3 tests/cases/eco_cones_unproven_lost.py $(ECO_COMPARE) $(ECO_DIR)/cones_test --old $(SYNTH_NETLIST) --new $(ECO_SYNTH) \
+	  --lef $(ECO_TEST_LEFS) > $(ECO_DIR)/cones_test.log 2>&1 \
+	  || { cat $(ECO_DIR)/cones_test.log; rm -f $@.part; exit 1; }
+	@grep -h "^eco_cones_unproven_lost:" $(ECO_DIR)/cones_test.log | tail -1
+	mv $@.part $@
+eco-cones: $(ECO_CONES)
+
+# The ECO on the base layout's routed database from make final, written as
+# the routed stage of flow variant $(ECO), whose final stage then writes the
+# DEF, netlist and GDS
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO)
+ECO_ROUTED := $(ECO_RESULTS)/5_route.odb
+
+# Parasitics of the base layout, from the sign-off's own extraction
+BASE_PARASITICS_OUT := $(ECO_DIR)/base_parasitics
+BASE_SPEF := $(BASE_PARASITICS_OUT)/parasitics
+$(BASE_SPEF)/SS.spef $(BASE_SPEF)/FF.spef &: $(FINAL_DEF)
+	@mkdir -p $(ECO_DIR)
+	signoff run signoff/$(DESIGN).toml --only parasitics --out $(BASE_PARASITICS_OUT) -j $(THREADS) \
+	  > $(ECO_DIR)/base_parasitics.log 2>&1 || { tail -20 $(ECO_DIR)/base_parasitics.log; exit 1; }
+	@grep -h "parasitics\|^SIGNOFF" $(ECO_DIR)/base_parasitics.log
+	@grep -q "^SIGNOFF PARTIAL" $(ECO_DIR)/base_parasitics.log
+
+# Hold is repaired only below the sign-off's bar of 10 ps at the fast
+# corner, so that the ECO leaves the rest of the layout alone
+ECO_HOLD_MARGIN_PS := 10
+$(eval $(call stamp,$(ECO_STAMP)_layout,flow/eco.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS)))
+$(ECO_ROUTED): $(ECO_CONES) $(FINAL_DEF) $(BASE_SPEF)/SS.spef $(BASE_SPEF)/FF.spef $(STAMPS)/$(ECO_STAMP)_layout.sha256
+	@mkdir -p $(ECO_RESULTS) $(ECO_DIR)/layout
+	IN_DB=$(RESULTS)/6_final.odb SDC=constraints/func.sdc FAST_LIBS="$(FAST_VIEW_LIBS)" \
+	  SLOW_SPEF=$(BASE_SPEF)/SS.spef FAST_SPEF=$(BASE_SPEF)/FF.spef CONES=$(ECO_CONES) ECO_NAME=$(ECO) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	  OUT_REPORT=$(ECO_DIR)/layout/report.txt OUT_DRC=$(ECO_DIR)/layout/route_drc.rpt OUT_DB=$@.part.odb \
+	  $(PNR_CMD) flow/eco.tcl > $(ECO_DIR)/layout/eco.log 2>&1 || { tail -30 $(ECO_DIR)/layout/eco.log; rm -f $@.part.odb; exit 1; }
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	mv $@.part.odb $@
+eco-layout: $(ECO_ROUTED)
+
+# Final stage of the ECO'd layout: the flow's report, DEF, netlist and GDS
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO)
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_FINAL_DEF := $(ECO_FINAL_DIR)/$(DESIGN).def
+eco-final: $(ECO_FINAL_DEF) $(ECO_FINAL_DIR)/$(DESIGN).png
+$(ECO_FINAL_DEF): $(ECO_ROUTED)
+	@mkdir -p $(dir $@)
+	@echo "final: $(ECO)"
+	$(ECO_ORFS) $(LATE_CORNERS) do-finish do-gds > $(ECO_FINAL_DIR)/final.log 2>&1 \
+	  || { tail -30 $(ECO_FINAL_DIR)/final.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_DIR)/$(DESIGN).v
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_DIR)/$(DESIGN).gds
+	cp $(RESULTS)/scan_chains.tsv $(ECO_FINAL_DIR)/scan_chains.tsv
+	cp $(ECO_RESULTS)/6_final.def $@
+
+# Picture of the ECO'd layout with its new nets alone
+$(eval $(call stamp,$(ECO_STAMP)_picture,flow/eco_picture.tcl,$(PICTURE_CMD)))
+$(ECO_FINAL_DIR)/$(DESIGN).png: $(ECO_FINAL_DEF) $(STAMPS)/$(ECO_STAMP)_picture.sha256
+	IN_DEF=$< OUT_PNG=$@ ECO_NAME=$(ECO) $(PICTURE_CMD) flow/eco_picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
+
+# Equivalence of the ECO'd netlist with the patched RTL
+ECO_EQUIV := $(ECO_DIR)/equiv/result.txt
+eco-equiv: $(ECO_EQUIV)
+$(ECO_EQUIV): $(ECO_FINAL_DEF) $(ECO_SYNTH) $(STAMPS)/equiv.sha256
+	$(EQUIV_CMD) $(dir $@) $(ECO_FINAL_DIR)/$(DESIGN).v $(dir $(ECO_SYNTH))hints $(THREADS) $(EQUIV_BUDGET) $(DESIGN) \
+	  $(ECO_RTL_FILES)
+
+# Function checks of the ECO's sign-off configuration on the patched copy
+ECO_FUNCTION_OUT ?= $(ECO_DIR)/function
+eco-function: $(ECO_DESIGN)
+	@test -f $(ECO_CONFIG) || { echo "eco-function: FAIL, no configuration $(ECO_CONFIG)"; exit 1; }
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_FUNCTION_OUT) -j $(THREADS) 2>&1 \
+	  | tee $(ECO_DIR)/function.log
+	@grep -q "^SIGNOFF PARTIAL" $(ECO_DIR)/function.log
+
+# Four-state and four-lane runs of the patched copy
+eco-four-state: eco-source
+	@mkdir -p $(ECO_DIR)/four_state
+	DESIGN_JSON=$(ECO_DESIGN) $(FOUR_STATE_CMD) $(ECO_DIR)/four_state
+
+eco-bench-lanes: eco-source
+	@mkdir -p $(ECO_DIR)/bench_lanes
+	DESIGN_JSON=$(ECO_DESIGN) $(BENCH_LANES_CMD) $(ECO_DIR)/bench_lanes 4
+
+# The whole sign-off of the ECO's configuration on the built ECO'd layout;
+# only a full pass counts
+ECO_SIGNOFF_OUT ?= build/signoff_run_$(ECO)
+signoff-run-eco: $(ECO_DESIGN)
+	@test -f $(ECO_CONFIG) || { echo "signoff-run-eco: FAIL, no configuration $(ECO_CONFIG)"; exit 1; }
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) > build/signoff_$(ECO).log 2>&1; \
+	  cat build/signoff_$(ECO).log
+	@grep -q "^SIGNOFF PASS" build/signoff_$(ECO).log
+
+endif
