@@ -138,8 +138,9 @@ proc place_slice {registers lane_top x_west x_east first_side sites_channel {row
 
 # Put a register on the free site in a row nearest to x, in the orientation
 # of its row, and hold it there through global placement and legalisation.
-# Unless required, a row without a free site returns 0.
-proc place_register {inst x y sites_channel {required 1}} {
+# Unless required, a row without a free site within the given number of
+# sites either side returns 0.
+proc place_register {inst x y sites_channel {required 1} {reach 100}} {
   set block [ord::get_db_block]
   set y_dbu [dbu $y]
   set width [[$inst getMaster] getWidth]
@@ -152,7 +153,7 @@ proc place_register {inst x y sites_channel {required 1}} {
     }
   }
   set found ""
-  for {set try 0} {$try < 200 && $found eq ""} {incr try} {
+  for {set try 0} {$try < 2 * $reach && $found eq ""} {incr try} {
     set x_dbu [expr {[dbu $x] + ($try % 2 ? -1 : 1) * (($try + 1) / 2) * $step}]
     foreach row $rows {
       set box [$row getBBox]

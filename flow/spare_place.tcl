@@ -67,7 +67,9 @@ while {[gets $sites line] >= 0} {
   }
 }
 close $sites
-set halo $::env(MACRO_ROWS_HALO_X)
+# The flow passes the files' halo to the floorplan stage alone
+namespace eval :: { source $::env(LAYOUT_SCRIPTS)/settings.tcl }
+set halo [setting MACRO_ROWS_HALO_X]
 set west_region [list $core_lx [expr {$files_west - $halo}]]
 set east_region [list [expr {$files_east + $halo}] $core_ux]
 
@@ -150,7 +152,7 @@ foreach entry $plan {
   set members {}
 
   set logic_tie [odb::dbInst_create $block $tie_master "${prefix}_tie_logic"]
-  set logic_net [odb::dbNet_create $block "${prefix}_tie_logic"]
+  set logic_net [odb::dbNet_create $block "${prefix}_logic_zero"]
   [$logic_tie findITerm L] connect $logic_net
   lappend members $logic_tie
   set position 0
@@ -170,7 +172,7 @@ foreach entry $plan {
   }
 
   set flop_tie [odb::dbInst_create $block $tie_master "${prefix}_tie_flop"]
-  set flop_net [odb::dbNet_create $block "${prefix}_tie_flop"]
+  set flop_net [odb::dbNet_create $block "${prefix}_flop_zero"]
   [$flop_tie findITerm L] connect $flop_net
   lappend members $flop_tie
   for {set k 0} {$k < $::env(SPARE_FLOPS)} {incr k} {
@@ -182,16 +184,18 @@ foreach entry $plan {
     lappend members $flop
   }
 
-  # Put the cells on free sites around the lattice point, widest first,
-  # nearest rows first, and fix them
+  # Put the cells on free sites within 2.16 um either side of the lattice
+  # point, widest first, nearest rows first, and fix them. A group spread
+  # along two rows took 10.7 um of the 12 um east strip.
   set row_y [expr {$core_ly + floor(($y - $core_ly) / $::slice(row_height)) * $::slice(row_height)}]
+  set x [snap $x $::slice(site_width)]
   set ordered [lsort -command {apply {{a b} {
     expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}
   }}} $members]
   foreach inst $ordered {
     set placed 0
     foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
-      if {[place_register $inst $x [expr {$row_y + $step * $::slice(row_height)}] $sites_channel 0]} {
+      if {[place_register $inst $x [expr {$row_y + $step * $::slice(row_height)}] $sites_channel 0 40]} {
         set placed 1
         break
       }
