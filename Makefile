@@ -213,7 +213,7 @@ test-cts: $(CTS_DEF)
 # Routing: global route with repair, detailed route on M2 to M7, fill
 ROUTE_DEF := $(BUILD)/route/$(DESIGN).def
 route: $(ROUTE_DEF)
-$(eval $(call stamp,route,flow/global_route_setup.tcl flow/global_route_finish.tcl flow/save_def.tcl,$(ORFS) $(LATE_CORNERS) $(PNR_CMD)))
+$(eval $(call stamp,route,flow/global_route_setup.tcl flow/global_route_finish.tcl flow/route_hold_repair.tcl flow/save_def.tcl,$(ORFS) $(LATE_CORNERS) $(PNR_CMD)))
 $(ROUTE_DEF): $(CTS_DEF) $(STAMPS)/route.sha256
 	@mkdir -p $(dir $@)
 	@echo "route: $(VARIANT)"

@@ -11,7 +11,8 @@ and the design as built already handled each, which the ``directed`` run
 shows; no design change followed. Rows R22 to R27 come from a review of the
 landed layout, flow and checks, each with a fix. Row R28 records the
 functional change of release 1.2, and the section below the table works its
-cases through the patched RTL. Test names are runs of the testbench
+cases through the patched RTL. The last section holds the review of the plan
+of release 1.3. Test names are runs of the testbench
 (``+test=NAME``). A run that is not yet written or not yet passing is named as
 such in the last column.
 
@@ -303,16 +304,18 @@ such in the last column.
      - From release 1.2 the status register sends code 7 where the
        evictor's format is 0. The evictor, the counters, the atoms and the
        cycle timing are unchanged, so ERRORS still counts the evict and no
-       atom leaves. The change is a patch to a copy of the frozen RTL,
-       built into the layout of release 1.1 by a functional ECO.
-     - The ECO's patched testbench (``eco/eco1_bench.patch``): ``directed``
-       for (a), (b) and (d), ``reset`` for (c) and (d), in the ECO's
-       configuration; cases in section Release 1.2 cases.
+       atom leaves. Release 1.2 built the change into the layout of
+       release 1.1 by a functional ECO, and release 1.3 folds it into the
+       RTL.
+     - The testbench as changed for release 1.2: ``directed`` for (a), (b)
+       and (d), ``reset`` for (c) and (d); cases in section Release 1.2
+       cases.
 
 Release 1.2 cases
 -----------------
 
-The cases of R28 were worked through the RTL as patched for release 1.2.
+The cases of R28 were worked through the RTL as patched for release 1.2,
+which the RTL of release 1.3 equals file for file.
 Cycle *c* lies between edges *c* and *c+1*, and the evict is in S1 in cycle
 *e*. The figures are for LANES = 8. With LANES = 4, ``dw_ready`` is also
 low in cycle *e+1*, so a packet behind the evict is accepted one edge
@@ -423,3 +426,85 @@ No case shows a fault. In each, the evict of the empty slot sends one
 status with code 7 in the cycle where release 1.1 sends code 0, emits no
 atom and counts once in ERRORS, and every other output is as in
 release 1.1.
+
+Release 1.3 plan review
+-----------------------
+
+Release 1.3 folds the status code of ECO 1 into the RTL and testbench, so
+that the base layout gives code 7 itself, and places spare cells for later
+fixes in the metal layers (specification, section Spare cells). The plan of
+the release was read by one reviewer who had not written it, with the
+requirements, the plan and the project at release 1.2 in hand. Each row
+below is a case that failed the plan as written, with the fix now in the
+plan and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare flip-flop with its clock and scan enable tied, left out of the
+       chains, is still a scan flip-flop. The floorplan check's test-enable
+       rule fails on it, stitching stops on it, and the scan shift run finds
+       fewer chained flip-flops than the netlist holds, so full scan is
+       lost. A stitched spare, in turn, fails a plain rule that no spare pin
+       is connected.
+     - high
+     - The spare flip-flops are scan flip-flops with D tied, CLK on the
+       ungated core clock and SE on ``scan_en``, stitched into the 16 chains
+       like every other. The spare check exempts their CLK, SE and SI pins
+       and a QN that continues the chain.
+     - Scan shift through every chain (``make scan-test``), the spare check
+       in ``make final-checks``, and the floorplan check in CI.
+   * - S2
+     - ``tests/cases/eco1_empty_evict_code_zero.patch`` edited
+       ``eco/eco1_rtl.patch``, which is gone after the fold. The faults
+       check could not apply the bug, so neither the record nor the release
+       run could pass.
+     - high
+     - The bug is rewritten against the allocator in ``rtl/`` as
+       ``empty_evict_code_zero``, in which the status register takes the
+       evictor's format unchanged. It is a fault of the base configuration.
+     - The sign-off's ``faults`` check.
+   * - S3
+     - A group of 16 logic cells, four scan flip-flops and two tie cells
+       takes about 3.0 um2. A reach of 20 um over the standard-cell area
+       needs about 45 groups, 135 um2, against 86.4 um2 of headroom under
+       the 8,356 um2 goal. Raising the goal would relax a target.
+     - high
+     - The goal stands. The spares are sized to about 60 um2 (19 groups,
+       60.1 um2), and the reach of 36 um is derived from that size.
+     - The sign-off's standard-cell area goal, the reach figure of the
+       placement script, and the spare check.
+   * - S4
+     - A late register on a spare flip-flop, on the ungated clock, fed from
+       a register behind a clock gate, is a link between two clock nets.
+       Nearly one such link in three needed a hold buffer in release 1.0,
+       and a buffer added later changes the base layers.
+     - medium
+     - Every group holds two hold-delay cells (HB1xp67) and a buffer
+       (BUFx2).
+     - The spare check (every group complete). Hold on a real late link
+       waits for the metal-only ECO of the next release.
+   * - S5
+     - The ECO stage's targets, its cone finder and the finder's test lived
+       in ECO 1's make include, which the fold removes, and the hand-off, CI
+       and ``make signoff`` named that include. The stage would lose its
+       driver. It also removes dead gates and fill cells, which a metal-only
+       change may not do.
+     - medium
+     - A generic make include, keyed by the ECO's name, drives the stage
+       and keeps the finder's test. The metal-only mode is named as the next
+       release's work.
+     - CI (the include is read and the cone finder's test runs), and the
+       ECO of the next release.
+
+When this section was written, only the faults check had run on the
+release's files. On commit ``65e8ab6`` it caught all nine faults of the base
+configuration, ``empty_evict_code_zero`` among them. The other checks wait
+for the layout of release 1.3.

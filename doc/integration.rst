@@ -6,16 +6,18 @@ Tamarack-ZC is delivered as one hard macro, placed once per memory partition
 level above it and what it guarantees. The behaviour at the ports is in the
 interface description, and the block's plan is in the specification.
 
-Release 1.2 is the layout of release 1.1 changed by a functional ECO, which
-keeps its outline, pins, pin order, placement and clock tree (the sign-off's
-``frozen`` check). The outline, pin, supply and band tables are the output of
-``make pin-table`` on the ECO'd layout of release 1.2, and equal those of
-release 1.1. The target writes them to ``build/views/pins.rst`` and fails
-until this page holds the same tables. The other figures come from run
-``signoff_recovery``, the whole sign-off of the layout of release 1.1 (built
-from commit ``1df4909``), and its flow report, unless the text names another
-run. Run ``signoff_eco1`` of the ECO'd layout gives the same slack, drop and
-clock figures to 0.3 ps, 0.01% and 0.5 ps (record ECO 1).
+Release 1.3 hands off its base layout, built from the RTL with status
+code 7 in it and with the spare cells placed (specification, section Spare
+cells). No ECO'd layout is handed off. The outline, pin, supply and band
+tables are those that ``make pin-table`` wrote for the layouts of releases
+1.1 and 1.2, which are equal. The target writes them for the current final
+layout to ``build/views/pins.rst`` and fails until this page holds the same
+tables. The other figures come from run ``signoff_recovery``, the whole
+sign-off of the layout of release 1.1 (built from commit ``1df4909``), and
+its flow report, unless the text names another run. Run ``signoff_eco1`` of
+the layout of release 1.2 gave the same slack, drop and clock figures to
+0.3 ps, 0.01% and 0.5 ps (record ECO 1). None of them has yet been measured
+on the layout of release 1.3.
 
 Outline and orientation
 -----------------------
@@ -251,22 +253,22 @@ Status codes
 ------------
 
 The status cache receives one status on ``st_*`` for every write, clear and
-evict, with the codes that the interface description gives. Release 1.2
-adds code 7 and changes nothing else:
+evict, with the codes that the interface description gives:
 
-====================== =========== ===========
-Status of              Release 1.1 Release 1.2
-====================== =========== ===========
-write or clear         1 to 3      1 to 3
-evict of an open slot  4 to 6      4 to 6
-evict of an empty slot 0           7
-====================== =========== ===========
+====================== ======
+Status of              Code
+====================== ======
+write or clear         1 to 3
+evict of an open slot  4 to 6
+evict of an empty slot 7
+====================== ======
 
 Code 7 means that the depth-test unit evicted a slot that held no tile,
 which is a fault in that unit's slot tracking. Record the slot as empty,
 which it is, and treat the status as an error report rather than as the
-slot's state. ERRORS counts these evicts in both releases. A status cache
-built for release 1.1 must be changed to accept code 7.
+slot's state. ERRORS counts these evicts as well. Releases 1.0 and 1.1 send
+code 0 for such an evict, so a status cache built for them must be changed
+to accept code 7.
 
 Scan
 ----
@@ -288,9 +290,11 @@ Chains                              Flip-flops  ``scan_out``
 2, 5, 7, 10, 13, 15                 643 each    inverted
 =================================== =========== ===============
 
-The counts come from the stitching record of the layout (10,278 flip-flops
-in all). ``make scan-test`` shifted a random stream through the final
-netlist and found each chain's length and polarity as listed.
+The counts come from the stitching record of the layout of release 1.2
+(10,278 flip-flops in all). ``make scan-test`` shifted a random stream
+through that final netlist and found each chain's length and polarity as
+listed. In release 1.3 the chains also hold the 76 spare flip-flops, so the
+counts of its layout differ from these, and the polarities may too.
 
 M7 reserve
 ----------
@@ -334,9 +338,8 @@ Views
 The hand-off views are the GDS, the abstract LEF, Liberty at SS and FF, two
 netlists (without and with supply pins), SPEF and the SDC of both modes.
 ``make views`` writes them from the final layout into ``build/views``,
-with their checksums in ``SHA256SUMS``. The views of release 1.2 are
-written from the layout database of release 1.1 as changed by the
-functional ECO of release 1.2.
+with their checksums in ``SHA256SUMS``. The views of release 1.3 are
+written from its base layout, the final stage of the flow.
 
 ==================================================== ===========================================
 File                                                 Contents

@@ -102,13 +102,13 @@ Code Meaning
 
 Code 7 is not a tile state. It tells you that the depth-test unit evicted a
 slot that held no tile, which is a fault in that unit's tracking of its
-slots. The slot is empty afterwards, as it was before. From release 1.2 no
-status carries code 0, which remains the state of a slot after a reset or an
-evict.
+slots. The slot is empty afterwards, as it was before. No status carries
+code 0, which is the state of a slot after a reset or an evict.
 
-Release 1.1 sends code 0 for an evict of an empty slot and never sends
-code 7. Everything else at the ports, timing included, is the same in both
-releases.
+Releases 1.0 and 1.1 send code 0 for an evict of an empty slot and never
+send code 7 (release 1.2 sends 7, through an ECO of the layout of 1.1).
+In functional mode nothing else at the ports differs between the releases,
+timing included.
 
 An evict's code describes the tile that the evict closed, or reports with
 code 7 that there was none. Because statuses leave in stream order, it
@@ -176,7 +176,7 @@ that holds is used:
 * raw, in every other case.
 
 The status code is the format's (4, 5 or 6). An evict of an empty slot emits
-no atom, counts in ERRORS, and gives status code 7 (code 0 in release 1.1).
+no atom, counts in ERRORS, and gives status code 7.
 
 Configuration (``dw_op`` = 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,7 +337,7 @@ evict, then a write to the same slot               the write reopens the slot at
 clear of an open slot                              the old tile is discarded with
                                                    no output
 evict of an empty slot                             no atom, ERRORS counts, status
-                                                   code 7 (0 in release 1.1)
+                                                   code 7
 configuration read during an eviction              the read waits for the format
                                                    choice, and its reply follows
                                                    the tile's atoms

@@ -159,9 +159,9 @@ register loads code 7 in place of that 0, which lets the status cache tell
 a fault in the depth-test unit's slot tracking from a slot that is simply
 empty.
 
-Release 1.1 sends the format itself, code 0, as the status of such an evict.
-The RTL of release 1.2 differs from that of release 1.1 in this mapping
-alone, and the block's cycle timing is the same in both.
+Releases 1.0 and 1.1 send the format itself, code 0, as the status of such
+an evict (release 1.2 sends 7, through an ECO of the layout of 1.1). The
+block's cycle timing is the same in every release.
 
 Packer
 ~~~~~~
@@ -325,6 +325,210 @@ Input        Bound  Reason
 
 The flow takes the limit and the exception from its settings
 ``INPUT_REACH`` and ``INPUT_REACH_EXCEPTIONS``.
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of unused cells are placed and fixed across the block before global
+placement, so that a late logic fix can be made in the metal layers alone,
+without new base-layer masks. Their size comes first, and the count, the
+places and the reach follow from it.
+
+A group is sized on the last fix of this block, ECO 1 of release 1.2, whose
+new logic was 16 cells (record ECO 1). It holds the 16 cells of that cone,
+of the same types and drives. Two hold-delay cells and a buffer
+let a late link between two clock nets meet hold without a new cell. Four
+scan flip-flops can hold a late register, and two tie cells hold every input
+low, one for the logic and one for the flip-flops' D. Every cell is LVT
+(``_L``), like the registers. Widths are from the kit's LEF of the LVT
+cells, and one site is 0.054 by 0.27 um (0.01458 um2):
+
+=========== ===== ===== ==========
+Cell        Cells Sites Area (um2)
+=========== ===== ===== ==========
+INVx1       4     12    0.1750
+NAND2x1     1     6     0.0875
+AND2x2      1     6     0.0875
+OR3x1       1     6     0.0875
+OR4x1       2     14    0.2041
+AO21x1      3     18    0.2624
+OA21x2      1     7     0.1021
+OA22x2      1     10    0.1458
+MAJx2       1     9     0.1312
+OA331x1     1     10    0.1458
+HB1xp67     2     8     0.1166
+BUFx2       1     5     0.0729
+SDFHx1      4     100   1.4580
+TIELOx1     2     6     0.0875
+group       25    217   3.1639
+=========== ===== ===== ==========
+
+The hold-delay cells serve a late register on a spare flip-flop, which is
+clocked by the ungated core clock. When it is fed from a register behind a
+clock gate, the link runs between two clock nets. In release 1.0, 29% of
+the scan links between two clock nets needed a hold buffer, nearly one in
+three (record Power and cell accounting of release 1.0). A buffer added
+after the fact would change the base layers.
+
+Size
+^^^^
+
+The standard-cell area goal of 8,356 um2 stands with the spares in, and is
+not raised for them. Release 1.2 used 8,269.6 um2 (run ``signoff_eco1``),
+and the spares are held to about 60 um2 of what is left:
+
+=================================== ========
+Item                                um2
+=================================== ========
+standard-cell area goal             8,356
+release 1.2 (run ``signoff_eco1``)  8,269.6
+headroom                            86.4
+19 groups of 3.164 um2 (475 cells)  60.1
+left under the goal                 26.3
+=================================== ========
+
+Count
+^^^^^
+
+The 19 groups are shared among the four units in proportion to their
+registers in the synthesis of the folded RTL. Each unit takes the whole part
+of its share, and the groups left over go to the largest remainders:
+
+=========== ========= ===== ======
+Unit        Registers Share Groups
+=========== ========= ===== ======
+matcher     2,126     4.18  4
+allocator   3,201     6.29  6
+evictor     1,993     3.91  4
+packer      2,355     4.62  5
+total       9,675     19    19
+=========== ========= ===== ======
+
+The register counts are those that the placement script printed on the
+trial placement of the folded floorplan. The registers of the decoder, the
+configuration unit and the reset stages are left out of the count (603 in
+the layout of release 1.2), and lie in the western part of the block.
+
+Places
+^^^^^^
+
+The packer's five groups stand in one column down the middle of the strip
+east of the register files. Its end groups stand 6 um from the core's north
+and south edges, because they also serve the rows above and below the files.
+The other 14 groups form a lattice of two columns by seven rows west of the
+files, over the core from its west edge to the files' halo. Down the west
+column the matcher's groups alternate with the allocator's, and down the
+east column the evictor's do.
+
+The allocator has no band of its own in practice. In the final layout of
+release 1.2 (record Release 1.2), 74% of its 3,201 registers lay in the
+southern 40 um of the block and 16% in the northern 56 um, and 89% lay west
+of x = 60 um among the matcher's. There, 32% of the packer's registers also
+lay west of the files. A group serves every register within its reach,
+whatever its unit, so the count by unit only sets how many groups each part
+of the lattice gets, and the lattice covers the rest.
+
+No group takes a bit-slice site, the input-register strip beside the west
+pins, or a register file's halo. The groups are placed after the bit slices
+and the input registers, on free sites within six rows and 2.16 um along the
+row of their lattice point, so that each takes three or four rows of about
+4.3 um, and the placement script fails when a spare cell
+lands in the input-register strip. Every spare cell is placed LOCKED, so
+neither global nor detailed placement moves it.
+
+Reach
+^^^^^
+
+The reach follows from the size. On the trial placement of the folded
+floorplan, the placement script found every row site within 35.0 um
+(Manhattan distance) of a group centre, the farthest at the north end of
+the rows beside the register files. The limit is 36 um (``SPARE_REACH``),
+and the placement script fails when a row site lies farther. It takes a
+group's centre as the mean of its cells' centres and measures points 0.5 um
+apart along every row and at each row's ends, so the farthest site can lie
+up to 0.25 um beyond its figure.
+
+A metal-only link therefore runs at most 36 um from a register to a group and
+36 um back. The estimate below takes the platform's signal wire values
+(32.3 ohm and 0.173 fF per um) and the SS Liberty tables of the LVT cells,
+with the worst of rise and fall and of a cell's inputs, at an input
+transition of 20 ps. It is an estimate from the tables, not a timing run.
+
+One leg of 36 um has 1,163 ohm and 6.23 fF, and with one input at its end
+(0.55 fF) it loads its driver with 6.78 fF. Its own delay, by Elmore, is
+1.163 kohm x (6.23 / 2 + 0.55) fF = 4.3 ps. The driver's delay is the larger
+part. For comparison the table also gives each driver into 1.1 fF, about two
+inputs on a short wire inside a group:
+
+=================== ============= ============= ============================
+Driver              Into 6.78 fF  Into 1.1 fF   Output transition at 6.78 fF
+=================== ============= ============= ============================
+AO21x1              54.1 ps       28.0 ps       82.4 ps
+BUFx2               37.8 ps       24.7 ps       43.7 ps
+SDFHx1, CLK to QN   95.1 ps       60.4 ps       90.5 ps
+=================== ============= ============= ============================
+
+As an example, take the longest path of ECO 1's cone (OR4x1, OR4x1, INVx1,
+AND2x2, OA22x2, AO21x1) built from one group, with both legs at the full
+reach. Each cell's output transition is carried on to the next:
+
+=============================================== ========
+Step                                            Delay
+=============================================== ========
+register, CLK to QN, into the first leg alone   95.1 ps
+first leg                                       4.3 ps
+five cells inside the group                     169.0 ps
+AO21x1 into the second leg                      50.7 ps
+second leg                                      4.3 ps
+setup of SDFHx1 at D (82 ps transition)         35.1 ps
+total                                           358.5 ps
+with the 5% derate on cells and nets            374.7 ps
+=============================================== ========
+
+That is well inside the 970 ps that the 1,000 ps period leaves after 30 ps
+of uncertainty. With 1.1 fF links in place of both legs the same cells take
+about 266 ps, so the full reach costs a fix about 90 ps. The estimate leaves
+out the clock skew between the two registers, which the fix's own timing
+run must include.
+
+Connections and names
+^^^^^^^^^^^^^^^^^^^^^
+
+================= ============================================= ==========
+Cells             Connections                                   dont_touch
+================= ============================================= ==========
+logic cells       every input on the group's logic tie cell,    yes
+                  outputs open
+tie cells         one drives the logic inputs, the other the    yes
+                  flip-flops' D
+scan flip-flops   D tied, CLK on the ungated core clock, SE on  no
+                  ``scan_en``, SI and QN in a scan chain
+================= ============================================= ==========
+
+The flip-flops are left free of dont_touch because the tree builder must
+connect their clock pins. They are stitched into the 16 chains with every
+other flip-flop, so the block keeps full scan. A spare flip-flop left out of
+the chains would still be a scan flip-flop, which the floorplan check's
+test-enable rule and the scan shift run would both reject.
+
+=========================== ===============================================
+Instance                    Cell
+=========================== ===============================================
+``spare_gNN_<cell>_<k>``    logic cell of group NN (00 to 18), ``<cell>``
+                            in lower case (``invx1``), ``<k>`` its place in
+                            the group's list (0 to 18)
+``spare_gNN_flop_<k>``      scan flip-flop, ``<k>`` 0 to 3
+``spare_gNN_tie_logic``     tie cell of the logic inputs, on net
+                            ``spare_gNN_logic_zero``
+``spare_gNN_tie_flop``      tie cell of the flip-flops' D, on net
+                            ``spare_gNN_flop_zero``
+=========================== ===============================================
+
+The ECO stage of release 1.2 removes dead gates and fill cells and places
+new cells, which a metal-only change may not do. Its metal-only mode, which
+would only rewire spare cells, is the next release's work. This section's
+figures come from the trial placement of the folded floorplan. Those of the
+final layout (area, leakage and reach as placed) come with its sign-off.
 
 Power grid and routing layers
 -----------------------------

@@ -61,7 +61,9 @@ Run                          Adds
                              waits, and six more offered from the first cycle
                              after the reset
 ``reset``                    eight resets in mid-traffic and mid-tile, with a
-                             packet offered in the first cycle after the reset
+                             packet offered in the first cycle after the
+                             reset, and after each an evict of an empty slot
+                             and a read of ERRORS as ``dw_ready`` rises
 ``reopen``                   the three tiles that must leave as one plane atom
 ``directed``                 writes and configuration packets queued behind
                              evicts that wait for ``l2_ready``, evicts
@@ -69,7 +71,10 @@ Run                          Adds
                              cycles, a tile's second selector word rewritten
                              at once after its evict, and writes to tiles
                              whose raw or clear samples lie in other blocks
-                             (design review items R18 to R21)
+                             (design review items R18 to R21); evicts of
+                             empty slots behind held atoms and right behind
+                             the evict that emptied the slot, each followed
+                             by a read of ERRORS (R28)
 ``random`` (seeds 1 to 3)    random mixes with resets and back-pressure
 ============================ =================================================
 
@@ -81,16 +86,17 @@ Sign-off function checks
 ------------------------
 
 ============= ========================================================= ==========
-Check         Result on the current RTL                                 Where
+Check         Result                                                    Where
 ============= ========================================================= ==========
-bench         all ten runs pass                                         CI
-coverage      100% of lines and branches                                CI
+bench         all ten runs pass (run ``signoff_eco1``, whose patched    CI
+              RTL and testbench the current files equal)
+coverage      100% of lines and branches (the same run)                 CI
 mutants       28 of 30 caught over all modules (2 more proved           CI
               equivalent), 18 of 20 in control (run ``fn``, and CI of
-              ``e15188f``)
+              ``e15188f``), and the same shares in run ``signoff_eco1``
 gatesim       every run on the synthesized and the final netlist, from  whole run
               three random starts and from all ones
-faults        all eight deliberate bugs caught (CI of ``e15188f``)      whole run
+faults        nine deliberate bugs (section Deliberate bugs)            whole run
 ============= ========================================================= ==========
 
 CI runs bench, coverage and mutants. Release 1.1 had moved the mutants
@@ -153,11 +159,13 @@ of the project and passes only when the named item, or the named own
 target, passes on the clean copy and fails on the patched one. Five of the
 ``bench_*`` bugs stand for design review items R18 to R21 and must fail the
 ``directed`` run, item ``run/test=directed`` of the ``bench`` check, and
-``bench_config_ignores_reply`` must fail the ``backpressure`` run. The
-other two bugs show in four states and with four lanes, which the
-sign-off's bench does not run. Their entries run ``make four-state`` and
-``make bench-lanes`` instead, and look for the testbench's error text in
-the output.
+``bench_config_ignores_reply`` must fail the ``backpressure`` run.
+``empty_evict_code_zero`` stands for R28. It lets the status register take
+the evictor's format unchanged, so an evict of an empty slot gives code 0
+again, and it must fail the ``directed`` run too. The other two bugs show in
+four states and with four lanes, which the sign-off's bench does not run.
+Their entries run ``make four-state`` and ``make bench-lanes`` instead, and
+look for the testbench's error text in the output.
 
 ================================ ================================ ================================
 Patch                            Must fail                        Result (CI of ``e15188f``)
@@ -180,7 +188,14 @@ Patch                            Must fail                        Result (CI of 
                                  ``unknown control output``       runs
 ``lanes4_no_write_gap``          ``make bench-lanes``, printing   all ten runs fail
                                  ``status of packet``
+``empty_evict_code_zero``        ``directed`` run                 edge 381, evict status code 0
+                                                                  for 7 (faults check alone on
+                                                                  ``65e8ab6``)
 ================================ ================================ ================================
+
+The faults check alone on commit ``65e8ab6``, the first with the folded
+RTL and testbench, caught all nine bugs in 1,288 s on one thread. The eight
+older bugs failed as in the table, at the same edges.
 
 The faults check took 287 s in the CI run of commit ``e15188f``, beside
 the mutants check on four threads, and 780 s alone in an earlier run on a
@@ -188,43 +203,41 @@ loaded machine (run ``faults``). Nearly all of it is the builds of the
 testbench, one for the clean copy and one for each ``bench_*`` bug, each on
 one thread. The simulation itself takes under a second.
 
-Release 1.2
------------
+Status code 7
+-------------
 
-Release 1.2 gives status code 7 for an evict of an empty slot. The locked
-testbench and model stay those of release 1.1. ``eco/eco1_bench.patch``
-changes a copy of them under ``build/eco1/src``, beside the patched RTL, and
-the ECO's configuration (``signoff/tamarack_zc_eco1.toml``) runs that copy:
+An evict of an empty slot gives status code 7 (design review item R28). The
+model and testbench took this change in release 1.2, as a patch that the
+ECO's own configuration ran, and hold it directly from release 1.3. They
+equal that patched copy file for file:
 
-* the model gives code 7, still with no atom and a count in ERRORS;
-* every expectation of code 0 for an evict of an empty slot in the
-  ``hazard``, ``ops`` and ``directed`` runs becomes 7;
-* after every reset of the ``reset`` run, an evict of an empty slot and a
+* The model gives code 7, still with no atom and a count in ERRORS.
+* Every evict of an empty slot in the ``hazard``, ``ops`` and ``directed``
+  runs expects code 7.
+* After every reset of the ``reset`` run, an evict of an empty slot and a
   read of ERRORS go first, in the first cycle after the reset ends, and the
-  testbench fails if that evict is not the first packet taken;
-* the ``directed`` run ends with two sections: with ``l2_ready`` held low,
-  an evict of a raw tile, a second evict of the same slot, an evict of
-  another raw tile and an evict of an empty slot while their atoms wait,
-  then a read of ERRORS; and four rounds of an evict of an open slot, a
-  second evict of the same slot 2 to 4 edges behind it, and a read of
-  ERRORS.
+  testbench fails if that evict is not the first packet taken (cases (c)
+  and (d) of R28).
+* The ``directed`` run ends with two sections (cases (a), (b) and (d)).
+  In the first, with ``l2_ready`` held low, an evict of a raw tile, a second
+  evict of the same slot, an evict of another raw tile and an evict of an
+  empty slot are taken while their atoms wait, then a read of ERRORS. The
+  second has four rounds of an evict of an open slot, a second evict of the
+  same slot 2 to 4 edges behind it, and a read of ERRORS.
 
-On the patched RTL the patched testbench passes all ten runs with line and
-branch coverage at 100% (467 lines, 274 branches). On the release 1.1 RTL it
-fails eight runs, first with ``status of packet 37 (evict slot 3 ...):
-expected slot 3 code 7, seen slot 3 code 0`` in ``directed``. The unpatched
-testbench still passes on the frozen RTL. The ECO's faults are the eight of
-release 1.1, each rebuilt into the patched copy by ``make eco-source`` (the
-four-state and four-lane ones run ``make eco-four-state`` and ``make
-eco-bench-lanes``), and ``eco1_empty_evict_code_zero``, which undoes the
-change and fails ``directed``: all nine were caught in a run of the faults
-check alone.
+On these files all ten runs passed with line and branch coverage at 100%
+(467 lines, 274 branches) in the ECO's configuration of release 1.2 (record
+ECO 1). On the RTL of release 1.1 the testbench fails eight runs, first with
+``status of packet 37 (evict slot 3 ...): expected slot 3 code 7, seen slot 3
+code 0`` in ``directed``. The ECO's configuration is gone, and the bug that
+undoes the change, ``empty_evict_code_zero``, is a fault of the base
+configuration.
 
-Weaknesses of the patched testbench: one of the eight resets of the
+The testbench has three weaknesses here. One of the eight resets of the
 ``reset`` run ends on the edge where the next one begins, so its evict is
-discarded as the reset rules say and only seven are checked; held packets
-now follow that evict and read, so the ``reset`` run's later stimulus
-differs from release 1.1; no check of its own says that code 0 never
+discarded as the reset rules say, and only seven are checked. Held packets
+follow that evict and read, so the ``reset`` run's later stimulus differs
+from that of release 1.1. No check of its own says that code 0 never
 appears, which rests on every status being compared with the model.
 
 Own checks

@@ -68,7 +68,7 @@ export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/bit_slice_release.tcl
 # four scan flip-flops and two tie cells a group, shared among the units by
 # their registers. The count follows from the area that the goal leaves, and
 # the reach from the count (specification, Spare cells).
-export SPARE_CELLS = INVx1 INVx1 INVx1 NAND2x1 AND2x2 OR3x1 OR4x1 OR4x1 \
+export SPARE_CELLS = INVx1 INVx1 INVx1 INVx1 NAND2x1 AND2x2 OR3x1 OR4x1 OR4x1 \
                      AO21x1 AO21x1 AO21x1 OA21x2 OA22x2 MAJx2 OA331x1 \
                      HB1xp67 HB1xp67 BUFx2
 export SPARE_FLOPS = 4
@@ -115,6 +115,12 @@ export SLEW_MARGIN = 20
 # and the scan enable tree repaired on the global routes
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/global_route_finish.tcl
+
+# Hold repaired again on the extracted wires after detailed routing, below
+# 12 ps at FF: the flow's extraction read the first layout's worst hold
+# 1 ps better than sign-off's
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/route_hold_repair.tcl
+export ROUTED_HOLD_MARGIN = 12
 
 # Routing on M2 to M7 and filling every row come from the platform. The
 # final report takes M8 and M9 resistances from the extraction rules.

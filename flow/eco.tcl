@@ -404,7 +404,7 @@ foreach corner {slow fast} kind {setup hold} {
 # slow corner, hold below the margin at the fast one, or a slew,
 # capacitance or fanout limit. Cells that a repair adds are placed in fill
 # like the cones' cells, and their nets are routed with the rest.
-set hold_margin [expr {$::env(HOLD_MARGIN_PS) * 1e-12}]
+set hold_margin $::env(HOLD_MARGIN_PS)
 set before_repair [dict create]
 foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] 1

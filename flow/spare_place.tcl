@@ -231,17 +231,19 @@ foreach entry $plan {
 close $sites_channel
 
 # Measure the reach: the farthest that any point of a row lies from the
-# nearest group centre, in Manhattan distance, sampled every 1 um along
-# every other row
+# nearest group centre, in Manhattan distance, sampled every 0.5 um along
+# every row and at each row's ends
 set reach 0.0
 set farthest {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {int(round(($y - $core_ly) / $::slice(row_height))) % 2} {
-    continue
+  set points {}
+  for {set x [microns [$box xMin]]} {$x < [microns [$box xMax]]} {set x [expr {$x + 0.5}]} {
+    lappend points $x
   }
-  for {set x [microns [$box xMin]]} {$x <= [microns [$box xMax]]} {set x [expr {$x + 1.0}]} {
+  lappend points [microns [$box xMax]]
+  foreach x $points {
     set nearest 1e9
     foreach centre $centres {
       lassign $centre group_x group_y
