@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 FLOORPLAN_SCRIPTS := $(addprefix flow/,config.mk plan.tcl floorplan.tcl pin_place.tcl scan_swap.tcl \
   macro_place.tcl tapcell.tcl pdn.tcl pdn_finish.tcl check_reserve.tcl)
-PLACE_SCRIPTS := $(addprefix flow/,bit_slice_place.tcl spare_place.tcl place_repair.tcl bit_slice_release.tcl bit_slice_check.tcl)
+PLACE_SCRIPTS := $(addprefix flow/,bit_slice_place.tcl spare_place.tcl settings.tcl place_repair.tcl bit_slice_release.tcl bit_slice_check.tcl)
 PLACE_SCRIPTS += flow/port_register_place.tcl flow/global_place_finish.tcl flow/clock_gate_place.tcl flow/scan_stitch.tcl
 
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
@@ -244,6 +244,7 @@ $(FINAL_DEF): $(ROUTE_DEF) $(STAMPS)/final.sha256
 	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
 	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
 	cp $(RESULTS)/scan_chains.tsv $(FINAL_DIR)/scan_chains.tsv
+	cp $(RESULTS)/spare_sites.tsv $(FINAL_DIR)/spare_sites.tsv
 	cp $(RESULTS)/6_final.def $@
 
 $(eval $(call stamp,final_report,flow/report_routed.tcl flow/clock_arrival.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS)))
@@ -376,7 +377,8 @@ bench-lanes:
 # Hand-off views of the hand-off layout, under build/views
 VIEWS := build/views
 VIEW_WORK := $(VIEWS)/work
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _pg.v _ss.lib _ff.lib _slow.spef _fast.spef _func.sdc _shift.sdc .gds)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _pg.v _ss.lib _ff.lib _slow.spef _fast.spef _func.sdc _shift.sdc .gds \
+  _spares.tsv)
 .PHONY: views
 views: $(VIEW_FILES)
 	@cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > SHA256SUMS
@@ -429,6 +431,14 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(STAMPS)/mode_%.sha256
 $(VIEWS)/$(DESIGN).gds: $(HANDOFF_DEF)
 	@mkdir -p $(dir $@)
 	cp $(HANDOFF_DIR)/$(DESIGN).gds $@
+
+# Spare cells of the final layout, for changes in the metal layers alone
+$(eval $(call stamp,spare_list,flow/report_spares.tcl flow/settings.tcl flow/config.mk,$(PNR_CMD)))
+$(VIEWS)/$(DESIGN)_spares.tsv: $(HANDOFF_DEF) $(STAMPS)/spare_list.sha256
+	@mkdir -p $(VIEW_WORK)
+	IN_DB=$(HANDOFF_DB) SPARE_SITES=$(FINAL_DIR)/spare_sites.tsv OUT_TSV=$@ \
+	  $(PNR_CMD) flow/report_spares.tcl > $(VIEW_WORK)/spares.log 2>&1 || { tail -20 $(VIEW_WORK)/spares.log; rm -f $@; exit 1; }
+	@grep -h "^Spare list" $(VIEW_WORK)/spares.log
 
 # Outline, pin, supply and M7 reserve tables of the final layout. The
 # integration notes hold a pasted copy, so the target fails until they
@@ -500,11 +510,16 @@ check-views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib flow/check_timi
 FINAL_CHECK_DIR := $(HANDOFF_DIR)/checks
 FINAL_CHECK_ENV = IN_DB=$(HANDOFF_DB) SITES=$(RESULTS)/bit_slice_sites.tsv \
   ABSTRACT_LEF=$(abspath $(VIEWS)/$(DESIGN).lef) SUPPLY_NETLIST=$(abspath $(VIEWS)/$(DESIGN)_pg.v) \
+  SPARE_SITES=$(FINAL_DIR)/spare_sites.tsv SCAN_CHAINS=$(HANDOFF_DIR)/scan_chains.tsv \
   CASE_DIR=$(abspath $(FINAL_CHECK_DIR))
-FINAL_CHECKS := check_reserve_routed check_abstract check_final_floorplan check_final_slices check_input_reach
+FINAL_CHECKS := check_reserve_routed check_abstract check_final_floorplan check_final_slices check_input_reach \
+  check_spares
 FINAL_CASES := reserve_violation reserve_routed_wire reserve_band_narrowed abstract_band_obstruction \
   abstract_pin_inside abstract_pin_layer abstract_supply_layer abstract_supply_unconnected \
-  final_floorplan_grown final_pin_side bit_slice_moved input_reach_moved_pin
+  final_floorplan_grown final_pin_side bit_slice_moved input_reach_moved_pin \
+  spare_output_connected spare_input_untied spare_flop_off_scan_en spare_flop_out_of_chain \
+  spare_flop_clock_gated spare_flop_data_untied spare_cell_removed spare_cell_moved spare_cell_unfixed \
+  spare_register_far
 .PHONY: final-checks
 final-checks: $(HANDOFF_DEF) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pg.v scripts/check_slvt_share.py tests/cases/slvt_share_over.py
 	@mkdir -p $(FINAL_CHECK_DIR); rm -f $(FINAL_CHECK_DIR)/results.txt; \

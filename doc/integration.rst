@@ -352,6 +352,8 @@ File                                                 Contents
 ``tamarack_zc_ss.lib``, ``tamarack_zc_ff.lib``       timing at SS and FF, functional mode
 ``tamarack_zc_slow.spef``, ``tamarack_zc_fast.spef`` parasitics of the routed wires
 ``tamarack_zc_func.sdc``, ``tamarack_zc_shift.sdc``  constraints of each mode
+``tamarack_zc_spares.tsv``                           the spare cells, one a line, with their
+                                                     sites (section Spare cells below)
 ==================================================== ===========================================
 
 The abstract leaves the M7 bands open: no obstruction or pin shape of the
@@ -462,6 +464,76 @@ The faults that the check must show are larger than 5 ps. Hold uncertainty
 left in an arc moves it by 8 ps, and derates left out of the setup and hold
 arcs moved them by 16 to 21 ps at SS.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries groups of spare cells for a later change in the metal
+layers alone. Each group is fixed in place before global placement
+(``FIXED`` in the DEF), so no later step moves it, and holds the cells below,
+all LVT. ``SPARE_CELLS``, ``SPARE_FLOPS`` and ``SPARE_GROUPS`` in
+``flow/config.mk`` set the contents and the count (19 groups of 25 cells, 475
+in all), and the groups are shared among the matcher, allocator, evictor and
+packer in proportion to their registers.
+
+=================================== ========================================
+Cells of a group                    Connection
+=================================== ========================================
+four ``INVx1``, ``NAND2x1``,        every input on the group's logic tie,
+``AND2x2``, ``OR3x1``, two          whose net is ``dont_touch`` as well,
+``OR4x1``, three ``AO21x1``,        outputs open, ``dont_touch``
+``OA21x2``, ``OA22x2``, ``MAJx2``,
+``OA331x1``, two ``HB1xp67``,
+``BUFx2``
+four ``SDFHx1`` scan flip-flops     D on the group's flip-flop tie, CLK on
+                                    the ungated clock tree, SE on
+                                    ``scan_en``, stitched into the scan chains
+two ``TIELOx1``                     the logic tie ``spare_gNN_tie_logic``
+                                    and the flip-flop tie
+                                    ``spare_gNN_tie_flop``, ``dont_touch``
+=================================== ========================================
+
+The spare flip-flops are ordinary members of the 16 chains and count in
+their lengths. Every register of the four units lies within the reach that
+the specification sets (section Spare cells) of a complete group, measured
+from the register's centre to the mean of the group's cell centres
+(Manhattan).
+
+To make a change with them, take the nearest group of the unit from the
+list. Lift ``dont_touch`` from each cell that you use and from its tie net,
+move its inputs from the tie to the new nets, and connect its output. A
+spare flip-flop keeps its place in its chain: connect D and take the new
+signal, inverted, from QN, which still feeds the next flip-flop's SI. Then
+route the changed nets incrementally, so that no cell moves and the base
+layers stay as they are.
+
+``make views`` writes the list from the final database with
+``flow/report_spares.tcl``. Its first line says what wrote it, the second
+names the columns, and each further line is one cell:
+
+=============== ==========================================================
+Column          Contents
+=============== ==========================================================
+``name``        instance name: ``spare_gNN_<cell>_<position>`` for a logic
+                cell (``spare_g03_oa21x2_11``), ``spare_gNN_flop_<k>``,
+                ``spare_gNN_tie_logic`` and ``spare_gNN_tie_flop``
+``cell``        cell type, such as ``OA21x2_ASAP7_75t_L``
+``x_um``        x of the cell's lower left corner, from the die's lower
+                left corner
+``y_um``        y of the same corner
+``orientation`` the cell's orientation, that of its row (``R0`` or ``MX``)
+``group``       ``spare_gNN``
+``unit``        the unit whose region the group serves: ``matcher``,
+                ``allocator``, ``evictor`` or ``packer``
+=============== ==========================================================
+
+``make final-checks`` holds the final layout to this plan with
+``flow/check_spares.tcl``: every cell present, of its type and fixed at the
+site that placement recorded, the ties and open outputs, each flip-flop's
+clock traced back to ``clk`` with no clock gate on the way, its shift enable
+to ``scan_en`` and its chain links as the stitching recorded them, and the
+reach of every register. The check expects every spare unused, so a layout
+changed with spares fails it until the check is told which cells were used.
+
 What was not checked
 --------------------
 
@@ -473,5 +545,6 @@ What was not checked
 * The register files have a typical Liberty view only, which the sign-off
   derates by 10%, and no layout.
 * No view models shift mode.
+* No change has been made with the spare cells.
 * The reset figures come from the RTL testbench. The hold margin at the top
   rests on the specification's estimate of 4 to 6 ps, not on a flat run.

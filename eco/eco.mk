@@ -165,6 +165,7 @@ $(ECO_FINAL_DEF): $(ECO_ROUTED)
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_DIR)/$(DESIGN).v
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_DIR)/$(DESIGN).gds
 	cp $(RESULTS)/scan_chains.tsv $(ECO_FINAL_DIR)/scan_chains.tsv
+	cp $(RESULTS)/spare_sites.tsv $(ECO_FINAL_DIR)/spare_sites.tsv
 	cp $(ECO_RESULTS)/6_final.def $@
 
 # Picture of the ECO'd layout with its new nets alone

@@ -1,9 +1,17 @@
 # Flow settings for the check scripts
 
-# Read the exported settings of the flow, which the environment may override
+# Read the exported settings of the flow, which the environment may override.
+# Join continued lines first: a list such as SPARE_CELLS spans several.
 set settings {}
 set config [open $::env(LAYOUT_SCRIPTS)/config.mk]
+set joined ""
 while {[gets $config line] >= 0} {
+  if {[regexp {^(.*)\\$} $line -> head]} {
+    append joined $head " "
+    continue
+  }
+  set line "$joined$line"
+  set joined ""
   if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
     dict set settings $name $value
   }
