@@ -235,7 +235,7 @@ global-route: $(CTS_DEF) $(STAMPS)/route.sha256
 FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_REPORT := $(FINAL_DIR)/report.txt
-final: $(FINAL_DEF) $(FINAL_REPORT) $(FINAL_DIR)/$(DESIGN).png $(FINAL_DIR)/grid.png
+final: $(FINAL_DEF) $(FINAL_REPORT) $(FINAL_DIR)/$(DESIGN).png $(FINAL_DIR)/grid.png $(FINAL_DIR)/spares.png
 $(eval $(call stamp,final,flow/final_setup.tcl,$(ORFS) $(LATE_CORNERS)))
 $(FINAL_DEF): $(ROUTE_DEF) $(STAMPS)/final.sha256
 	@mkdir -p $(dir $@)
@@ -258,6 +258,11 @@ $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DEF) $(STAMPS)/final_picture.sha256
 	IN_DEF=$< OUT_PNG=$@ $(PICTURE_CMD) flow/routed_picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
 # Supply straps over the register files
+$(eval $(call stamp,spare_picture,flow/spare_picture.tcl,$(PICTURE_CMD)))
+$(FINAL_DIR)/spares.png: $(FINAL_DEF) $(STAMPS)/spare_picture.sha256
+	IN_DEF=$< OUT_PNG=$@ $(PICTURE_CMD) flow/spare_picture.tcl > $(FINAL_DIR)/spare_picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/spare_picture.log; exit 1; }
+
 $(eval $(call stamp,grid_picture,flow/grid_picture.tcl,$(PICTURE_CMD)))
 $(FINAL_DIR)/grid.png: $(FINAL_DEF) $(STAMPS)/grid_picture.sha256
 	IN_DEF=$< OUT_PNG=$@ $(PICTURE_CMD) flow/grid_picture.tcl > $(FINAL_DIR)/grid_picture.log 2>&1
