@@ -358,6 +358,40 @@ ci:
 clean:
 	rm -rf $(BUILD)
 
+# Proofs of the surviving mutants of the sign-off's mutants check, each on a
+# patched copy of the RTL, then a caught mutant whose proof must fail. Each
+# entry gives the sequence depth and the registers that the mutant changes
+# and that are left out of the comparison; every other register and every
+# port must be proved equal.
+MUTANT_PROOF_DIR := build/mutant_proofs
+MUTANT_PROOFS := mutant_wen_stuck:1 mutant_write_test_stuck:1 \
+  mutant_issue_block_load:2:u_decoder.issue_block \
+  mutant_differential_allowed_load:2:u_evictor.differential_allowed
+MUTANT_PROOF_CASE := mutant_plane_slot_zero:1
+MUTANT_NAMES := $(foreach entry,$(MUTANT_PROOFS) $(MUTANT_PROOF_CASE),$(firstword $(subst :, ,$(entry))))
+.PHONY: mutant-proofs
+mutant-proofs:
+	@mkdir -p $(MUTANT_PROOF_DIR); rm -f $(MUTANT_PROOF_DIR)/*.result
+	@$(MAKE) --no-print-directory -k -j $(THREADS) $(MUTANT_NAMES:%=$(MUTANT_PROOF_DIR)/%.result) || true
+	@for name in $(MUTANT_NAMES); do \
+	  echo "== $$name"; grep -h "^$$name: \|^  unproven" $(MUTANT_PROOF_DIR)/$$name.log 2>/dev/null || echo "$$name: ERROR, no result line"; \
+	done; \
+	echo "== mutant proofs"; \
+	for name in $(MUTANT_NAMES); do cat $(MUTANT_PROOF_DIR)/$$name.result 2>/dev/null || echo "$$name FAIL 0"; done \
+	  | awk '{ printf "%-34s %-5s %6d s\n", $$1, $$2, $$3 } $$2 == "PASS" { pass++ } $$2 != "PASS" { fail++ } \
+	    END { printf "%d passed, %d failed\n", pass, fail; exit fail > 0 }'
+
+# One proof. The caught mutant passes only when its proof ends with
+# unproven points, not when it cannot run.
+$(MUTANT_PROOF_DIR)/%.result: FORCE
+	@entry="$(filter $*:%,$(MUTANT_PROOFS) $(MUTANT_PROOF_CASE))"; rest=$${entry#*:}; depth=$${rest%%:*}; \
+	free=$$(echo $$rest | cut -s -d: -f2- | tr : ' '); start=$$(date +%s); status=0; \
+	bash scripts/mutant_proof.sh $(MUTANT_PROOF_DIR)/$* tests/cases/$*.patch $$depth "$(RTL_FILES)" $$free \
+	  > $(MUTANT_PROOF_DIR)/$*.log 2>&1 || status=$$?; \
+	if [ "$$entry" = "$(MUTANT_PROOF_CASE)" ]; then expected=1; else expected=0; fi; \
+	if [ $$status -eq $$expected ]; then result=PASS; else result=FAIL; fi; \
+	echo "$* $$result $$(( $$(date +%s) - start ))" > $@
+
 # Lane-count elaboration check
 .PHONY: check-lanes
 check-lanes:

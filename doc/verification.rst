@@ -116,39 +116,70 @@ still left in order. In run ``fn`` the ``backpressure`` run catches it, where
 a configuration packet moved on while three earlier atoms or replies were
 still owed. The draw was the same in both runs.
 
-The four mutants left were each judged unobservable at the ports, by
-reasoning and not by proof:
+The four mutants left were each judged unobservable at the ports by
+reasoning. ``make mutant-proofs`` compares each with the RTL register by
+register (record Mutant proofs): two are proved, and two stay judged by
+reasoning alone.
 
-=========================================== ===============================================
-Mutant                                      Why the ports cannot see it
-=========================================== ===============================================
-``wen_in`` of sample group 0 macro 0 stuck  The write clock comes through a gate enabled by
-at 1                                        the same write enable, so the macro sees an edge
-                                            only when the enable is high and writes the same
-                                            words.
-test enable of that macro's write clock     The write clock then runs in every cycle, but
+=========================================== =============================================== ======================
+Mutant (patch in ``tests/cases``)           Why the ports cannot see it                     Proof (run
+                                                                                            ``mutant_proofs``)
+=========================================== =============================================== ======================
+``wen_in`` of sample group 0 macro 0 stuck  The write clock comes through a gate enabled by proved, with
+at 1 (``mutant_wen_stuck``)                 the same write enable, so the macro sees an     ``scan_en`` at 0
+                                            edge only when the enable is high and writes
+                                            the same words.
+test enable of that macro's write clock     The write clock then runs in every cycle, but   proved
 gate stuck at 1                             the macro writes only while its own ``wen_in``
-                                            is high, which is the unchanged write enable.
+(``mutant_write_test_stuck``)               is high, which is the unchanged write enable.
                                             Only clock power changes.
-S0 block field (``issue_block``) loaded in  A write or clear is loaded on its acceptance
-every cycle                                 edge either way and uses the block only in the
+S0 block field (``issue_block``) loaded in  A write or clear is loaded on its acceptance    not proved
+every cycle (``mutant_issue_block_load``)   edge either way and uses the block only in the
                                             next cycle, its S1, where every user is
                                             qualified by ``issue_valid``. The packets that
                                             wait in S0 (evicts and configuration packets)
-                                            carry the block on, but only a write's block
-                                            is used.
-evictor's ``differential_allowed`` loaded   Its inputs are the differential enable and the
+                                            carry the block on, but only a write's block is
+                                            used.
+evictor's ``differential_allowed`` loaded   Its inputs are the differential enable and the  not proved
 in every cycle                              plane test on the evicted tile's state. The
-                                            state is loaded only in an evict's S5, and one
+(``mutant_differential_allowed_load``)      state is loaded only in an evict's S5, and one
                                             evict runs at a time, while a configuration
-                                            packet waits until the evictor is idle. From the
-                                            choice step to the last atom the register
+                                            packet waits until the evictor is idle. From
+                                            the choice step to the last atom the register
                                             therefore reloads the value that it holds.
-=========================================== ===============================================
+=========================================== =============================================== ======================
+
+The proof reads both copies of the RTL in Yosys, pairs every register and
+port by name, and proves each pair from its fan-in over one or two cycles.
+It passes only when every pair is proved.
+Both copies start in the same state, and ``scan_en`` is held at 0, as in
+the sign-off's simulations. With ``scan_en`` high the first mutant writes
+its macro in every cycle, so its proof holds in function mode only. The
+clock gates and register files come from ``scripts/mutant_models.v``, in
+which a gate passes its enable on in place of a clock, because the proof
+takes one step a cycle and does not follow clock pins.
+
+The other two mutants change a register that the RTL leaves holding an old
+value while nothing uses it, so that register is left out of the
+comparison. Every register fed from it must still be proved, and some of
+them differ too:
+
+* with ``issue_block`` loaded in every cycle, the matcher's ``block_s2``
+  and the registers behind it take the block of an evict or configuration
+  packet that waited in S0 from the port's idle lines, where the RTL takes
+  the block that came with it. Their users are qualified by the write
+  opcode several stages later, which a proof over two cycles cannot see;
+* with ``differential_allowed`` loaded in every cycle, the evictor's
+  ``busy`` and ``atom_valid`` depend on it through the format while atoms
+  wait for ``l2_ready``. That wait has no bound, so a proof over a fixed
+  number of cycles cannot show that the format's inputs stay unchanged.
 
 Copies with the last two changes made by hand also pass all ten runs with
 LANES = 8 and with LANES = 4 in the simulator, with the RTL assertions on
-(run ``probe``). That is evidence, not proof.
+(run ``probe``). That is evidence, not proof. A proof of either needs an
+invariant of the whole block (no configuration packet reaches S5 while the
+evictor is busy, and an evict's block is unused after S1) or a sequential
+comparison of the outputs alone.
 
 Deliberate bugs
 ---------------
@@ -253,6 +284,9 @@ Check (``make`` target)        What it holds                                  Fa
 ``four-state``                 no unknown control output after reset, in the  ``four_state_``
                                testbench's reset and ops runs                 ``unreset_offer``,
                                                                               a sign-off fault
+``mutant-proofs``              each surviving mutant of the mutants check     ``mutant_plane_``
+                               equals the RTL at every register and port;     ``slot_zero``, a
+                               fails, since two of the four are not proved    caught mutant
 ``scan-test``                  a shift of 1,000 cycles through each of the 16 ``scan_chain_cut``
                                chains of the final netlist
 ``equiv``, ``equiv-final``     the placed and the final netlist equal the     ``equiv_inverted_``

@@ -98,6 +98,9 @@ setup repair                 setup repair after placement's sizing      WNS from
 ``release_1_2``              ``make signoff`` from a clean clone and    both configurations PASS (30 and 31
                              ``signoff run --release`` of the ECO's     checks), all 12 steps; release bars PASS
                              configuration, ``b7f6696``                 with 31 checks (record: Release 1.2)
+``mutant_proofs``            ``make mutant-proofs`` on commit           two proved at all 79,013 points in 49
+                             ``65e8ab6``: the four surviving mutants    minutes each, two not proved (record Mutant
+                             against the RTL, register by register      proofs)
 ============================ ========================================== ===========================================
 
 Figures by run
