@@ -101,6 +101,18 @@ setup repair                 setup repair after placement's sizing      WNS from
 ``mutant_proofs``            ``make mutant-proofs`` on commit           two proved at all 79,013 points in 49
                              ``65e8ab6``: the four surviving mutants    minutes each, two not proved (record Mutant
                              against the RTL, register by register      proofs)
+``spares_trials``            spare groups fixed before global           sites off the grid (DPL-0006), a tie net
+                             placement on the folded RTL: two-row       named as its cell, 15-cell groups with
+                             groups, then groups of 15 logic cells      9 edges of overflow and hold 9.1 ps at FF
+                                                                        once routed (record: Release 1.3 layout)
+``crossing_relief``          density cap of 35% where the matcher's     9 edges moved west, none cleared; dropped
+                             and evictor's slices meet, during global   (record: Release 1.3 layout)
+                             placement
+``layout_1_3``               groups of ECO 1's 16 cells, 475 spare      2 edges of overflow, 0 router violations,
+                             cells, hold repaired on the extracted      setup 34.1 ps, hold 13.2 ps (flow's
+                             wires after detailed routing               report); kept (record: Release 1.3 layout)
+``clock_spacing``            the tree's nets at default spacing on      1 edge of overflow; not kept (record:
+                             ``layout_1_3``                             Release 1.3 layout)
 ============================ ========================================== ===========================================
 
 Figures by run
