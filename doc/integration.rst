@@ -12,12 +12,10 @@ cells). No ECO'd layout is handed off. The outline, pin, supply and band
 tables are those that ``make pin-table`` wrote for the layouts of releases
 1.1 and 1.2, which are equal. The target writes them for the current final
 layout to ``build/views/pins.rst`` and fails until this page holds the same
-tables. The other figures come from run ``signoff_recovery``, the whole
-sign-off of the layout of release 1.1 (built from commit ``1df4909``), and
-its flow report, unless the text names another run. Run ``signoff_eco1`` of
-the layout of release 1.2 gave the same slack, drop and clock figures to
-0.3 ps, 0.01% and 0.5 ps (record ECO 1). None of them has yet been measured
-on the layout of release 1.3.
+tables. The other figures come from run ``signoff_1_3``, the whole
+sign-off of the layout of release 1.3 (built from commit ``919a3d3``), and
+its flow report, unless the text names another run (record Release 1.3
+layout).
 
 Outline and orientation
 -----------------------
@@ -130,10 +128,10 @@ VDD  2.49% (17.4 mV)    0.51% (3.6 mV)
 VSS  2.13% (14.9 mV)    0.87% (6.1 mV)
 ==== ================== ===================
 
-The drop inside the block comes from the sign-off of run ``signoff_recovery``,
+The drop inside the block comes from the sign-off of run ``signoff_1_3``,
 on the activity of the testbench workload with 2 mW added to each register
-file. The percentages are of 0.70 V. The block drew 58.3 mW on that
-workload, so 16 instances draw about 0.93 W.
+file. The percentages are of 0.70 V. The block drew 58.6 mW on that
+workload, so 16 instances draw about 0.94 W.
 
 Clock
 -----
@@ -146,10 +144,10 @@ constraints' ``BUFx4_ASAP7_75t_L`` driver on it.
 =================================== ========= =========
 Figure (routed report)              SS        FF
 =================================== ========= =========
-mean arrival at the registers       239.0 ps  141.8 ps
-port registers, farthest from mean  16.8 ps   13.9 ps
-register-file lead on the mean      40.4 ps   17.7 ps
-``clk`` pin capacitance (Liberty)   13.31 fF  14.23 fF
+mean arrival at the registers       240.6 ps  144.9 ps
+port registers, farthest from mean  17.0 ps   12.4 ps
+register-file lead on the mean      46.9 ps   25.4 ps
+``clk`` pin capacitance (Liberty)   12.96 fF  13.88 fF
 =================================== ========= =========
 
 The registers on port paths must stay within 30 ps of the mean, which keeps
@@ -159,7 +157,7 @@ paths and their 50 ps hold. Both the skew and the lead are inside the macro
 and need nothing from you.
 
 The Liberty views give the tree as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of ``clk`` (143 to 289 ps at SS over the slew
+``max_clock_tree_path`` arcs of ``clk`` (141 to 297 ps at SS over the slew
 range), so a tree builder that reads them can balance the macro's registers
 with yours.
 
@@ -186,16 +184,16 @@ The depth-test unit has 40% of each cycle on ``dw_*``, the L2 link is split
 evenly, and the status cache has 45% on ``st_*``.
 
 Because the delays count from the registers' clock rather than from the
-pin, an input with a 400 ps budget may reach its pin up to 647 ps after the
-edge at the ``clk`` pin at SS (400 ps plus the 239.0 ps insertion delay).
+pin, an input with a 400 ps budget may reach its pin up to 640 ps after the
+edge at the ``clk`` pin at SS (400 ps plus the 240.6 ps insertion delay).
 The minimum port delays are 0, so an input must not change before the clock
 reaches the block's registers. The hold arcs of the FF view ask ``dw_valid``
-to stay stable 30 to 80 ps after the edge at the ``clk`` pin, depending on
+to stay stable 40 to 94 ps after the edge at the ``clk`` pin, depending on
 the slews.
 
 Plan the level above to the budgets. The Liberty views hold the block as it
 was built, and on most ports it needs less than its share (the SS view asks
-``dw_valid`` to be set up at most 194 ps before the edge at the ``clk``
+``dw_valid`` to be set up at most 186 ps before the edge at the ``clk``
 pin). Timing with the views therefore shows slack at the ports that a later
 layout of the block need not keep.
 
@@ -206,7 +204,7 @@ Hold margin for flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every path of the block, ports included, keeps at least 10 ps of hold slack
-at FF (10.8 ps in run ``signoff_recovery``, 11.8 ps in the routed report).
+at FF (12.7 ps in run ``signoff_1_3``, 13.2 ps in the routed report).
 The margin is there for flat timing at the level above, which the
 specification expects to read hold 4 to 6 ps worse than the block alone.
 Your own hold fixing must not count on more than these 10 ps. A flat run
@@ -286,15 +284,15 @@ shifted in, and a chain with an odd count returns it inverted.
 =================================== =========== ===============
 Chains                              Flip-flops  ``scan_out``
 =================================== =========== ===============
-0, 1, 3, 4, 6, 8, 9, 11, 12, 14     642 each    as shifted in
-2, 5, 7, 10, 13, 15                 643 each    inverted
+7, 15                               648 each    as shifted in
+0 to 6 and 8 to 14                  647 each    inverted
 =================================== =========== ===============
 
-The counts come from the stitching record of the layout of release 1.2
-(10,278 flip-flops in all). ``make scan-test`` shifted a random stream
-through that final netlist and found each chain's length and polarity as
-listed. In release 1.3 the chains also hold the 76 spare flip-flops, so the
-counts of its layout differ from these, and the polarities may too.
+The counts come from the stitching record of the layout of release 1.3
+(10,354 flip-flops in all, the 76 spare flip-flops among them). ``make
+scan-test`` shifted a random stream through that final netlist and found
+each chain's length and polarity as listed. The layout of release 1.2 had
+642 or 643 flip-flops a chain.
 
 M7 reserve
 ----------
@@ -413,7 +411,7 @@ the pulse width. Keep these points in mind when you time the macro:
   are.
 * The output tables are indexed by the total capacitance of the net at the
   pin, the block's own wire to the pin included. The pin's capacitance
-  gives that wire (3.78 fF on ``dw_ready`` at SS). Read the tables at your
+  gives that wire (1.40 fF on ``dw_ready`` at SS). Read the tables at your
   load plus that wire.
 * No port's worst path starts or ends at a register file, so no compared
   arc rests on the files' typical-only view.
@@ -457,8 +455,8 @@ differed by up to 3.4 ps at SS and 1.5 ps at FF in that run, most on
 from their pins, and the cause was not found. With every input's registers
 beside its pin (run ``signoff_outline``), the largest difference of any arc
 was 1.1 ps at SS and 0.4 ps at FF, and on the layout of release 1.1 (run
-``signoff_recovery``) it is 1.3 ps at SS and 0.9 ps at FF. The views of
-release 1.2, from the ECO'd layout, give 1.3 ps at SS and 0.9 ps at FF as well.
+``signoff_recovery``) it was 1.3 ps at SS and 0.9 ps at FF. The views of
+release 1.3 give 1.0 ps at SS and 1.2 ps at FF.
 
 The faults that the check must show are larger than 5 ps. Hold uncertainty
 left in an arc moves it by 8 ps, and derates left out of the setup and hold

@@ -301,6 +301,16 @@ Check (``make`` target)        What it holds                                  Fa
                                slices, input reach, abstract pins against the such as ``input_``
                                layout's, supply pins on M9, supply netlist    ``reach_moved_pin``
                                connections
+``final-checks`` (spares)      every spare group complete and fixed at its    ten cases, such as
+                               site, spare logic inputs tied and outputs      ``spare_output_``
+                               open, spare flip-flops on the ungated clock,   ``connected`` and
+                               ``scan_en`` and their chain places, every      ``spare_register_``
+                               register of the four units within 36 um of a   ``far``
+                               group
+``eco-test``                   the ECO stage's cone finder gives the expected ``eco_cones_``
+                               table on small netlists                        ``unproven_lost``,
+                                                                              ``eco_cones_``
+                                                                              ``unproven_cut``
 ``check-views``                each Liberty view against the block's own      ``views_arc_scaled``,
                                timing at its corner, within 5 ps; pin         ``views_pin_flipped``
                                directions against the RTL
@@ -328,6 +338,12 @@ Not covered
 * No run reaches a counter wrap at 2^32.
 * The scan shift runs without cell timing; shift timing rests on the
   sign-off's shift mode.
+* The spare check expects every spare unused, and reads dont_touch from the
+  database, not from a DEF. Its reach case moves a register outside the die,
+  since every row site lies within the reach; a cell left FIRM, an unplanned
+  ``spare_g*`` instance and a sites file that disagrees with the plan have no
+  case. Clock and chain tracing go by cell names (``BUF*``, ``INV*``,
+  ``HB*``), and a buffer tree of inverter pairs on ``scan_en`` is accepted.
 * The sign-off's bench runs keep the RTL assertions (run ``faults`` saw
   the decoder's ``ordered_gap`` fire), but the mutants check reads the RTL
   without its assertions.
