@@ -144,6 +144,47 @@ the ECO's 16 cells. The flow's area figure ran 92.9 um2 above the
 sign-off's cell area on that layout (8,361.8 against 8,268.9 um2 in run
 ``signoff_recovery``); the sign-off's figures are in the section below.
 
+Sign-off
+--------
+
+Run ``signoff_1_3`` is ``signoff run signoff/tamarack_zc.toml --record`` on
+a clean build of commit ``919a3d3`` at four threads:
+
+::
+
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  faults       9 of 9 items passed, 459 s
+  SIGNOFF PASS tamarack_zc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+=============================== ==================== ====================
+Figure (sign-off)               Release 1.2          Release 1.3
+                                (``signoff_eco1``)   (``signoff_1_3``)
+=============================== ==================== ====================
+setup slack at SS               +34.2 ps             +37.6 ps
+hold slack at FF                +10.8 ps             +12.7 ps
+standard-cell power             16.215 mW            16.531 mW
+total power                     58.319 mW            58.633 mW
+standard-cell area              8,269.6 um2          8,302.6 um2
+placed cells                    50,164               50,705
+wire length                     665,518 um           638,580 um
+static drop, VDD and VSS        2.49%, 2.13%         2.49%, 2.13%
+port-register skew at SS        16.3 ps              16.3 ps
+DRC markers of stock rules      23,176               22,430
+router violations               0                    0
+=============================== ==================== ====================
+
+The spares take 60.1 um2 of the 33.0 um2 of added area; the rest of the
+layout came out 27.1 um2 smaller than that of release 1.2. Cell power rose
+by 0.32 mW, a third of it the spare flip-flops' clock pins (0.11 mW at TT,
+above). Both stay under the goals of 16.9 mW and 8,356 um2. The
+abstract's outline and pins equal release 1.2's: the SIZE, ORIGIN, CLASS
+and FOREIGN lines and all 641 PIN blocks of ``build/views/tamarack_zc.lef``
+are identical to those of the release 1.2 build (``diff`` of the lines
+before OBS), and ``make pin-table`` passed against the same integration
+notes. The DEF and abstract of the sign-off's clean build are identical to
+those of the working build that the final checks, views and scan shift ran
+on (same checksums).
+
 Not checked here
 ----------------
 

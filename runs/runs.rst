@@ -113,6 +113,10 @@ setup repair                 setup repair after placement's sizing      WNS from
                              wires after detailed routing               report); kept (record: Release 1.3 layout)
 ``clock_spacing``            the tree's nets at default spacing on      1 edge of overflow; not kept (record:
                              ``layout_1_3``                             Release 1.3 layout)
+``signoff_1_3``              ``signoff run --record`` on a clean build  PASS, 29 checks, lock, goals and nine
+                             of ``919a3d3``                             faults included; setup 37.6 ps, hold
+                                                                        12.7 ps, 16.531 mW, 8,302.6 um2 (record:
+                                                                        Release 1.3 layout)
 ============================ ========================================== ===========================================
 
 Figures by run
@@ -144,4 +148,9 @@ P7                sign-off     +38.8     0         +12.2     6          --    8,
 P11               routed       +25.4     0         +11.8     1          0     8,268.9
 signoff_recovery  sign-off     +34.4     0         +10.8     1          0     8,268.9
 signoff_eco1      sign-off     +34.2     0         +10.8     1          0     8,269.6
+spares_trials     global route --        --        --        9          --    --
+crossing_relief   global route --        --        --        9          --    --
+layout_1_3        routed       +34.1     0         +13.2     2          --    --
+clock_spacing     global route --        --        --        1          --    --
+signoff_1_3       sign-off     +37.6     0         +12.7     2          0     8,302.6
 ================= ============ ========= ========= ========= ========== ===== ===========
