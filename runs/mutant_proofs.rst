@@ -95,11 +95,20 @@ also lost its result line to a pipe that stopped early under ``pipefail``.
 Both are mended (``equiv_induct`` taken out, the listing done in ``awk``).
 The case was run again alone with the mended script (``make
 build/mutant_proofs/mutant_plane_slot_zero.result``), but that run was
-stopped after 1,485 s, with 37,260 points tried and 178 unproven, to keep
-to the time given for this work. The mended script has therefore not yet
-been seen to end this case with its ``FAIL`` line and exit 1, which the
-target needs to count the case as passed. Its next full run is about 50
-minutes on one thread.
+stopped after 1,485 s, with 37,260 points tried and 178 unproven. A
+full run of the case alone on one thread, on a clean clone of commit
+``89c5103`` (run ``mutant_case``), then ended as it must:
+
+::
+
+  mutant_plane_slot_zero: proving, sequence depth 1, 0 registers not compared
+  mutant_plane_slot_zero: FAIL, 5810 of 79013 points unproven, 3027 s
+  mutant_plane_slot_zero PASS 3027
+
+so the mended script is seen to fail on the caught mutant, with the same
+5,810 unproven points as the first run. The four survivors were not run
+again with the mended script; the changes touch only the steps after the
+proof and the removed ``equiv_induct``, which had proved nothing for them.
 
 Open
 ----

@@ -101,6 +101,9 @@ setup repair                 setup repair after placement's sizing      WNS from
 ``mutant_proofs``            ``make mutant-proofs`` on commit           two proved at all 79,013 points in 49
                              ``65e8ab6``: the four surviving mutants    minutes each, two not proved (record Mutant
                              against the RTL, register by register      proofs)
+``mutant_case``              the caught mutant ``mutant_plane_slot_``   proof fails with 5,810 of 79,013 points
+                             ``zero`` alone with the mended proof       unproven in 3,027 s, so the case passes
+                             script, commit ``89c5103``                 (record Mutant proofs)
 ``spares_trials``            spare groups fixed before global           sites off the grid (DPL-0006), a tie net
                              placement on the folded RTL: two-row       named as its cell, 15-cell groups with
                              groups, then groups of 15 logic cells      9 edges of overflow and hold 9.1 ps at FF
