@@ -189,6 +189,7 @@ proc drives_nothing {net} {
   return 1
 }
 set removed {}
+set swept {}
 set pending $old_nets
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
@@ -218,6 +219,7 @@ while {[llength $pending] > 0} {
     lappend removed "[$driver getName] [$master getName]"
     odb::dbInst_destroy $driver
   }
+  dict set swept $net 1
   odb::dbNet_destroy $net
   foreach input $inputs {
     if {[lsearch -exact $pending $input] < 0} {
@@ -225,6 +227,10 @@ while {[llength $pending] > 0} {
     }
   }
 }
+# Forget the nets that the sweep took. A net noted as touched while its
+# loads stood can lose them to a gate swept later.
+set touched_nets [lmap net $touched_nets { if {[dict exists $swept $net]} continue; set net }]
+set new_nets [lmap net $new_nets { if {[dict exists $swept $net]} continue; set net }]
 note "cells added: [llength $new_cells], dead cells removed: [llength $removed]"
 foreach entry $removed {
   note "  removed [lindex $entry 0] ([lindex $entry 1])"
