@@ -82,3 +82,28 @@ eco-function 107 s  the ECO configuration's lock, design and bench
 total        1021 s
 ============ ====== ==================================================
 
+
+Release 1.3
+-----------
+
+Release 1.3 takes ECO 1's steps out of CI (``eco-source`` and
+``eco-function``, 107 s) and runs the ECO stage's cone finder on its small
+test netlists instead (``eco-test``). ``.ci/run`` was timed on commit
+``a178ef9`` from a clean clone with an empty ``HOME`` and nothing else
+running: it passed all 9 steps in 989 s of wall time, 16.5 minutes.
+
+============ ====== ==================================================
+Step         Time   Work
+============ ====== ==================================================
+ci-function  482 s  sign-off checks lock, design, bench, coverage and
+                    mutants, four threads; mutants took 479 s
+check-lanes  7 s    lane-count elaboration
+bench-lanes  9 s    every testbench run with LANES = 4
+four-state   1 s    reset and ops runs in four states
+eco-test     1 s    the cone finder on its test netlists and two cut logs
+place        150 s  synthesis, floorplan and placement, spare groups in
+test         60 s   the layout checks on damaged copies
+equiv        32 s   equivalence of the placed netlist
+early        246 s  early sign-off of the placement
+total        988 s
+============ ====== ==================================================

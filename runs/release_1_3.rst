@@ -134,4 +134,6 @@ Not checked
 
 * The release commit holds the ECO stage before the sweep was mended;
   the layout and the sign-off do not use the stage.
-* CI was timed on HEAD after the release (record CI time).
+* CI was timed on ``a178ef9``, after the release, where it passed all 9
+  steps in 989 s (record CI time); the commits after ``e154754`` change
+  the ECO stage and records, which CI does not run.

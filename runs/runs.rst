@@ -120,6 +120,8 @@ setup repair                 setup repair after placement's sizing      WNS from
                              of ``919a3d3``                             faults included; setup 37.6 ps, hold
                                                                         12.7 ps, 16.531 mW, 8,302.6 um2 (record:
                                                                         Release 1.3 layout)
+``ci_1_3``                   ``.ci/run`` on an idle machine, commit     all 9 steps in 989 s (record CI time)
+                             ``a178ef9``
 ``release_1_3``              ``make signoff`` from a clean clone and    both PASS with 30 checks, lock and record
                              ``signoff run --release``, ``e154754``     included; all 10 steps (record: Release
                                                                         1.3)
