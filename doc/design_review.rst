@@ -11,7 +11,8 @@ and the design as built already handled each, which the ``directed`` run
 shows; no design change followed. Rows R22 to R27 come from a review of the
 landed layout, flow and checks, each with a fix. Row R28 records the
 functional change of release 1.2, and the section below the table works its
-cases through the patched RTL. The last section holds the review of the plan
+cases through the patched RTL. Row R29 comes from the testbench of the
+functional change of release 1.4. The last section holds the review of the plan
 of release 1.3. Test names are runs of the testbench
 (``+test=NAME``). A run that is not yet written or not yet passing is named as
 such in the last column.
@@ -310,6 +311,25 @@ such in the last column.
      - The testbench as changed for release 1.2: ``directed`` for (a), (b)
        and (d), ``reset`` for (c) and (d); cases in section Release 1.2
        cases.
+   * - R29
+     - From release 1.4 a read of ERRORS clears it. With
+       ``tests/cases/eco2_clear_other_read.patch`` any read clears it. The
+       release 1.3 order, with the model taught the clear, catches this only
+       where a read of another register happens to fall between an evict of
+       an empty slot and a read of ERRORS (a read of EVICT_PLANE in
+       ``directed``, and the final reads of every register). The ``reset``
+       run's order, an evict of an empty slot and then at once a read of
+       ERRORS, passes it, and so do ``workload``, ``backpressure`` and
+       ``reopen``.
+     - medium
+     - The ``directed`` run of ``eco/eco2_bench.patch`` evicts empty slots,
+       reads every other register, then reads ERRORS twice and expects the
+       count and then 0. It also reads ERRORS straight behind an evict of an
+       empty slot, behind a held reply and as ``dw_ready`` rises after each
+       reset.
+     - ``directed`` in the ECO's configuration, and its fault
+       ``eco2_clear_other_read`` (verification, section Clear of ERRORS on
+       a read).
 
 Release 1.2 cases
 -----------------

@@ -107,8 +107,9 @@ code 0, which is the state of a slot after a reset or an evict.
 
 Releases 1.0 and 1.1 send code 0 for an evict of an empty slot and never
 send code 7 (release 1.2 sends 7, through an ECO of the layout of 1.1).
-In functional mode nothing else at the ports differs between the releases,
-timing included.
+Apart from this and the clear of ERRORS on a read of it from release 1.4
+(section Registers), nothing at the ports differs between the releases in
+functional mode, timing included.
 
 An evict's code describes the tile that the evict closed, or reports with
 code 7 that there was none. Because statuses leave in stream order, it
@@ -205,7 +206,8 @@ Registers
 ---------
 
 Counters are 32 bits and wrap to 0. Clearing the counters sets registers 2 to
-9 to 0 and leaves ENABLES and CLEAR_DEPTH as they are.
+9 to 0 and leaves ENABLES and CLEAR_DEPTH as they are. A read of ERRORS also
+sets ERRORS to 0 (release 1.4 on).
 
 == ================== ====== ===================================================
 #  Name               Reset  Content
@@ -219,13 +221,25 @@ Counters are 32 bits and wrap to 0. Clearing the counters sets registers 2 to
 6  EVICT_RAW          0      evicts stored as raw atoms
 7  ATOMS              0      atoms of evicts whose format has been chosen
 8  STALLS             0      cycles with ``dw_valid`` high and ``dw_ready`` low
-9  ERRORS             0      evicts of an empty slot
+9  ERRORS             0      evicts of an empty slot since the last read of
+                             ERRORS, reset or counter clear
 == ================== ====== ===================================================
 
 Registers 10 to 15 read as 0. STALLS counts at the port and is the only
 figure that depends on timing. A read of it returns at least the count when
 the configuration packet was accepted, and at most the count when its reply
 left on ``l2_*``.
+
+From release 1.4, a read of ERRORS returns the count and sets ERRORS to 0.
+The reply counts the evicts of an empty slot accepted since the last read of
+ERRORS, reset or counter clear, and an evict accepted after the read counts
+from 0. You can therefore add up the replies to get the total, and no evict
+is counted twice or lost. The clear takes effect
+when the read acts, not when its reply leaves, so a read held behind
+``l2_ready`` still clears ERRORS before the next packet acts. Reads of other
+registers, and every other command but the counter clear, leave ERRORS as
+it is. Releases 1.0 to 1.3 never clear ERRORS on a read, so their replies
+give the count since the last reset or counter clear.
 
 Atom formats
 ------------
@@ -338,6 +352,11 @@ clear of an open slot                              the old tile is discarded wit
                                                    no output
 evict of an empty slot                             no atom, ERRORS counts, status
                                                    code 7
+evict of an empty slot right before or after a     the read's reply counts the
+read of ERRORS                                     evict only if the evict came
+                                                   first; after the read ERRORS
+                                                   holds only the evicts that
+                                                   came after it (release 1.4)
 configuration read during an eviction              the read waits for the format
                                                    choice, and its reply follows
                                                    the tile's atoms

@@ -170,6 +170,50 @@ The packer holds up to six atoms in order, and takes a reply from a
 configuration packet in its S6. Its output goes through a two-entry skid
 buffer at the east pins, so ``l2_ready`` loads only that buffer.
 
+Configuration unit and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet sets ENABLES or CLEAR_DEPTH in S5. Its command and
+register are registered into S6 (``reply_valid``, ``reply_command`` and
+``reply_register``), where the reply is read from the registers and goes to
+the packer. The counters update at the end of the S6 cycle. Each counter has
+an event, which adds its amount, and a zeroing select, which wins over the
+event. The enable of its clock gate is the OR of the two.
+
+=================== ====================================== =====================
+Counter             Event in S6                            Zeroing select
+=================== ====================================== =====================
+2 to 8              a write, its samples on planes, an     reset or clearing
+                    evict's format, its atoms, a stall
+9 (ERRORS)          ``format_valid`` with format 0 (an     reset, clearing or
+                    evict of an empty slot)                ``read_clear``
+=================== ====================================== =====================
+
+Here ``clearing`` is a clear-counters command in S6, and ``read_clear``
+(release 1.4 on) is a read of ERRORS in S6::
+
+    read_clear = reply_valid && reply_command == 0 && reply_register == 9
+
+The enable of ERRORS is therefore reset, clearing, ``read_clear`` or its
+event, and the other counters are as in release 1.3. The reply is taken
+from the register before the edge, so a read of ERRORS returns the count
+and the register holds 0 from the next cycle.
+
+An evict of an empty slot never counts in the cycle of a clearing read. Its
+format arrives in cycle *e+L+2* (section Eviction), while a configuration
+packet in S1 in cycle *c* is in S6 in cycle *c+L+1*, so the two would meet
+only for *c* = *e+1*. In that cycle S1 holds the evict's bubble, and the
+eviction unit is busy from *e+1* until it ends the eviction in *e+L+1*, so
+the configuration packet cannot leave S0 before *e+L+2*. A configuration
+packet ahead of the evict leaves at least one bubble between them and is
+in S6 by *e+L-1*. Both arguments hold for LANES = 8 and 4. If the two did
+meet, the zeroing select would win and the evict would be lost.
+
+The assertion ``read_clear_alone`` in ``tamarack_zc_config`` states this:
+outside reset, ``read_clear`` and the ERRORS event are never high in the
+same cycle. Every testbench run checks it in the simulator, and synthesis
+ignores it.
+
 Memories
 --------
 

@@ -271,6 +271,101 @@ follow that evict and read, so the ``reset`` run's later stimulus differs
 from that of release 1.1. No check of its own says that code 0 never
 appears, which rests on every status being compared with the model.
 
+Clear of ERRORS on a read
+-------------------------
+
+From release 1.4 a read of ERRORS sets it to 0 (ECO 2). The RTL, model and
+testbench of this change are the patches ``eco/eco2_rtl.patch`` and
+``eco/eco2_bench.patch``, which ``make eco-source ECO=eco2`` applies to a
+copy under ``build/eco2/src``. ``rtl/`` and ``tb/`` stay as in release 1.3.
+In the patched copy:
+
+* The model sets ERRORS to 0 after it gives the reply of a read of ERRORS,
+  and the testbench does the same to its own count, so every reply is still
+  compared with both.
+* The ``directed`` run reads ERRORS as the first packet after the first
+  reset, and fails unless that read is taken at the edge where ``dw_ready``
+  first rises.
+* The ``directed`` run ends with four new sections. Four slots are evicted
+  twice, so at least four evicts find their slot empty, then every register
+  but ERRORS is read, then ERRORS twice (8, then 0). In three rounds an evict
+  of an empty slot reaches an idle evictor with a read of ERRORS straight
+  behind it (1 each time), and a last read gives 0. With ``l2_ready`` held low
+  while the atom buffer is empty, a read of ERRORS whose reply is held is
+  followed by a second read of ERRORS (2, then 0), and in a second round by
+  an evict of an empty slot and the second read (2, then 1). Last, an evict
+  of an empty slot is followed by a reset of two edges and a read of ERRORS
+  in the first cycle that ``dw_ready`` is high (0), checked as after the
+  first reset.
+
+These are the only resets of the ``directed`` run. The ``reset`` run still
+reads ERRORS as ``dw_ready`` rises after each of its resets, behind an evict
+of an empty slot. The reply is 1 as before, and ERRORS is 0 after it.
+
+The configuration unit's assertion ``read_clear_alone`` (specification,
+section Configuration unit and counters) runs in every simulation of the
+patched copy.
+
+Results
+~~~~~~~
+
+The function part of the ECO's sign-off configuration,
+``signoff/tamarack_zc_eco2.toml``, ran with ``--only lock,design,bench,faults``
+(run ``signoff_eco2_function``). The four-state and four-lane runs are own
+checks on the patched copy.
+
+================================= ============================================
+Check                             Result
+================================= ============================================
+lock                              not applicable in that run, with no lock to
+                                  compare against
+design                            14 of 14 items pass
+bench                             all ten runs pass, with 7,675 samples a
+                                  kilocycle in the workload
+faults                            12 of 12 entries caught
+``make eco-four-state ECO=eco2``  both runs pass
+``make eco-bench-lanes ECO=eco2`` all ten runs pass with LANES = 4, with 3,896
+                                  samples a kilocycle
+================================= ============================================
+
+The faults are the nine of the base configuration, each built with ``make
+eco-source ECO=eco2``, and three entries for the two deliberate bugs of
+ECO 2.
+
+``eco2_clear_other_read`` edits the ECO's RTL patch so that ``read_clear``
+leaves out the register compare, and any read clears ERRORS. It must fail
+the ``directed`` run. In the fault's own sign-off run it fails six runs,
+``directed``, ``hazard``, ``ops`` and the three ``random`` runs, and passes
+``workload``, ``backpressure``, ``reopen`` and ``reset``. In ``directed`` it
+first fails at edge 1351, where a read of ERRORS gives 9 against 10, and the
+new section fails at edge 1618 with 0 against 8.
+
+``eco2_order_broken`` lets an evict go without its bubble and a
+configuration packet leave S0 with the evictor busy, so a read of ERRORS
+taken straight behind an evict of an empty slot reaches S6 in the cycle of
+that evict's format. It also takes out the decoder's ``ordered_gap`` and the
+allocator's ``format_in_bubble``, which state the same order and would fire
+first. The ``reset`` run sends that pair as each reset ends. With eight
+lanes the sign-off's bench stops there at 16 ns on ``read_clear_alone``,
+and the entry must fail ``run/test=reset``. The other nine runs fail on the
+testbench's bubble check or the packer's assertion. With four lanes ``make
+eco-bench-lanes ECO=eco2`` fails all ten runs, and in the ``reset`` run the
+first failed assertion is at ``tamarack_zc_config.sv`` line 160, which is
+``read_clear_alone``. The reply of that read is 0 where the testbench counts
+1, because the zeroing select wins over the evict.
+
+The release 1.3 testbench cannot judge the change. On the correct patched
+RTL it fails five runs (``directed``, ``hazard``, ``ops``, ``random`` seed 1
+and ``reset``), because it expects ERRORS to keep counting, and on
+``eco2_clear_other_read`` it fails seven. Its order alone, with the model
+and counts taught the clear, also fails ``eco2_clear_other_read`` in the
+same six runs as the patched testbench. In ``directed`` that rests on a read
+of EVICT_PLANE in an earlier section, and in the other runs on the final
+reads of every register, where registers 0 to 8 come before ERRORS. The
+``reset`` run's order, an evict of an empty slot followed at once by a read
+of ERRORS, passes the bug (design review, row R29). These comparisons ran in
+the simulator outside the sign-off, on copies of the patched tree.
+
 Own checks
 ----------
 
@@ -347,6 +442,15 @@ Not covered
 * The sign-off's bench runs keep the RTL assertions (run ``faults`` saw
   the decoder's ``ordered_gap`` fire), but the mutants check reads the RTL
   without its assertions.
+* That an evict of an empty slot never meets a clearing read of ERRORS
+  rests on the reasoning in the specification and on ``read_clear_alone``
+  in simulation. No proof covers it. ``eco2_order_broken`` takes out two
+  other assertions to show this one, and the mutants check reads the RTL
+  without assertions.
+* The coverage, mutants and gate-level checks have not run on the patched
+  copy of release 1.4. The new sections of the testbench are in the
+  ``directed`` run alone, and the ``reset`` run passes
+  ``eco2_clear_other_read``.
 * The input reach check follows the netlist, not timing. A path that a
   constant or a timing exception cuts still counts, and a register clock pin
   reached through logic is not counted at all.
