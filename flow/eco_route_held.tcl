@@ -1,0 +1,60 @@
+# Held-net route of a metal-only ECO
+
+# Read the views and the scratch layout. The routed database can't be the
+# start, because the router stops on it once the other nets are made special.
+foreach lef $::env(VIEW_LEFS) {
+  read_lef $lef
+}
+read_def $::env(IN_DEF)
+set block [ord::get_db_block]
+set report [open $::env(OUT_REPORT) w]
+
+proc note {text} {
+  puts "eco_route_held: $text"
+  puts $::report $text
+}
+
+# Count the nets to route and the held ones
+set routed_nets {}
+set held 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    incr held
+  } else {
+    lappend routed_nets [$net getName]
+  }
+}
+note "nets to route: [llength $routed_nets], held nets: $held"
+if {[llength $routed_nets] == 0} {
+  utl::error FLW 1401 "eco_route_held: no net to route in $::env(IN_DEF)"
+}
+
+# Route below M7, so that M7 to M9 and their vias stay as they are
+set_routing_layers -signal M2-M6
+set start [clock milliseconds]
+global_route -allow_congestion -verbose
+set global_ms [expr {[clock milliseconds] - $start}]
+note "global route: [format %.1f [expr {$global_ms / 1000.0}]] s"
+
+set start [clock milliseconds]
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $::env(OUT_DRC) \
+  -droute_end_iter 64 -verbose 1
+set detailed_ms [expr {[clock milliseconds] - $start}]
+note "detailed route: [format %.1f [expr {$detailed_ms / 1000.0}]] s"
+
+# Count the violations that the router left
+if {![file exists $::env(OUT_DRC)]} {
+  utl::error FLW 1402 "eco_route_held: the router wrote no violation report $::env(OUT_DRC)"
+}
+set violations 0
+set fh [open $::env(OUT_DRC)]
+while {[gets $fh line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $fh
+note "violations left: $violations"
+
+write_def $::env(OUT_DEF)
+close $report
