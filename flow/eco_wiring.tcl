@@ -1,8 +1,8 @@
 # Wiring of changed nets
 
-# Read a NETS fragment into a dict from net name to paths. A path is a layer,
-# a taper flag and a list of items: {point x y ?ext?}, {via name} or
-# {rect dx1 dy1 dx2 dy2}.
+# Read the NETS section of a small DEF into a dict from net name to paths.
+# A path is a layer, a taper flag and a list of items: {point x y ?ext?},
+# {via name} or {rect dx1 dy1 dx2 dy2}.
 proc eco_read_wiring {path} {
   set wiring [dict create]
   set net ""
@@ -13,7 +13,7 @@ proc eco_read_wiring {path} {
       continue
     }
     switch -- [lindex $words 0] {
-      NETS - END {
+      VERSION - DIVIDERCHAR - BUSBITCHARS - DESIGN - UNITS - NETS - END {
         continue
       }
       - {

@@ -848,11 +848,14 @@ def splice(arguments):
     # Wiring of each changed net, old and new, for the database
     with open(arguments.out, "w") as out:
         out.write(f"# Wiring of the changed nets, written by scripts/eco_route.py splice from {arguments.routed}\n")
+        for line in routed.lines[:routed.spans["COMPONENTS"][0]]:
+            if line.split()[:1] in (["VERSION"], ["DIVIDERCHAR"], ["BUSBITCHARS"], ["DESIGN"], ["UNITS"]):
+                out.write(line + "\n")
         out.write(f"NETS {len(after)} ;\n")
         for name in sorted(after):
             for line in regular_statement(after[name], status="ROUTED"):
                 out.write(line + "\n")
-        out.write("END NETS\n")
+        out.write("END NETS\nEND DESIGN\n")
     with open(arguments.summary, "w") as out:
         out.write("# net\tkind\tpins\told wire (um)\tadded wire (um)\tadded vias\tadded layers\n")
         for row in rows:
