@@ -721,6 +721,9 @@ def cut_branches(net, removed, library, components):
         if not graph.pin_nodes[name]:
             raise RouteError(f"net {net.name}: no wiring reaches removed pin {name}")
     taken = graph.cut(removed_names, kept_names)
+    upper = sorted({layer for element in taken for layer in element_layers(element)} & UPPER_LAYERS)
+    if upper:
+        raise RouteError(f"net {net.name}: the branches to cut reach {' '.join(upper)}, which must stay as they are")
     wiring = graph.wiring()
     for name in removed_names:
         left = [node for node in graph.pin_nodes[name] if node in graph.adjacent]
@@ -817,9 +820,10 @@ def splice(arguments):
         if {(plain(inst), pin) for inst, pin in old.pins} != {(plain(inst), pin) for inst, pin in net.pins}:
             faults.append(f"{name}: its pins changed in the route")
             continue
-        upper = sorted({layer for element in net.wiring for layer in element_layers(element)} & UPPER_LAYERS)
+        added = [element for element in net.wiring if element.status == "ROUTED"]
+        upper = sorted({layer for element in added for layer in element_layers(element)} & UPPER_LAYERS)
         if upper:
-            faults.append(f"{name}: wiring on {' '.join(upper)}")
+            faults.append(f"{name}: new wiring on {' '.join(upper)}")
         used = {element.name for element in net.wiring if isinstance(element, Via)}
         if used & set(new_vias):
             faults.append(f"{name}: uses vias that the route made ({' '.join(sorted(used & set(new_vias)))})")
@@ -833,7 +837,6 @@ def splice(arguments):
         groups = graph.components(pins)
         if len(groups) != 1:
             faults.append(f"{name}: its wiring joins its {len(pins)} pins in {len(groups)} groups")
-        added = [element for element in net.wiring if element.status == "ROUTED"]
         layers = sorted({element.layer for element in added if not isinstance(element, Via)},
                         key=library.layer_order.index)
         rows.append((name, "touched" if old.wiring else "new", len(pins),
@@ -864,7 +867,7 @@ def splice(arguments):
     for name, kind, count, old_length, added_length, vias, layers in rows:
         print(f"eco_route: {name:<24} {kind:<8} {count:>4} {old_length:>8.2f} {added_length:>9.2f} {vias:>5}  {layers}")
     total = sum(row[4] for row in rows)
-    print(f"eco_route: {total:.2f} um of wire added to {len(rows)} nets, none on M7 to M9")
+    print(f"eco_route: {total:.2f} um of wire added to {len(rows)} nets, none of it on M7 to M9")
     print(f"eco_route: wrote {arguments.out} and {arguments.summary}")
 
 
