@@ -381,7 +381,8 @@ def resolve_vias(net, geometry):
             layer = element.layer
 
 
-def read_rules(design):
+def read_rules(design, field="WIDTH"):
+    """Read one value of each layer of the non-default rules, WIDTH or SPACING."""
     rules = defaultdict(dict)
     rule = None
     in_rules = False
@@ -393,18 +394,18 @@ def read_rules(design):
             in_rules = False
         elif in_rules and len(words) >= 2 and words[0] == "-":
             rule = words[1]
-        elif in_rules and len(words) >= 5 and words[:2] == ["+", "LAYER"] and words[3] == "WIDTH":
-            rules[rule][words[2]] = int(words[4])
+        elif in_rules and words[:2] == ["+", "LAYER"] and field in words[3:-1]:
+            rules[rule][words[2]] = int(words[words.index(field, 3) + 1])
     return rules
 
 
-def wire_shapes(net, geometry, rules):
-    """Rectangles of a regular net's wiring by layer, and its vias."""
+def wire_shapes(wiring, rule, geometry, rules):
+    """Rectangles of a regular wiring by layer, and its vias."""
     boxes = defaultdict(list)
     vias = []
-    for element in net.wiring:
+    for element in wiring:
         if isinstance(element, Segment):
-            width = geometry.width(element.layer, net.rule, element.taper, rules)
+            width = geometry.width(element.layer, rule, element.taper, rules)
             boxes[element.layer].append(geometry.segment_box(element, width))
         elif isinstance(element, Patch):
             dx1, dy1, dx2, dy2 = element.offsets
@@ -429,7 +430,7 @@ def held_path(layer, box):
 
 
 def held_statement(net, geometry, rules):
-    boxes, vias = wire_shapes(net, geometry, rules)
+    boxes, vias = wire_shapes(net.wiring, net.rule, geometry, rules)
     parts = [f"- {net.name}"] + [f"( {inst} {pin} )" for inst, pin in net.pins]
     use = [value for key, value in net.options if key == "USE"]
     parts.append(f"+ USE {use[0] if use else 'SIGNAL'}")
@@ -651,12 +652,15 @@ def prepare(arguments):
     components = design.components()
 
     held_lines = []
+    held_rules = []
     route_lines = []
     summary = []
     for net in nets:
         resolve_vias(net, geometry)
         if net.name not in changed:
             held_lines.extend(held_statement(net, geometry, rules))
+            if net.rule:
+                held_rules.append((net.name, net.rule))
             continue
         kind, added, removed = changed[net.name]
         current = {(plain(inst), pin) for inst, pin in net.pins}
@@ -695,7 +699,12 @@ def prepare(arguments):
         for line in route_lines:
             out.write(line + "\n")
         out.write("END NETS\nEND DESIGN\n")
-    print(f"eco_route: {count_held} nets held as special wiring, {count_route} left to route")
+    with open(arguments.held_rules, "w") as out:
+        out.write("# Held nets whose rule the special wiring of the scratch layout does not carry\n")
+        for name, rule in held_rules:
+            out.write(f"{name}\t{rule}\n")
+    print(f"eco_route: {count_held} nets held as special wiring, {len(held_rules)} of them under a rule, "
+          f"{count_route} left to route")
     for line in summary:
         print("  " + line)
     print(f"eco_route: wrote {arguments.out}")
@@ -774,6 +783,36 @@ def element_layers(element):
     return {element.layer}
 
 
+def held_rule_shapes(design, listed):
+    """Rectangles of the held nets that had a non-default rule, from their special wiring."""
+    shapes = {}
+    for text in design.statements("SPECIALNETS"):
+        words = text.split()
+        if words[1] not in listed:
+            continue
+        boxes = defaultdict(list)
+        for index, word in enumerate(words):
+            if word == "SHAPE" and words[index + 2] == "(" and words[index + 6] == "(":
+                layer, width = words[index - 3], int(words[index - 2])
+                x1, y1, x2, y2 = (int(words[at]) for at in (index + 3, index + 4, index + 7, index + 8))
+                half = width // 2
+                if y1 == y2:
+                    boxes[layer].append((min(x1, x2), y1 - half, max(x1, x2), y1 + half))
+                else:
+                    boxes[layer].append((x1 - half, min(y1, y2), x1 + half, max(y1, y2)))
+        shapes[words[1]] = boxes
+    missing = sorted(set(listed) - set(shapes))
+    if missing:
+        raise RouteError(f"held nets under a rule are not in SPECIALNETS: {' '.join(missing[:5])}")
+    return shapes
+
+
+def gap(first, second):
+    dx = max(0, max(first[0], second[0]) - min(first[2], second[2]))
+    dy = max(0, max(first[1], second[1]) - min(first[3], second[3]))
+    return (dx * dx + dy * dy) ** 0.5
+
+
 def centre_length(element):
     if not isinstance(element, Segment):
         return 0
@@ -811,6 +850,14 @@ def splice(arguments):
     if set(before) != set(after):
         raise RouteError(f"changed nets differ between {arguments.scratch} and {arguments.routed}")
     components = routed.components()
+    listed = {}
+    for line in open(arguments.held_rules):
+        if line.strip() and not line.startswith("#"):
+            name, rule = line.rstrip("\n").split("\t")
+            listed[name] = rule
+    rule_shapes = held_rule_shapes(scratch, listed)
+    rule_spacing = read_rules(scratch, "SPACING")
+    widths = read_rules(scratch)
     faults = []
     rows = []
     for name in sorted(before):
@@ -831,6 +878,19 @@ def splice(arguments):
         fixed = sorted(path_text(element) for element in net.wiring if element.status == "FIXED")
         if kept != fixed:
             faults.append(f"{name}: its held wire came back changed ({len(kept)} elements before, {len(fixed)} after)")
+        # The route saw the held nets without their rule, so keep new wire at the rule's spacing
+        new_boxes, _ = wire_shapes(added, net.rule, geometry, widths)
+        for held, rule in listed.items():
+            for layer, boxes in new_boxes.items():
+                spacing = rule_spacing.get(rule, {}).get(layer)
+                if not spacing:
+                    continue
+                near = [(box, other) for box in boxes for other in rule_shapes[held].get(layer, [])
+                        if gap(box, other) < spacing]
+                if near:
+                    box, other = near[0]
+                    faults.append(f"{name}: new wire on {layer} at {box[0]} {box[1]} lies {gap(box, other):.0f} from "
+                                  f"{held}, whose rule {rule} asks for {spacing}")
         pins = {f"{plain(inst)}/{pin}": pin_boxes(library, components, inst, pin) for inst, pin in net.pins}
         graph = WireGraph(net.wiring)
         graph.attach_pins(pins)
@@ -890,7 +950,7 @@ def compare(arguments):
                 continue
             net = parse_net(text)
             resolve_vias(net, geometry)
-            boxes, vias = wire_shapes(net, geometry, rules)
+            boxes, vias = wire_shapes(net.wiring, net.rule, geometry, rules)
             nets[name] = ({layer: sorted(items) for layer, items in boxes.items()}, sorted(vias))
         shapes.append(nets)
     names = set(shapes[0]) | set(shapes[1])
@@ -950,12 +1010,14 @@ def main():
     step.add_argument("--changed", required=True, help="changed-net list")
     step.add_argument("--lef", nargs="+", required=True)
     step.add_argument("--out", required=True)
+    step.add_argument("--held-rules", required=True, help="list of held nets under a non-default rule")
     step = commands.add_parser("splice", help="check the route and write the changed nets' wiring")
     step.add_argument("--scratch", required=True, help="DEF that the route started from")
     step.add_argument("--routed", required=True, help="DEF that the route wrote")
     step.add_argument("--lef", nargs="+", required=True)
     step.add_argument("--out", required=True, help="wiring of the changed nets")
     step.add_argument("--summary", required=True, help="table of the added wire by net")
+    step.add_argument("--held-rules", required=True, help="list of held nets under a non-default rule, from prepare")
     step = commands.add_parser("compare", help="compare the wiring of nets in two DEF files")
     step.add_argument("--first", required=True)
     step.add_argument("--second", required=True)

@@ -70,7 +70,30 @@ def open_net(lines, changed):
     return f"net {name}", "groups"
 
 
-CASES = {"held_moved": held_moved, "upper_layer": upper_layer, "old_wire_cut": old_wire_cut, "open_net": open_net}
+def rule_spacing(lines, changed):
+    """Run a stub of the first new net beside an M4 wire of a held net under a rule, 40 nm off."""
+    start = section_start(lines, "SPECIALNETS")
+    held = None
+    for number in range(start, section_start(lines, "NETS")):
+        if lines[number].startswith("    - "):
+            name = lines[number].split()[1]
+        match = re.search(r"M4 24 \+ SHAPE \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", lines[number])
+        if match and name in RULE_NETS:
+            held = name
+            x1, y, x2, _ = (int(value) for value in match.groups())
+            break
+    if held is None:
+        raise SystemExit("no held M4 wire of a net under a rule")
+    name = sorted(net for net, row in changed.items() if row[1] == "new")[0]
+    first, last = net_span(lines, name, section_start(lines, "NETS"))
+    lines[last] = lines[last].rstrip().rstrip(";").rstrip() + "\n"
+    lines.insert(last + 1, f"      NEW M4 ( {x1} {y + 64} ) ( {x2} * ) ;\n")
+    return f"net {name} beside {held}", "asks for"
+
+
+CASES = {"held_moved": held_moved, "upper_layer": upper_layer, "old_wire_cut": old_wire_cut, "open_net": open_net,
+         "rule_spacing": rule_spacing}
+RULE_NETS = set()
 
 
 def pin_kept(rows):
@@ -83,11 +106,13 @@ def pin_kept(rows):
 
 
 def main():
-    rewired, scratch, routed, changed_path, work = sys.argv[1:6]
-    lefs = sys.argv[6:]
+    rewired, scratch, held_rules, routed, changed_path, work = sys.argv[1:7]
+    lefs = sys.argv[7:]
     work = Path(work)
     work.mkdir(parents=True, exist_ok=True)
     changed = changed_nets(changed_path)
+    RULE_NETS.update(line.split("\t")[0] for line in Path(held_rules).read_text().splitlines()
+                     if line and not line.startswith("#"))
     original = Path(routed).read_text().splitlines(keepends=True)
 
     # Write the damaged copies of the route, then splice them
@@ -99,7 +124,8 @@ def main():
         damaged.write_text("".join(lines))
         print(f"eco_route_{case}: damaged {where} in {damaged}")
         command = [sys.executable, SCRIPT, "splice", "--scratch", scratch, "--routed", str(damaged), "--lef", *lefs,
-                   "--out", str(work / f"{case}_wiring.def"), "--summary", str(work / f"{case}_summary.tsv")]
+                   "--held-rules", held_rules, "--out", str(work / f"{case}_spliced.def"),
+                   "--summary", str(work / f"{case}_summary.tsv")]
         runs[case] = (command, expected)
 
     # Write a changed-net list that contradicts the layout, then prepare on it
@@ -109,7 +135,8 @@ def main():
     damaged.write_text("".join("\t".join(row) + "\n" for row in rows))
     print(f"eco_route_pin_kept: damaged {where} in {damaged}")
     runs["pin_kept"] = ([sys.executable, SCRIPT, "prepare", "--def", rewired, "--changed", str(damaged),
-                         "--lef", *lefs, "--out", str(work / "pin_kept_scratch.def")], expected)
+                         "--lef", *lefs, "--out", str(work / "pin_kept_scratch.def"),
+                         "--held-rules", str(work / "pin_kept_rules.tsv")], expected)
 
     # Run four at a time
     failed = 0
