@@ -48,12 +48,19 @@ if {![file exists $::env(OUT_DRC)]} {
 }
 set violations 0
 set fh [open $::env(OUT_DRC)]
+set lines 0
 while {[gets $fh line] >= 0} {
+  if {[string trim $line] ne ""} {
+    incr lines
+  }
   if {[string match "violation type:*" [string trim $line]]} {
     incr violations
   }
 }
 close $fh
+if {$lines > 0 && $violations == 0} {
+  utl::error FLW 1403 "eco_route_held: $::env(OUT_DRC) has lines but none in the known form"
+}
 note "violations left: $violations"
 
 write_def $::env(OUT_DEF)

@@ -181,11 +181,18 @@ proc eco_check_box {block box report} {
   }
   set violations 0
   set fh [open $report]
+  set lines 0
   while {[gets $fh line] >= 0} {
+    if {[string trim $line] ne ""} {
+      incr lines
+    }
     if {[string match "violation type:*" [string trim $line]]} {
       incr violations
     }
   }
   close $fh
+  if {$lines > 0 && $violations == 0} {
+    error "eco_check_box: $report has lines but none in the known form"
+  }
   return $violations
 }

@@ -641,11 +641,12 @@ def prepare(arguments):
     library = Library(library_paths, design.units)
     geometry = Geometry(library, design.block_vias())
     rules = read_rules(design)
-    changed = read_changed(arguments.changed)
+    # The list gives database names, which the DEF may escape
+    changed = {plain(name): row for name, row in read_changed(arguments.changed).items()}
     print(f"eco_route: {len(changed)} changed nets in {arguments.changed}")
 
     nets = design.nets()
-    names = {net.name for net in nets}
+    names = {plain(net.name) for net in nets}
     missing = sorted(set(changed) - names)
     if missing:
         raise RouteError(f"changed nets not in {arguments.def_file}: {' '.join(missing[:5])}")
@@ -657,12 +658,12 @@ def prepare(arguments):
     summary = []
     for net in nets:
         resolve_vias(net, geometry)
-        if net.name not in changed:
+        if plain(net.name) not in changed:
             held_lines.extend(held_statement(net, geometry, rules))
             if net.rule:
                 held_rules.append((net.name, net.rule))
             continue
-        kind, added, removed = changed[net.name]
+        kind, added, removed = changed[plain(net.name)]
         current = {(plain(inst), pin) for inst, pin in net.pins}
         for inst, pin in added:
             if (plain(inst), pin) not in current:
@@ -939,13 +940,14 @@ def compare(arguments):
     geometry = Geometry(library, {**first.block_vias(), **second.block_vias()})
     wanted = None
     if arguments.nets:
-        wanted = {line.split("\t")[0] for line in open(arguments.nets) if line.strip() and not line.startswith("#")}
+        wanted = {plain(line.split("\t")[0]) for line in open(arguments.nets)
+                  if line.strip() and not line.startswith("#")}
     shapes = []
     for design in (first, second):
         nets = {}
         rules = read_rules(design) or read_rules(first)
         for text in design.statements("NETS"):
-            name = text.split()[1]
+            name = plain(text.split()[1])
             if wanted is not None and name not in wanted:
                 continue
             net = parse_net(text)
@@ -978,7 +980,7 @@ def read_violations(path):
                 current[1] = " ".join(sorted(line.split(":", 1)[1].split()))
             elif line.startswith("bbox") and current:
                 current[2] = line.split("=", 1)[1].strip()
-            elif line and current is None:
+            elif line:
                 raise RouteError(f"{path}: unparsed line {line}")
     return [tuple(violation) for violation in violations]
 

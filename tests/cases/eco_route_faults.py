@@ -138,6 +138,21 @@ def main():
                          "--lef", *lefs, "--out", str(work / "pin_kept_scratch.def"),
                          "--held-rules", str(work / "pin_kept_rules.tsv")], expected)
 
+    # Compare a damaged route with the route, which must differ
+    runs["compare_differs"] = ([sys.executable, SCRIPT, "compare", "--first", routed, "--second",
+                                str(work / "open_net.def"), "--nets", changed_path, "--lef", *lefs], "differ")
+    print(f"eco_route_compare_differs: the route against {work / 'open_net.def'}")
+
+    # Give the ECO's rule check one violation more than the base layout's
+    violation = ("violation type: Metal Spacing\n\tsrcs: net:{0} net:{1}\n"
+                 "\tbbox = (20.0000, 150.0000) - (20.0180, 150.0360) on Layer M2\n")
+    base = work / "drc_base.rpt"
+    base.write_text(violation.format("VDD", "_00046_"))
+    eco = work / "drc_eco.rpt"
+    eco.write_text(violation.format("VDD", "_00046_") + violation.format("_00047_", "eco2_errors_keep"))
+    runs["drc_new"] = ([sys.executable, SCRIPT, "drc", "--base", str(base), "--eco", str(eco)], "are new")
+    print(f"eco_route_drc_new: one violation added in {eco}")
+
     # Run four at a time
     failed = 0
     cases = list(runs)
