@@ -1,7 +1,7 @@
 # Held-net route of a metal-only ECO
 
-# Read the views and the scratch layout. The routed database can't be the
-# start, because the router stops on it once the other nets are made special.
+# Read the views and the scratch layout. The session starts from DEF, not
+# from the routed database, on which the router has crashed in this use.
 foreach lef $::env(VIEW_LEFS) {
   read_lef $lef
 }

@@ -129,6 +129,11 @@ setup repair                 setup repair after placement's sizing      WNS from
                              the new layout, patches not committed      wire both RTLs hold); ``undo`` to GDS,
                                                                         proved equal, after the sweep was mended
                                                                         (record: Release 1.3)
+``eco2_route_trial``         the changed nets of a trial binding of     23 nets routed on M2 to M5 beside 55,062
+                             ECO 2 routed with every other net held     held nets, 255.9 um added, 0 router
+                             as special wiring, old wires fixed         violations, no new rule-check violation
+                                                                        (record: Held-net route of the ECO 2
+                                                                        trial)
 ============================ ========================================== ===========================================
 
 Figures by run

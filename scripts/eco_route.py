@@ -744,7 +744,8 @@ def cut_branches(net, removed, library, components):
     groups = kept_graph.components(kept_names)
     if len(groups) != 1:
         raise RouteError(f"net {net.name}: the cut left its pins in {len(groups)} groups")
-    return wiring, f"{len(removed_names)} pins removed, {len(taken)} wiring elements cut"
+    length = sum(centre_length(element) for element in taken) / library.units
+    return wiring, f"{len(removed_names)} pins removed, {len(taken)} wiring elements cut, {length:.2f} um of wire"
 
 
 # Splice
