@@ -31,13 +31,13 @@ def changed_nets(path):
 # Damages of the routed DEF, each with the message that splice must give
 
 def held_moved(lines, changed):
-    """Move one shape of the first held signal net by 1 nm."""
+    """Move one M2 shape of the first held signal net by 1 nm."""
     start = section_start(lines, "SPECIALNETS")
     for number in range(start, len(lines)):
-        match = re.match(r"^(\s+NEW M2 18 \+ SHAPE \S+ \( )(\d+)( .*)$", lines[number])
+        match = re.match(r"^(\s+NEW M2 18 \+ SHAPE COREWIRE \( )(\d+)( .*)$", lines[number])
         if match:
             lines[number] = f"{match.group(1)}{int(match.group(2)) + 1}{match.group(3)}\n"
-            return f"line {number + 1} of SPECIALNETS", "held nets came back changed"
+            return f"line {number + 1}", "held nets came back changed"
     raise SystemExit("no held M2 shape found")
 
 
