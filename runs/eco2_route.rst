@@ -103,13 +103,14 @@ These checks ran on the trial, and every one passed:
   in the wiring of 23 of its 55,083 nets, the changed ones.
 
 ``tests/cases/eco_route_faults.py`` damages copies of the run's files and
-expects each check to fail: a held shape moved by 1 nm, a via and a stub
-on M7, one element taken from a fixed wire, a via taken from a new net, a
-stub 40 nm from a clock wire, a removed pin left on its net, a changed
-wiring given to compare and a violation added to a rule report. All eight
-failed as expected. ``tests/cases/eco_route_check_short.tcl`` copies an M2
-segment of one changed net into another, and the rule check then found 8
-violations.
+expects each check to fail: a held shape moved by 1 nm, a cell moved by one
+site, a via and a stub on M7, one element taken from a fixed wire, a via
+taken from a new net, a stub 40 nm from a clock wire, a removed pin left on
+its net, a changed wiring given to compare and a violation added to a rule
+report. All nine failed as expected. The shape totals of the layout with
+the moved shape differed from those of the rewired layout.
+``tests/cases/eco_route_check_short.tcl`` copies an M2 segment of one
+changed net into another, and the rule check then found 8 violations.
 
 Not checked
 -----------

@@ -636,9 +636,9 @@ def read_changed(path):
 # Prepare
 
 def prepare(arguments):
-    library_paths = arguments.lef
+    print(f"eco_route: reading {arguments.def_file}")
     design = Design(arguments.def_file)
-    library = Library(library_paths, design.units)
+    library = Library(arguments.lef, design.units)
     geometry = Geometry(library, design.block_vias())
     rules = read_rules(design)
     # The list gives database names, which the DEF may escape
@@ -652,6 +652,7 @@ def prepare(arguments):
         raise RouteError(f"changed nets not in {arguments.def_file}: {' '.join(missing[:5])}")
     components = design.components()
 
+    # Hold the unchanged nets, and cut the touched ones back
     held_lines = []
     held_rules = []
     route_lines = []
@@ -683,6 +684,7 @@ def prepare(arguments):
         route_lines.extend(regular_statement(net, wiring, "FIXED"))
         summary.append(f"{net.name}\ttouched\t{note}")
 
+    # Write the scratch layout and the held nets under a rule
     base_special = design.section("SPECIALNETS")
     base_count = sum(1 for _ in design.statements("SPECIALNETS"))
     count_held = sum(1 for line in held_lines if line.startswith("    - "))
@@ -822,17 +824,20 @@ def centre_length(element):
 
 
 def splice(arguments):
+    print(f"eco_route: reading {arguments.scratch} and {arguments.routed}")
     scratch = Design(arguments.scratch)
     routed = Design(arguments.routed)
     library = Library(arguments.lef, routed.units)
     block_vias = scratch.block_vias()
     new_vias = sorted(set(routed.block_vias()) - set(block_vias))
-    geometry = Geometry(library, block_vias)
-    print(f"eco_route: reading {arguments.routed}")
+    geometry = Geometry(library, {**routed.block_vias(), **block_vias})
 
     # Placement and blockages as they were
     for section in ("COMPONENTS", "BLOCKAGES"):
-        if section in scratch.spans and normalized(scratch, section) != normalized(routed, section):
+        if section not in scratch.spans:
+            continue
+        if section not in routed.spans or (sorted(" ".join(text.split()) for text in scratch.statements(section))
+                                           != sorted(" ".join(text.split()) for text in routed.statements(section))):
             raise RouteError(f"{section} of {arguments.routed} differ from {arguments.scratch}")
 
     # Held nets as they were

@@ -91,7 +91,17 @@ def rule_spacing(lines, changed):
     return f"net {name} beside {held}", "asks for"
 
 
-CASES = {"held_moved": held_moved, "upper_layer": upper_layer, "old_wire_cut": old_wire_cut, "open_net": open_net,
+def cell_moved(lines, changed):
+    """Move the first placed cell one site east."""
+    for number in range(section_start(lines, "COMPONENTS"), len(lines)):
+        match = re.match(r"^(.* \+ (?:PLACED|FIXED) \( )(\d+)( .*)$", lines[number])
+        if match:
+            lines[number] = f"{match.group(1)}{int(match.group(2)) + 54}{match.group(3)}\n"
+            return f"line {number + 1}", "COMPONENTS of"
+    raise SystemExit("no placed cell found")
+
+
+CASES = {"held_moved": held_moved, "cell_moved": cell_moved, "upper_layer": upper_layer, "old_wire_cut": old_wire_cut, "open_net": open_net,
          "rule_spacing": rule_spacing}
 RULE_NETS = set()
 
