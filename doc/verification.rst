@@ -403,9 +403,12 @@ Check (``make`` target)        What it holds                                  Fa
                                register of the four units within 36 um of a   ``far``
                                group
 ``eco-test``                   the ECO stage's cone finder gives the expected ``eco_cones_``
-                               table on small netlists                        ``unproven_lost``,
-                                                                              ``eco_cones_``
-                                                                              ``unproven_cut``
+                               table on small netlists, and in the metal-only ``unproven_lost``,
+                               mode the expected patch for a change on a      ``eco_cones_``
+                               wire that both netlists name alike, a clock    ``unproven_cut``,
+                               gate's new enable and a cone bounded by        ``eco_cones_rare``
+                               existing nets, and it stops on a boundary net
+                               that only a rare input tells apart
 ``check-views``                each Liberty view against the block's own      ``views_arc_scaled``,
                                timing at its corner, within 5 ps; pin         ``views_pin_flipped``
                                directions against the RTL

@@ -1,16 +1,21 @@
 # ECO stage
 
-# Cone finder on the small netlists in tests/cases: its table must equal the
-# expected one, and a comparison log that lost its result or part of its
-# list must stop it. Needs no ECO.
+# Cone finder on the small netlists in tests/cases: the placing mode's table
+# must equal the expected one, a comparison log that lost its result or part
+# of its list must stop it, and each metal-only case must give its expected
+# patch table. Needs no ECO.
 ECO_TEST_DIR := $(BUILD)/eco_test
 ECO_TEST_LEFS := $(filter-out %tech_1x_201209.lef,$(VIEW_LEFS))
-ECO_TEST_INPUTS := --old tests/cases/eco_cones_old.v --new tests/cases/eco_cones_new.v --lef $(ECO_TEST_LEFS)
+ECO_TEST_LIBS := $(foreach lib,$(VIEW_LIBS),$(if $(findstring _LVT_SS_,$(lib)),$(lib)))
+ECO_TEST_PLACE := $(ECO_TEST_DIR)/place
+ECO_TEST_INPUTS := --old $(ECO_TEST_PLACE)/old.v --new $(ECO_TEST_PLACE)/new.v --lef $(ECO_TEST_LEFS)
 ECO_TEST_EXPECTED ?= tests/cases/eco_cones_expected.tsv
 ECO_TEST_CASES := eco_cones_unproven_lost eco_cones_unproven_cut
+ECO_METAL_CASES := eco_cones_same_name eco_cones_clock_gate eco_cones_bounded eco_cones_rare
 .PHONY: eco-test
 eco-test:
 	@rm -rf $(ECO_TEST_DIR); mkdir -p $(ECO_TEST_DIR); pass=0; fail=0; \
+	python3 tests/cases/eco_cones_case.py tests/cases/eco_cones_place.case $(ECO_TEST_PLACE) --split || exit 1; \
 	echo "== eco_cones"; \
 	if python3 scripts/eco_cones.py $(ECO_TEST_INPUTS) --compare tests/cases/eco_cones_compare.txt \
 	     --out $(ECO_TEST_DIR)/cones.tsv > $(ECO_TEST_DIR)/cones.log 2>&1; then \
@@ -29,6 +34,13 @@ eco-test:
 	       $(ECO_TEST_INPUTS) > $(ECO_TEST_DIR)/$$case.log 2>&1; \
 	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	  grep -h "^$$case:" $(ECO_TEST_DIR)/$$case.log || echo "$$case: FAIL, no result line"; \
+	done; \
+	for case in $(ECO_METAL_CASES); do \
+	  echo "== $$case"; \
+	  if python3 tests/cases/eco_cones_case.py tests/cases/$$case.case $(ECO_TEST_DIR)/$$case \
+	       --lef $(ECO_TEST_LEFS) --liberty $(ECO_TEST_LIBS) > $(ECO_TEST_DIR)/$$case.log 2>&1; \
+	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	  grep -h "^  \|^$$case:\|^eco_cones: [0-9]" $(ECO_TEST_DIR)/$$case.log || echo "$$case: FAIL, no result line"; \
 	done; \
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 
@@ -120,7 +132,30 @@ $(ECO_CONES): $(ECO_SYNTH) $(ECO_COMPARE) $(SYNTH_NETLIST) $(STAMPS)/$(ECO_STAMP
 	  || { cat $(ECO_DIR)/cones_test.log; rm -f $@.part; exit 1; }
 	@grep -h "^eco_cones_unproven_lost:" $(ECO_DIR)/cones_test.log | tail -1
 	mv $@.part $@
+
+# The metal-only patch: new logic on the spare cell types, cut into the base
+# layout's routed netlist, with every boundary net and changed next value
+# proven. ECO_MODE=metal selects it for make eco-cones.
+ECO_MODE ?= place
+ECO_PATCH := $(ECO_DIR)/patch.tsv
+# The base layout is read as it stands, so that its build is never redone from here
+ECO_BASE_NETLIST := $(FINAL_DIR)/$(DESIGN).v
+$(eval $(call stamp,$(ECO_STAMP)_patch,scripts/eco_cones.py $(wildcard $(ECO_BASE_NETLIST) $(FINAL_DEF)),$(VIEW_LIBS)))
+$(ECO_PATCH): $(ECO_SYNTH) $(ECO_COMPARE) $(STAMPS)/$(ECO_STAMP)_patch.sha256
+	@test -f $(ECO_BASE_NETLIST) -a -f $(FINAL_DEF) || { echo "eco-cones: FAIL, no base layout in $(FINAL_DIR); run make final"; exit 1; }
+	python3 scripts/eco_cones.py --metal --old $(ECO_BASE_NETLIST) --new $(ECO_SYNTH) --compare $(ECO_COMPARE) \
+	  --lef $(ECO_TEST_LEFS) --liberty $(VIEW_LIBS) --def $(FINAL_DEF) --work $(ECO_DIR)/patch --out $@.part \
+	  > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; rm -f $@.part; exit 1; }
+	@grep -h "^eco_cones: [0-9]\|^  boundary" $(ECO_DIR)/patch.log
+	mv $@.part $@
+ifeq ($(ECO_MODE),metal)
+eco-cones: $(ECO_PATCH)
+else ifeq ($(ECO_MODE),place)
 eco-cones: $(ECO_CONES)
+else
+eco-cones:
+	$(error eco-cones: ECO_MODE must be place or metal, not $(ECO_MODE))
+endif
 
 # The ECO on the base layout's routed database from make final, written as
 # the routed stage of flow variant $(ECO), whose final stage then writes the
