@@ -1097,8 +1097,13 @@ def metal_main():
             boundary[net] = picked
 
         # Write the new logic and map it onto the spare cell types
+        # One input a base net, however many patched-netlist signals it stands for
         used = set()
-        inputs = {net: safe_name("b_" + picked[0], used) for net, picked in boundary.items()}
+        base_inputs = {}
+        for net, (picked, _) in sorted(boundary.items()):
+            if picked not in base_inputs:
+                base_inputs[picked] = safe_name("b_" + picked, used)
+        inputs = {net: base_inputs[picked] for net, (picked, _) in boundary.items()}
         wires = {}
         body = []
 
@@ -1130,9 +1135,9 @@ def metal_main():
         for (signal, polarity), name in names.items():
             text = wire(signal)
             body.append(f"  assign {name} = {'~' if polarity == 'inverted' else ''}{text};")
-        ports = sorted(inputs.values()) + outputs
+        ports = sorted(base_inputs.values()) + outputs
         logic_text = [f"module eco_logic({', '.join(ports)});"]
-        logic_text += [f"  input {name};" for name in sorted(inputs.values())]
+        logic_text += [f"  input {name};" for name in sorted(base_inputs.values())]
         logic_text += [f"  output {name};" for name in outputs]
         logic_text += [f"  wire {name};" for name in wires.values()]
         logic_text += body + ["endmodule", ""]
@@ -1152,13 +1157,13 @@ def metal_main():
         gate_lines = []
         gate_types = defaultdict(int)
         internal = {}
-        input_port = {name: net for net, name in inputs.items()}
+        input_port = {name: picked for picked, name in base_inputs.items()}
 
         def patch_net(net):
             while net in aliases:
                 net = aliases[net]
             if net in input_port:
-                return f"base:{boundary[input_port[net]][0]}"
+                return f"base:{input_port[net]}"
             if net in outputs:
                 return f"new:{net}"
             if net in ("1'b0", "1'b1"):
@@ -1211,7 +1216,7 @@ def metal_main():
         for net, (picked, polarity) in sorted(boundary.items()):
             left = miter.net(base, "base", picked)
             right = miter.net(patched, "patched", net)
-            miter.prove(f"boundary {picked}", left, f"~{right}" if polarity == "inverted" else right)
+            miter.prove(f"boundary {picked} as {net}", left, f"~{right}" if polarity == "inverted" else right)
         for register in proven_registers:
             sides = []
             for side, design in (("eco", patched_base), ("patched", patched)):
@@ -1251,7 +1256,7 @@ def metal_main():
         if not found["refuted"]:
             break
         for label in found["refuted"]:
-            kind, name = label.split(" ", 1)
+            kind, name = label.split(" ", 2)[:2]
             if kind == "boundary":
                 sys.exit(f"eco_cones: FAIL, boundary net {name} matched its signal on every vector and is refuted")
             if name not in differing:
