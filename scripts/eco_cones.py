@@ -918,7 +918,7 @@ def metal_main():
     patched_boundary = {name for name, kind in patched.kinds.items() if kind in ("register", "macro")}
     check_same_boundary(base_boundary, patched_boundary)
 
-    # Simulate both with the same values on registers, macros and ports
+    # Simulate both netlists
     vectors = Vectors(arguments.vectors, arguments.seed, arguments.held_low)
     print(f"eco_cones: simulating {len(base.order)} and {len(patched.order)} logic cells on {vectors.width} "
           f"random vectors, {', '.join(arguments.held_low) or 'no port'} held at 0")
@@ -956,12 +956,12 @@ def metal_main():
     if not differing:
         sys.exit("eco_cones: FAIL, no register's next value differs")
 
-    # The registers of the words that the comparison names are proven as well,
-    # because a change that shows on fewer vectors than these would pass here
+    # Prove the registers of the named words as well, because a change that
+    # no vector shows would pass the simulation.
     named = [name for name in registers if re.sub(r"\[\d+\]", "", register_word(name)) in words]
     proven_registers = sorted(set(differing) | set(named))
 
-    # Roots: the data pin and the clock gate's enable of each changed register
+    # Find the roots
     roots = []
     gate_targets = {}
     for register in differing:
@@ -985,7 +985,7 @@ def metal_main():
         roots.append({"instance": gate, "pin": "ENA", "register": register, "net": gate_connections["ENA"],
                       "target": new_enable, "care": vectors.mask, "signal": signal})
 
-    # Place the roots, to pick boundary nets near them
+    # Locate the roots
     places = read_placement(arguments.placement) if arguments.placement else {}
     located = [places[root["instance"]] for root in roots if root["instance"] in places]
     reference = None
@@ -993,7 +993,7 @@ def metal_main():
         reference = (sum(x for x, _ in located) / len(located), sum(y for _, y in located) / len(located))
     finder = Finder(base, patched, vectors, base_signature, patched_signature, places)
 
-    # Signals of the patched netlist that a cut may take: those behind any root
+    # Collect candidate signals
     patched_cone = set()
     for root in roots:
         if root["signal"] not in ("1'b0", "1'b1"):
@@ -1001,9 +1001,8 @@ def metal_main():
     patched_cone = sorted(patched_cone)
 
     def attempt(banned):
-        # Search each root's cone for the cut with the least new logic. The
-        # second sweep sees the first sweep's choices for the roots after it,
-        # so that an early root can share a signal that a later one needs.
+        # Search the cuts twice. The second sweep sees the first sweep's choices
+        # for later roots, so that an early root can share their signals.
         previous = []
         for sweep in (1, 2):
             chosen_gates = set()
@@ -1028,8 +1027,8 @@ def metal_main():
                     if (root["instance"], name, pin) in banned:
                         continue
 
-                    # Never cut a pin whose net the vectors leave nearly constant (a long carry, say),
-                    # because the vectors cannot tell what it must become
+                    # Skip a pin on a nearly constant net (a long carry), because the
+                    # vectors cannot tell what it must become.
                     if level and vectors.weak(base_signature[base.instances[name][1][pin]]):
                         continue
                     if level == 0:
@@ -1083,7 +1082,7 @@ def metal_main():
         print(f"eco_cones: {len(needed)} of {len(roots)} roots need a change, cut at {len(rewires)} pins, "
               f"{len(chosen_gates)} cells of the patched netlist to rebuild")
 
-        # Boundary: the base nets that stand for the cut signals' inputs
+        # Pick the boundary nets
         forbidden = fan_out_nets(base, {name for name, _ in rewires if base.kinds[name] == "logic"})
         signals = {signal for signal, _ in chosen_outputs}
         bounds = set()
@@ -1096,8 +1095,8 @@ def metal_main():
                 sys.exit(f"eco_cones: FAIL, the patched netlist's {net} matches only base nets behind the cut")
             boundary[net] = picked
 
-        # Write the new logic and map it onto the spare cell types
-        # One input a base net, however many patched-netlist signals it stands for
+        # Write the new logic
+        # Merge inputs by base net
         used = set()
         base_inputs = {}
         for net, (picked, _) in sorted(boundary.items()):
@@ -1142,6 +1141,8 @@ def metal_main():
         logic_text += [f"  wire {name};" for name in wires.values()]
         logic_text += body + ["endmodule", ""]
         (work / "logic.v").write_text("\n".join(logic_text))
+
+        # Map onto the spare types
         spare_lib = work / "spare_cells.lib"
         spare_liberty(arguments.liberty, spare_lib)
         script = [f"read_verilog {work / 'logic.v'}", "synth -flatten -top eco_logic", f"abc -liberty {spare_lib}",
@@ -1182,7 +1183,7 @@ def metal_main():
             output = next(patch_net(net) for pin, net in sorted(connections.items()) if pin in output_pins)
             gate_lines.append([short, pins, output])
 
-        # Outputs that the mapping left as plain copies of an input or another output
+        # Resolve copied outputs
         output_net = {}
         for name in outputs:
             target = name
@@ -1198,7 +1199,7 @@ def metal_main():
         gates = sorted((output.split(":", 1)[1], short, pins) for short, pins, output in gate_lines)
         print(f"eco_cones: {len(gates)} spare cells: " + ", ".join(f"{count} {short}" for short, count in sorted(gate_types.items())))
 
-        # Check by simulation: the base with the patch applied against the patched netlist
+        # Simulate the patched base
         patched_base = apply_patch(base, gates, rewires, names, output_net)
         check_signature = simulate(patched_base, vectors)
         wrong = []
@@ -1211,7 +1212,7 @@ def metal_main():
         if wrong:
             sys.exit(f"eco_cones: FAIL, the patch leaves {len(wrong)} registers different, first {wrong[0]}")
 
-        # Prove each boundary net equal to its signal, and each changed register's next value
+        # Prove boundary nets and next values
         miter = Miter(vectors)
         for net, (picked, polarity) in sorted(boundary.items()):
             left = miter.net(base, "base", picked)
@@ -1249,7 +1250,7 @@ def metal_main():
         return {"refuted": [], "selections": selections, "boundary": boundary, "gates": gates, "rewires": rewires,
                 "names": names, "output_net": output_net, "needed": needed}
 
-    # Drop a cut that a proof refutes and search again
+    # Search, dropping refuted cuts
     banned = set()
     for round_number in range(1, 6):
         found = attempt(banned)

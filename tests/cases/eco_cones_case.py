@@ -33,7 +33,7 @@ def main():
     finder_arguments = [argument for argument in sys.argv[3:] if argument != "--split"]
     name = case.stem
 
-    # Write the two netlists, the comparison log and the expected table
+    # Write the netlists and the log
     sections = read_case(case)
     work.mkdir(parents=True, exist_ok=True)
     for side in ("old", "new"):
@@ -47,7 +47,7 @@ def main():
     if not sections["compare"]:
         sys.exit(f"{name}: FAIL, no section compare")
 
-    # Run the finder, leaving out the Liberty files in the placing mode
+    # Run the cone finder
     options = " ".join(sections["options"]).split()
     if "--metal" in options:
         options += ["--work", str(work / "run")]
@@ -67,7 +67,7 @@ def main():
     (work / "finder.log").write_text(result.stdout + result.stderr)
     print(result.stdout, end="")
 
-    # A case can expect the finder to stop with a given message
+    # Check an expected stop
     stops = [line[5:].strip() for line in sections["expected"] if line.startswith("stop:")]
     if stops:
         output = result.stdout + result.stderr
@@ -82,7 +82,7 @@ def main():
         print(f"{name}: FAIL, the cone finder stopped")
         sys.exit(1)
 
-    # Compare the table with the expected one, comments left out
+    # Compare the tables
     found = [line for line in (work / "table.tsv").read_text().splitlines() if line and not line.startswith("#")]
     expected = [line for line in sections["expected"] if line and not line.startswith("#")]
     if found != expected:
