@@ -2,8 +2,8 @@
 
 # Cone finder on the small netlists in tests/cases: the placing mode's table
 # must equal the expected one, a comparison log that lost its result or part
-# of its list must stop it, and each metal-only case must give its expected
-# patch table. Needs no ECO.
+# of its list must stop either mode, and each metal-only case must give its
+# expected patch table. Needs no ECO.
 ECO_TEST_DIR := $(BUILD)/eco_test
 ECO_TEST_LEFS := $(filter-out %tech_1x_201209.lef,$(VIEW_LEFS))
 ECO_TEST_LIBS := $(foreach lib,$(VIEW_LIBS),$(if $(findstring _LVT_SS_,$(lib)),$(lib)))
@@ -29,11 +29,15 @@ eco-test:
 	  fail=$$((fail + 1)); cat $(ECO_TEST_DIR)/cones.log; echo "eco_cones: FAIL, the cone finder stopped on good inputs"; \
 	fi; \
 	for case in $(ECO_TEST_CASES); do \
-	  echo "== $$case"; \
-	  if python3 tests/cases/$$case.py tests/cases/eco_cones_compare.txt $(ECO_TEST_DIR)/$$case \
-	       $(ECO_TEST_INPUTS) > $(ECO_TEST_DIR)/$$case.log 2>&1; \
-	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
-	  grep -h "^$$case:" $(ECO_TEST_DIR)/$$case.log || echo "$$case: FAIL, no result line"; \
+	  for mode in place metal; do \
+	    echo "== $$case ($$mode)"; \
+	    if [ $$mode = metal ]; then inputs="--metal $(ECO_TEST_INPUTS) --liberty $(ECO_TEST_LIBS) --work $(ECO_TEST_DIR)/$$case.run"; \
+	    else inputs="$(ECO_TEST_INPUTS)"; fi; \
+	    if python3 tests/cases/$$case.py tests/cases/eco_cones_compare.txt $(ECO_TEST_DIR)/$$case.$$mode \
+	         $$inputs > $(ECO_TEST_DIR)/$$case.$$mode.log 2>&1; \
+	    then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	    grep -h "^$$case:" $(ECO_TEST_DIR)/$$case.$$mode.log || echo "$$case: FAIL, no result line"; \
+	  done; \
 	done; \
 	for case in $(ECO_METAL_CASES); do \
 	  echo "== $$case"; \
