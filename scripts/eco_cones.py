@@ -960,6 +960,11 @@ def metal_main():
     # no vector shows would pass the simulation.
     named = [name for name in registers if re.sub(r"\[\d+\]", "", register_word(name)) in words]
     proven_registers = sorted(set(differing) | set(named))
+    clocked_by = defaultdict(set)
+    for register in registers:
+        gate = base.clock_gate(register)
+        if gate:
+            clocked_by[gate].add(register)
 
     # Find the roots
     roots = []
@@ -1212,13 +1217,30 @@ def metal_main():
         if wrong:
             sys.exit(f"eco_cones: FAIL, the patch leaves {len(wrong)} registers different, first {wrong[0]}")
 
+        # Add the registers that the moved pins reach
+        reached = fan_out_nets(patched_base, {f"eco:{gate_id}" for gate_id, _, _ in gates}
+                               | {name for name, _ in rewires if base.kinds[name] == "logic"})
+        touched = set(proven_registers)
+        for name, _ in rewires:
+            if base.kinds[name] == "register":
+                touched.add(name)
+            elif base.kinds[name] == "gate":
+                touched |= clocked_by.get(name, set())
+        for net in reached:
+            for load, pin in patched_base.loads.get(net, []):
+                if patched_base.kinds[load] == "register" and pin == "D":
+                    touched.add(load)
+                elif patched_base.kinds[load] == "gate" and pin == "ENA":
+                    touched |= clocked_by.get(load, set())
+        checked = sorted(touched)
+
         # Prove boundary nets and next values
         miter = Miter(vectors)
         for net, (picked, polarity) in sorted(boundary.items()):
             left = miter.net(base, "base", picked)
             right = miter.net(patched, "patched", net)
             miter.prove(f"boundary {picked} as {net}", left, f"~{right}" if polarity == "inverted" else right)
-        for register in proven_registers:
+        for register in checked:
             sides = []
             for side, design in (("eco", patched_base), ("patched", patched)):
                 connections = design.instances[register][1]
@@ -1234,8 +1256,9 @@ def metal_main():
                 held = f"(~{miter.source(f'register:{register}:QN')})"
                 sides.append(f"(({enable} & {data}) | (~{enable} & {held}))")
             miter.prove(f"register {register}", sides[0], sides[1])
-        print(f"eco_cones: proving {len(boundary)} boundary nets and the next values of {len(proven_registers)} registers "
-              f"({len(differing)} changed, the others of the words that the RTL comparison names) with Yosys's SAT solver")
+        print(f"eco_cones: proving {len(boundary)} boundary nets and the next values of {len(checked)} registers "
+              f"({len(differing)} changed, {len(touched) - len(proven_registers)} more that the patch reaches, the others "
+              f"of the words that the RTL comparison names) with Yosys's SAT solver")
         verdicts = miter.run(work, "proof")
         for label, verdict in sorted(verdicts.items()):
             if not label.startswith("register") or verdict != "proven":
