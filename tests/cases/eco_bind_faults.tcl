@@ -1,0 +1,116 @@
+# Spare binding on bad patches and bad edits
+
+# Each bad patch is the small patch with one line added or changed, and
+# must stop the binding with its own message. Then the binding must fail
+# when no group is within reach, pass on the small patch itself, and fail
+# when a cell moves or an unplanned pin changes during its edit.
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+set case_dir $::env(CASE_DIR)/eco_bind_faults
+file mkdir $case_dir
+set good_lines [split [string trim [read [set channel [open tests/cases/eco_bind_patch.tsv]]]] \n]
+close $channel
+set failures 0
+set passes 0
+
+proc judge {name code message} {
+  if {[string match *$code* $message]} {
+    puts "eco_bind_faults: $name stopped with $code as it must"
+    incr ::passes
+  } else {
+    puts "eco_bind_faults: FAIL, $name gave [expr {$message eq "" ? "no error" : $message}], not $code"
+    incr ::failures
+  }
+}
+
+proc run_binding {name patch_lines} {
+  set patch $::case_dir/$name.tsv
+  set channel [open $patch w]
+  puts $channel [join $patch_lines \n]
+  close $channel
+  set ::env(PATCH) $patch
+  set ::env(ECO_NAME) $name
+  set ::env(OUT_DIR) $::case_dir/$name
+  set message ""
+  catch {uplevel #0 [list source $::env(LAYOUT_SCRIPTS)/eco_bind.tcl]} message
+  return $message
+}
+
+# Run the bad patches, each of which stops before any edit
+set cases {
+  unknown_kind    FLW-1400 {append cell\tcommand_any\tNAND2x1}
+  unparsed_pin    FLW-1400 {replace 4 gate\tcommand_none\tINVx1\tA:new:command_any\tY=new:command_none}
+  missing_net     FLW-1402 {replace 3 gate\tcommand_any\tNAND2x1\tA=base:no_such_net\tB=base:_00050_\tY=new:command_any}
+  no_spare_type   FLW-1404 {replace 4 gate\tcommand_none\tINVx2\tA=new:command_any\tY=new:command_none}
+  missing_output  FLW-1405 {replace 4 gate\tcommand_none\tINVx1\tA=new:command_any}
+  existing_output FLW-1406 {replace 4 gate\tcommand_none\tINVx1\tA=new:command_any\tY=base:_00050_}
+  output_rewired  FLW-1407 {append rewire\t_47796_\tY\tnew:command_none}
+  no_such_pin     FLW-1407 {append rewire\t_47796_\tQ\tnew:command_none}
+  pin_twice       FLW-1408 {append rewire\t_47796_\tB\tnew:command_any}
+  two_drivers     FLW-1410 {append gate\textra\tINVx1\tA=base:_00050_\tY=new:command_any}
+  no_driver       FLW-1410 {replace 5 rewire\t_47796_\tB\tnew:nothing}
+  dangling        FLW-1410 {append gate\tlonely\tINVx1\tA=base:_00050_\tY=new:lonely}
+}
+foreach {name code edit} $cases {
+  lassign $edit how first second
+  set lines $good_lines
+  if {$how eq "append"} {
+    lappend lines [subst -nocommands -novariables $first]
+  } else {
+    lset lines $first [subst -nocommands -novariables $second]
+  }
+  judge $name $code [run_binding $name $lines]
+}
+
+# Bind with a reach of 1 um, which no group centre lies within
+set ::env(SPARE_REACH) 1
+judge out_of_reach FLW-1416 [run_binding out_of_reach $good_lines]
+unset ::env(SPARE_REACH)
+
+# Bind the small patch itself
+set message [run_binding small $good_lines]
+set used [llength [lsearch -all -not [split [string trim [read [set channel [open $case_dir/small/used_spares.tsv]]]] \n] #*]]
+close $channel
+if {$message eq "" && $used == 2 && [$block findNet small_command_none] ne "NULL"} {
+  puts "eco_bind_faults: small patch bound, 2 spares used"
+  incr passes
+} else {
+  puts "eco_bind_faults: FAIL, the small patch gave [expr {$message eq "" ? "$used used spares" : $message}]"
+  incr failures
+}
+
+# Move a filler cell one site east once the edit has begun
+set case_fill ""
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    set case_fill $inst
+    break
+  }
+}
+proc move_fill {args} {
+  lassign [$::case_fill getLocation] x y
+  $::case_fill setLocation [expr {$x + 54}] $y
+  trace remove variable ::lifted write move_fill
+}
+trace add variable ::lifted write move_fill
+judge cell_moved FLW-1418 [run_binding cell_moved $good_lines]
+
+# Take a pin off its net that the patch does not name, once the edit has
+# begun. The NAND2x1 spares within reach are taken by now, so an AND2x2 serves.
+set lines $good_lines
+lset lines 3 "gate\tcommand_any\tAND2x2\tA=base:_00051_\tB=base:_00050_\tY=new:command_any"
+set case_pin [[$block findInst _47796_] findITerm A1]
+proc drop_pin {args} {
+  $::case_pin disconnect
+  trace remove variable ::lifted write drop_pin
+}
+trace add variable ::lifted write drop_pin
+judge pin_dropped FLW-1418 [run_binding pin_dropped $lines]
+
+puts "eco_bind_faults: $passes passed, $failures failed"
+if {$failures > 0} {
+  puts "eco_bind_faults: FAIL"
+  exit 1
+}
+puts "eco_bind_faults: PASS, every bad patch and edit stopped the binding and the small patch bound"
+exit 0
