@@ -16,6 +16,16 @@ set block [ord::get_db_block]
 set eco $::env(ECO_NAME)
 set report [open $::env(OUT_REPORT) w]
 
+# Record each cell's master, place, orientation, status and dont_touch
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [$::block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+                                       [$inst getPlacementStatus] [$inst isDoNotTouch]]
+  }
+  return $states
+}
+
 proc note {text} {
   puts "eco_apply: $text"
   puts $::report $text
@@ -49,6 +59,31 @@ while {[gets $channel line] >= 0} {
   dict set changed [$net getName] [list $net [lindex $fields 1]]
 }
 close $channel
+
+# Keep the used spares and their logic ties dont_touch
+set channel [open $::env(USED_SPARES)]
+set used 0
+while {[gets $channel line] >= 0} {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set spare [lindex [split $line \t] 0]
+  set inst [$block findInst $spare]
+  if {$inst eq "NULL" || ![regexp {^(spare_g[0-9]+)_} $spare -> group]} {
+    utl::error FLW 1425 "$::env(USED_SPARES) names $spare, which is no spare of the database"
+  }
+  set tie_net [[[$block findInst ${group}_tie_logic] findITerm L] getNet]
+  foreach object [list $inst $tie_net] {
+    if {![$object isDoNotTouch]} {
+      note "dont_touch set again on [$object getName]"
+      $object setDoNotTouch 1
+    }
+  }
+  incr used
+}
+close $channel
+note "used spares: $used, each dont_touch with its logic tie"
+set cells_before [cell_states]
 
 # Split the NETS section of the spliced DEF into words
 set channel [open $::env(SPLICED_DEF)]
@@ -257,30 +292,6 @@ dict for {name entry} $lengths {
   note [format "  %-22s %-7s %9.3f %9.3f" $name $kind [expr {double($old_length) / $dbu}] [expr {double($new_length) / $dbu}]]
 }
 
-# Keep the used spares and their logic ties dont_touch
-set channel [open $::env(USED_SPARES)]
-set used 0
-while {[gets $channel line] >= 0} {
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  set spare [lindex [split $line \t] 0]
-  set inst [$block findInst $spare]
-  if {$inst eq "NULL" || ![regexp {^(spare_g[0-9]+)_} $spare -> group]} {
-    utl::error FLW 1425 "$::env(USED_SPARES) names $spare, which is no spare of the database"
-  }
-  set tie_net [[[$block findInst ${group}_tie_logic] findITerm L] getNet]
-  foreach object [list $inst $tie_net] {
-    if {![$object isDoNotTouch]} {
-      note "dont_touch set again on [$object getName]"
-      $object setDoNotTouch 1
-    }
-  }
-  incr used
-}
-close $channel
-note "used spares: $used, each dont_touch with its logic tie"
-
 # Time the result and check the connectivity of every net by extraction
 source $::env(LAYOUT_SCRIPTS)/eco_timing.tcl
 
@@ -355,6 +366,16 @@ if {[dict size $misses] == 0} {
   close $channel
   note "hold buffers: [dict size $buffers] written to $hold_patch"
 }
+
+# Hold the cells to their state as read
+set cells_after [cell_states]
+set changed_cells [dict size [dict filter $cells_after script {name state} {
+  expr {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state}
+}]]
+if {$changed_cells > 0 || [dict size $cells_after] != [dict size $cells_before]} {
+  utl::error FLW 1428 "$changed_cells cells differ from the database as read, or the count changed"
+}
+note "cells: [dict size $cells_after], each with its master, place, orientation, status and dont_touch as read"
 
 # Write the routed database of the ECO's flow variant
 write_db $::env(OUT_DB)

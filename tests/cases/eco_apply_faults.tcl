@@ -3,7 +3,8 @@
 # Each bad wiring file is the good one with one change, and must stop the
 # apply step with its own message: a wire or via above M6, a changed net
 # left out, a count that disagrees, a net that did not change, an unknown
-# via, and an open left by a missing pin access.
+# via, and an open left by a missing pin access. A hold margin above the
+# good wiring's worst new link must stop it too, with a hold patch.
 define_corners slow fast
 foreach lib $::env(VIEW_LIBS) {
   read_liberty -corner slow $lib
@@ -79,6 +80,33 @@ if {$message eq "" && [file exists $case_dir/good/5_route.odb]} {
 } else {
   puts "eco_apply_faults: FAIL, the good wiring gave $message"
   incr failures
+}
+
+# Raise the hold margin 1 ps above the worst hold slack of a new link in
+# the good run, which must then stop with a hold patch
+set worst_hold ""
+set channel [open $case_dir/good/timing.tsv]
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] scope check corner slack
+  if {[string match $::env(ECO_NAME)_* $scope] && $check eq "hold" && [string is double -strict $slack]
+      && ($worst_hold eq "" || $slack < $worst_hold)} {
+    set worst_hold $slack
+  }
+}
+close $channel
+if {$worst_hold eq ""} {
+  puts "eco_apply_faults: FAIL, the good run timed no new link for hold"
+  incr failures
+} else {
+  set margin $::env(HOLD_MARGIN_PS)
+  set ::env(HOLD_MARGIN_PS) [expr {$worst_hold + 1}]
+  judge hold_margin FLW-1426 [run_apply hold_margin $good_text]
+  set ::env(HOLD_MARGIN_PS) $margin
+  if {![file exists $case_dir/hold_margin/hold_patch.tsv]
+      || [llength [lsearch -all [split [read [set channel [open $case_dir/hold_margin/hold_patch.tsv]]] \n] "gate\t*\tHB1xp67\t*"]] == 0} {
+    puts "eco_apply_faults: FAIL, the hold miss wrote no hold buffer"
+    incr failures
+  }
 }
 
 # Run the bad files that stop before any edit
