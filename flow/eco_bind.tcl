@@ -11,16 +11,12 @@ set eco $::env(ECO_NAME)
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 set report [open $out_dir/bind_report.txt w]
-set spare_types {INVx1 NAND2x1 AND2x2 OR3x1 OR4x1 AO21x1 OA21x2 OA22x2 MAJx2 OA331x1 BUFx2 HB1xp67}
+set spare_types [lsort -unique [setting SPARE_CELLS]]
 set spare_suffix _ASAP7_75t_[setting SPARE_FLAVOUR]
 
 proc note {text} {
   puts "eco_bind: $text"
   puts $::report $text
-}
-
-proc microns {value} {
-  return [format %.3f [expr {double($value) / $::dbu}]]
 }
 
 # Find an instance by its netlist name, whose brackets the database may escape
