@@ -140,6 +140,8 @@ while {$index < $total} {
         set path [list [list layer $layer]]
       } elseif {$keyword in {FIXED COVER NOSHIELD SHIELD VIRTUAL}} {
         parse_failure $name "$keyword wiring is not taken, only ROUTED"
+      } elseif {$keyword eq "NONDEFAULTRULE"} {
+        parse_failure $name "the net has a non-default rule, whose widths the wire would lose"
       } else {
         set mode other
       }
