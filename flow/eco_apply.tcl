@@ -50,11 +50,11 @@ while {[gets $channel line] >= 0} {
   }
   set fields [split $line \t]
   if {[llength $fields] != 4 || [lindex $fields 1] ni {new touched}} {
-    utl::error FLW 1420 "$::env(CHANGED_NETS) line $number is not net, new or touched, added and removed pins: $line"
+    utl::error FLW 1460 "$::env(CHANGED_NETS) line $number is not net, new or touched, added and removed pins: $line"
   }
   set net [find_net [lindex $fields 0]]
   if {$net eq "NULL"} {
-    utl::error FLW 1421 "$::env(CHANGED_NETS) line $number: no net [lindex $fields 0] in the database"
+    utl::error FLW 1461 "$::env(CHANGED_NETS) line $number: no net [lindex $fields 0] in the database"
   }
   dict set changed [$net getName] [list $net [lindex $fields 1]]
 }
@@ -70,7 +70,7 @@ while {[gets $channel line] >= 0} {
   set spare [lindex [split $line \t] 0]
   set inst [$block findInst $spare]
   if {$inst eq "NULL" || ![regexp {^(spare_g[0-9]+)_} $spare -> group]} {
-    utl::error FLW 1425 "$::env(USED_SPARES) names $spare, which is no spare of the database"
+    utl::error FLW 1465 "$::env(USED_SPARES) names $spare, which is no spare of the database"
   }
   set tie_net [[[$block findInst ${group}_tie_logic] findITerm L] getNet]
   foreach object [list $inst $tie_net] {
@@ -92,7 +92,7 @@ close $channel
 set start [string first "\nNETS " $text]
 set end [string first "\nEND NETS" $text]
 if {$start < 0 || $end < $start} {
-  utl::error FLW 1422 "$::env(SPLICED_DEF) has no NETS section"
+  utl::error FLW 1462 "$::env(SPLICED_DEF) has no NETS section"
 }
 set section [string range $text $start $end]
 set words [regexp -all -inline {\S+} [string map {( " ( " ) " ) " ; " ; "} $section]]
@@ -103,7 +103,7 @@ set words [lrange $words 3 end]
 # rectangles in the order given. No changed net may reach M7 or above.
 set high_layers {M7 M8 M9 Pad}
 proc parse_failure {net text} {
-  utl::error FLW 1423 "$::env(SPLICED_DEF): net $net: $text"
+  utl::error FLW 1463 "$::env(SPLICED_DEF): net $net: $text"
 }
 proc via_layers {via} {
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
@@ -236,11 +236,11 @@ while {$index < $total} {
   incr index
 }
 if {[dict size $wiring] != $count} {
-  utl::error FLW 1424 "$::env(SPLICED_DEF) counts $count nets and holds [dict size $wiring]"
+  utl::error FLW 1464 "$::env(SPLICED_DEF) counts $count nets and holds [dict size $wiring]"
 }
 foreach name [dict keys $changed] {
   if {![dict exists $wiring $name]} {
-    utl::error FLW 1424 "$::env(SPLICED_DEF) has no wiring for the changed net $name"
+    utl::error FLW 1464 "$::env(SPLICED_DEF) has no wiring for the changed net $name"
   }
 }
 note "read [dict size $wiring] nets of wiring from $::env(SPLICED_DEF), none above M6"
@@ -337,7 +337,7 @@ foreach link $new_links {
       }
     }
     if {$load eq ""} {
-      utl::error FLW 1427 "a path through $name misses hold at [get_full_name [get_property $path endpoint]] with no rewired pin on it"
+      utl::error FLW 1467 "a path through $name misses hold at [get_full_name [get_property $path endpoint]] with no rewired pin on it"
     }
     set slack [get_property $path slack]
     if {![dict exists $misses [lindex $load 1]] || $slack < [lindex [dict get $misses [lindex $load 1]] 1]} {
@@ -375,7 +375,7 @@ set changed_cells [dict size [dict filter $cells_after script {name state} {
   expr {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state}
 }]]
 if {$changed_cells > 0 || [dict size $cells_after] != [dict size $cells_before]} {
-  utl::error FLW 1428 "$changed_cells cells differ from the database as read, or the count changed"
+  utl::error FLW 1468 "$changed_cells cells differ from the database as read, or the count changed"
 }
 note "cells: [dict size $cells_after], each with its master, place, orientation, status and dont_touch as read"
 
@@ -384,5 +384,5 @@ write_db $::env(OUT_DB)
 note "wrote $::env(OUT_DB)"
 close $report
 if {[dict size $misses] > 0} {
-  utl::error FLW 1426 "[dict size $misses] loads on paths through new nets hold less than $margin ps at fast; bind again with $hold_patch"
+  utl::error FLW 1466 "[dict size $misses] loads on paths through new nets hold less than $margin ps at fast; bind again with $hold_patch"
 }

@@ -76,52 +76,52 @@ foreach patch_file $patch_files {
     switch -- [lindex $fields 0] {
       root {
         if {[llength $fields] != 4} {
-          utl::error FLW 1400 "$where: a root line has instance, pin and register: $line"
+          utl::error FLW 1440 "$where: a root line has instance, pin and register: $line"
         }
         lassign $fields - name pin register
         set inst [find_instance $name]
         if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [find_instance $register] eq "NULL"} {
-          utl::error FLW 1401 "$where: no pin $name/$pin or no register $register in the database"
+          utl::error FLW 1441 "$where: no pin $name/$pin or no register $register in the database"
         }
         lappend roots [$inst findITerm $pin]
       }
       boundary {
         if {[llength $fields] != 4 || [lindex $fields 3] ni {same inverted}} {
-          utl::error FLW 1400 "$where: a boundary line has net, signal and same or inverted: $line"
+          utl::error FLW 1440 "$where: a boundary line has net, signal and same or inverted: $line"
         }
         if {[$block findNet [lindex $fields 1]] eq "NULL"} {
-          utl::error FLW 1402 "$where: no net [lindex $fields 1] in the database"
+          utl::error FLW 1442 "$where: no net [lindex $fields 1] in the database"
         }
       }
       gate {
         if {[llength $fields] < 4} {
-          utl::error FLW 1400 "$where: a gate line has an id, a cell type and pins: $line"
+          utl::error FLW 1440 "$where: a gate line has an id, a cell type and pins: $line"
         }
         lassign $fields - id type
         if {[dict exists $gates $id]} {
-          utl::error FLW 1403 "$where: gate $id given twice"
+          utl::error FLW 1443 "$where: gate $id given twice"
         }
         if {$type ni $spare_types} {
-          utl::error FLW 1404 "$where: gate $id is a $type, which no spare group holds ($spare_types)"
+          utl::error FLW 1444 "$where: gate $id is a $type, which no spare group holds ($spare_types)"
         }
         set master [$db findMaster $type$spare_suffix]
         if {$master eq "NULL"} {
-          utl::error FLW 1404 "$where: no master $type$spare_suffix"
+          utl::error FLW 1444 "$where: no master $type$spare_suffix"
         }
         set connections [dict create]
         set outputs {}
         foreach field [lrange $fields 3 end] {
           if {![regexp {^([A-Za-z0-9_]+)=((base|new):(\S+))$} $field -> pin spec kind name]} {
-            utl::error FLW 1400 "$where: gate $id has an unparsed pin $field"
+            utl::error FLW 1440 "$where: gate $id has an unparsed pin $field"
           }
           set mterm [$master findMTerm $pin]
           if {$mterm eq "NULL" || [$mterm getSigType] ne "SIGNAL" || [dict exists $connections $pin]} {
-            utl::error FLW 1405 "$where: gate $id names pin $pin of $type twice or where it has none"
+            utl::error FLW 1445 "$where: gate $id names pin $pin of $type twice or where it has none"
           }
           dict set connections $pin $spec
           if {[$mterm getIoType] eq "OUTPUT"} {
             if {$kind ne "new"} {
-              utl::error FLW 1406 "$where: gate $id drives the existing net $name"
+              utl::error FLW 1446 "$where: gate $id drives the existing net $name"
             }
             dict lappend drivers $name "$id/$pin"
             lappend outputs $pin
@@ -132,7 +132,7 @@ foreach patch_file $patch_files {
         foreach mterm [$master getMTerms] {
           if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"
               && ![dict exists $connections [$mterm getName]]} {
-            utl::error FLW 1405 "$where: gate $id leaves its output [$mterm getName] out"
+            utl::error FLW 1445 "$where: gate $id leaves its output [$mterm getName] out"
           }
         }
         dict set gates $id [list $type $connections $outputs]
@@ -140,17 +140,17 @@ foreach patch_file $patch_files {
       }
       rewire {
         if {[llength $fields] != 4 || ![regexp {^(base|new):(\S+)$} [lindex $fields 3] -> kind name]} {
-          utl::error FLW 1400 "$where: a rewire line has instance, pin and net: $line"
+          utl::error FLW 1440 "$where: a rewire line has instance, pin and net: $line"
         }
         lassign $fields - name pin spec
         set inst [find_instance $name]
         set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
         if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
-          utl::error FLW 1407 "$where: $name/$pin is not an input pin of the database"
+          utl::error FLW 1447 "$where: $name/$pin is not an input pin of the database"
         }
         set key [pin_name $iterm]
         if {[dict exists $rewired_here $key]} {
-          utl::error FLW 1408 "$where: $key rewired twice"
+          utl::error FLW 1448 "$where: $key rewired twice"
         }
         if {[dict exists $rewires $key]} {
           note "$where: $key moves to $spec in place of [lindex [dict get $rewires $key] 1]"
@@ -162,14 +162,14 @@ foreach patch_file $patch_files {
         dict lappend loads $spec [list pin $key]
       }
       default {
-        utl::error FLW 1400 "$where: unknown line kind [lindex $fields 0]"
+        utl::error FLW 1440 "$where: unknown line kind [lindex $fields 0]"
       }
     }
   }
   close $channel
 }
 if {[dict size $gates] == 0} {
-  utl::error FLW 1409 "the patch $patch_files has no gate"
+  utl::error FLW 1449 "the patch $patch_files has no gate"
 }
 
 # Hold every net of the patch to its rules: an existing net must exist, a
@@ -177,21 +177,21 @@ if {[dict size $gates] == 0} {
 dict for {spec users} $loads {
   lassign [split $spec :] kind name
   if {$kind eq "base" && [$block findNet $name] eq "NULL"} {
-    utl::error FLW 1402 "no net $name in the database, read by [join [lmap user $users { join [lrange $user 1 end] / }] {, }]"
+    utl::error FLW 1442 "no net $name in the database, read by [join [lmap user $users { join [lrange $user 1 end] / }] {, }]"
   }
   if {$kind eq "new" && ![dict exists $drivers $name]} {
-    utl::error FLW 1410 "new net $name has no driver, read by [join [lmap user $users { join [lrange $user 1 end] / }] {, }]"
+    utl::error FLW 1450 "new net $name has no driver, read by [join [lmap user $users { join [lrange $user 1 end] / }] {, }]"
   }
 }
 dict for {name outputs} $drivers {
   if {[llength $outputs] != 1} {
-    utl::error FLW 1410 "new net $name has [llength $outputs] drivers: [join $outputs {, }]"
+    utl::error FLW 1450 "new net $name has [llength $outputs] drivers: [join $outputs {, }]"
   }
   if {![dict exists $loads new:$name] || [llength [dict get $loads new:$name]] == 0} {
-    utl::error FLW 1410 "new net $name, driven by [lindex $outputs 0], drives nothing"
+    utl::error FLW 1450 "new net $name, driven by [lindex $outputs 0], drives nothing"
   }
   if {[$block findNet ${eco}_$name] ne "NULL"} {
-    utl::error FLW 1411 "the database already has a net ${eco}_$name"
+    utl::error FLW 1451 "the database already has a net ${eco}_$name"
   }
 }
 note "patch $patch_files: [llength $roots] roots, [dict size $gates] gates, [dict size $rewires] rewired pins,\
@@ -217,7 +217,7 @@ while {[gets $channel line] >= 0} {
             && [string is integer -strict [lindex $fields 2]]} {
     lappend sites [lindex $fields 0]
   } else {
-    utl::error FLW 1412 "$::env(SPARE_SITES) line $number is not a site or a group: $line"
+    utl::error FLW 1452 "$::env(SPARE_SITES) line $number is not a site or a group: $line"
   }
 }
 close $channel
@@ -233,7 +233,7 @@ if {[info exists ::env(TAKEN_SPARES)]} {
       }
       set fields [split $line \t]
       if {[llength $fields] < 5} {
-        utl::error FLW 1413 "$used_file: unparsed line $line"
+        utl::error FLW 1453 "$used_file: unparsed line $line"
       }
       dict set taken [lindex $fields 0] [lindex $fields 1]
     }
@@ -257,12 +257,12 @@ foreach name $sites {
   }
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne "$type$spare_suffix" || ![dict exists $group_centres $group]} {
-    utl::error FLW 1414 "spare $name of $::env(SPARE_SITES) is missing, not a $type$spare_suffix or in no group"
+    utl::error FLW 1454 "spare $name of $::env(SPARE_SITES) is missing, not a $type$spare_suffix or in no group"
   }
   if {![dict exists $tie_nets $group]} {
     set tie [$block findInst ${group}_tie_logic]
     if {$tie eq "NULL" || [[$tie findITerm L] getNet] eq "NULL"} {
-      utl::error FLW 1414 "group $group has no logic tie"
+      utl::error FLW 1454 "group $group has no logic tie"
     }
     dict set tie_nets $group [[$tie findITerm L] getNet]
   }
@@ -343,7 +343,7 @@ foreach id $gate_order {
   lappend points {*}[reached_loads $id seen]
   set points [lsearch -all -inline -not -exact $points {}]
   if {[llength $points] == 0} {
-    utl::error FLW 1415 "gate $id meets no placed pin of the database, so it has no place to aim at"
+    utl::error FLW 1455 "gate $id meets no placed pin of the database, so it has no place to aim at"
   }
   set sum_x 0.0
   set sum_y 0.0
@@ -390,7 +390,7 @@ while {[llength $unbound] > 0} {
           lappend within $group
         }
       }
-      utl::error FLW 1416 [format "gate %s (%s) at (%.2f, %.2f) has no free %s spare in the groups within %s um: %s" \
+      utl::error FLW 1456 [format "gate %s (%s) at (%.2f, %.2f) has no free %s spare in the groups within %s um: %s" \
                              $id $type {*}$target $type $reach [expr {[llength $within] ? [join $within {, }] : "none"}]]
     }
     if {$best eq "" || [lindex $nearest 1] < [lindex $best 2]} {
@@ -453,7 +453,7 @@ set removed [dict create]
 foreach move $moves {
   lassign $move iterm old_net new_net
   if {$old_net eq $new_net} {
-    utl::error FLW 1417 "[pin_name $iterm] is on [$new_net getName] already"
+    utl::error FLW 1457 "[pin_name $iterm] is on [$new_net getName] already"
   }
   if {$old_net ne "NULL"} {
     $iterm disconnect
@@ -509,7 +509,7 @@ foreach fault [lrange $faults 0 19] {
   note "fault: $fault"
 }
 if {[llength $faults] > 0} {
-  utl::error FLW 1418 "the rewired database differs from its input beyond the pin moves: [llength $faults] faults"
+  utl::error FLW 1458 "the rewired database differs from its input beyond the pin moves: [llength $faults] faults"
 }
 note "cells: [dict size $cells_after], each with its master, location, orientation, status and dont_touch as read"
 note "pins moved: [llength $moves], no other pin changed"

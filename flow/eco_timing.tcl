@@ -21,7 +21,7 @@ set_propagated_clock [all_clocks]
 # The timer sees the result only once it is written and read back.
 set started [clock seconds]
 if {[catch {extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules} message]} {
-  utl::error FLW 1432 "the extraction stopped on a fault of the layout, an open or a short: $message"
+  utl::error FLW 1472 "the extraction stopped on a fault of the layout, an open or a short: $message"
 }
 write_spef $::env(OUT_SPEF)
 read_spef -corner slow $::env(OUT_SPEF)
@@ -35,7 +35,7 @@ proc find_instance {name} {
     set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
   }
   if {$inst eq "NULL"} {
-    utl::error FLW 1430 "no instance $name in the database"
+    utl::error FLW 1470 "no instance $name in the database"
   }
   return $inst
 }
@@ -43,7 +43,7 @@ proc find_instance {name} {
 proc sta_pin {inst_name pin} {
   set pins [get_pins -of_objects [get_cells [[find_instance $inst_name] getName]] -filter "name == $pin"]
   if {[llength $pins] != 1} {
-    utl::error FLW 1430 "the timer finds no pin $inst_name/$pin"
+    utl::error FLW 1470 "the timer finds no pin $inst_name/$pin"
   }
   return $pins
 }
@@ -70,7 +70,7 @@ foreach patch_file $::env(PATCH) {
 set reached [get_fanout -from $rewired_pins -endpoints_only -flat]
 set endpoint_pins [lsort -unique [concat $root_pins [get_pins -quiet $reached]]]
 if {[llength $root_pins] == 0 || [llength $endpoint_pins] == 0} {
-  utl::error FLW 1431 "the patch $::env(PATCH) gives no root or no endpoint to time"
+  utl::error FLW 1471 "the patch $::env(PATCH) gives no root or no endpoint to time"
 }
 puts "eco_timing: [llength $root_pins] roots and [llength $rewired_pins] rewired pins, [llength $endpoint_pins] endpoints"
 

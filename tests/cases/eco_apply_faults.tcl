@@ -3,8 +3,10 @@
 # Each bad wiring file is the good one with one change, and must stop the
 # apply step with its own message: a wire or via above M6, a changed net
 # left out, a count that disagrees, a net that did not change, an unknown
-# via, and an open left by a missing pin access. A hold margin above the
-# good wiring's worst new link must stop it too, with a hold patch.
+# via, a non-default rule, and an open left by a missing pin access. A
+# hold margin above the good wiring's worst new link must stop it too,
+# with a hold patch.
+
 define_corners slow fast
 foreach lib $::env(VIEW_LIBS) {
   read_liberty -corner slow $lib
@@ -100,7 +102,7 @@ if {$worst_hold eq ""} {
 } else {
   set margin $::env(HOLD_MARGIN_PS)
   set ::env(HOLD_MARGIN_PS) [expr {$worst_hold + 1}]
-  judge hold_margin FLW-1426 [run_apply hold_margin $good_text]
+  judge hold_margin FLW-1466 [run_apply hold_margin $good_text]
   set ::env(HOLD_MARGIN_PS) $margin
   if {![file exists $case_dir/hold_margin/hold_patch.tsv]
       || [llength [lsearch -all [split [read [set channel [open $case_dir/hold_margin/hold_patch.tsv]]] \n] "gate\t*\tHB1xp67\t*"]] == 0} {
@@ -110,12 +112,14 @@ if {$worst_hold eq ""} {
 }
 
 # Run the bad files that stop before any edit
-judge wire_on_m7 FLW-1423 [run_apply wire_on_m7 [with_path "M7 ( 20000 150000 ) ( 21000 * )"]]
-judge via_to_m7 FLW-1423 [run_apply via_to_m7 [with_path "M6 ( 20000 150000 ) VIA67"]]
-judge net_left_out FLW-1424 [run_apply net_left_out [assemble [lrange $nets 0 end-1] [expr {[llength $nets] - 1}]]]
-judge count_off FLW-1424 [run_apply count_off [assemble $nets [expr {[llength $nets] + 1}]]]
-judge unchanged_net FLW-1423 [run_apply unchanged_net [assemble [linsert $nets 0 [regsub {^    - \S+} [lindex $nets 0] {    - clk}]]]]
-judge unknown_via FLW-1423 [run_apply unknown_via [regsub { VIA12\M} $good_text { VIA99}]]
+judge wire_on_m7 FLW-1463 [run_apply wire_on_m7 [with_path "M7 ( 20000 150000 ) ( 21000 * )"]]
+judge via_to_m7 FLW-1463 [run_apply via_to_m7 [with_path "M6 ( 20000 150000 ) VIA67"]]
+judge net_left_out FLW-1464 [run_apply net_left_out [assemble [lrange $nets 0 end-1] [expr {[llength $nets] - 1}]]]
+judge count_off FLW-1464 [run_apply count_off [assemble $nets [expr {[llength $nets] + 1}]]]
+judge unchanged_net FLW-1463 [run_apply unchanged_net [assemble [linsert $nets 0 [regsub {^    - \S+} [lindex $nets 0] {    - clk}]]]]
+judge unknown_via FLW-1463 [run_apply unknown_via [regsub { VIA12\M} $good_text { VIA99}]]
+judge nondefault_rule FLW-1463 [run_apply nondefault_rule [assemble [lreplace $nets 0 0 \
+  [regsub {\+ USE SIGNAL} [lindex $nets 0] {+ USE SIGNAL + NONDEFAULTRULE CTS_NDR_0}]]]]
 
 # Take away the last pin access of a new net with two pins, which leaves it open
 set open_text ""
@@ -146,7 +150,7 @@ if {$open_text eq ""} {
   puts "eco_apply_faults: FAIL, no new net of two pins with a pin access to take away"
   incr failures
 } else {
-  judge open_net FLW-1432 [run_apply open_net $open_text]
+  judge open_net FLW-1472 [run_apply open_net $open_text]
 }
 
 puts "eco_apply_faults: $passes passed, $failures failed"

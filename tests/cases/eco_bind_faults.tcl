@@ -38,18 +38,18 @@ proc run_binding {name patch_lines} {
 
 # Run the bad patches, each of which stops before any edit
 set cases {
-  unknown_kind    FLW-1400 {append cell\tcommand_any\tNAND2x1}
-  unparsed_pin    FLW-1400 {replace 4 gate\tcommand_none\tINVx1\tA:new:command_any\tY=new:command_none}
-  missing_net     FLW-1402 {replace 3 gate\tcommand_any\tNAND2x1\tA=base:no_such_net\tB=base:_00050_\tY=new:command_any}
-  no_spare_type   FLW-1404 {replace 4 gate\tcommand_none\tINVx2\tA=new:command_any\tY=new:command_none}
-  missing_output  FLW-1405 {replace 4 gate\tcommand_none\tINVx1\tA=new:command_any}
-  existing_output FLW-1406 {replace 4 gate\tcommand_none\tINVx1\tA=new:command_any\tY=base:_00050_}
-  output_rewired  FLW-1407 {append rewire\t_47796_\tY\tnew:command_none}
-  no_such_pin     FLW-1407 {append rewire\t_47796_\tQ\tnew:command_none}
-  pin_twice       FLW-1408 {append rewire\t_47796_\tB\tnew:command_any}
-  two_drivers     FLW-1410 {append gate\textra\tINVx1\tA=base:_00050_\tY=new:command_any}
-  no_driver       FLW-1410 {replace 5 rewire\t_47796_\tB\tnew:nothing}
-  dangling        FLW-1410 {append gate\tlonely\tINVx1\tA=base:_00050_\tY=new:lonely}
+  unknown_kind    FLW-1440 {append cell\tcommand_any\tNAND2x1}
+  unparsed_pin    FLW-1440 {replace 4 gate\tcommand_none\tINVx1\tA:new:command_any\tY=new:command_none}
+  missing_net     FLW-1442 {replace 3 gate\tcommand_any\tNAND2x1\tA=base:no_such_net\tB=base:_00050_\tY=new:command_any}
+  no_spare_type   FLW-1444 {replace 4 gate\tcommand_none\tINVx2\tA=new:command_any\tY=new:command_none}
+  missing_output  FLW-1445 {replace 4 gate\tcommand_none\tINVx1\tA=new:command_any}
+  existing_output FLW-1446 {replace 4 gate\tcommand_none\tINVx1\tA=new:command_any\tY=base:_00050_}
+  output_rewired  FLW-1447 {append rewire\t_47796_\tY\tnew:command_none}
+  no_such_pin     FLW-1447 {append rewire\t_47796_\tQ\tnew:command_none}
+  pin_twice       FLW-1448 {append rewire\t_47796_\tB\tnew:command_any}
+  two_drivers     FLW-1450 {append gate\textra\tINVx1\tA=base:_00050_\tY=new:command_any}
+  no_driver       FLW-1450 {replace 5 rewire\t_47796_\tB\tnew:nothing}
+  dangling        FLW-1450 {append gate\tlonely\tINVx1\tA=base:_00050_\tY=new:lonely}
 }
 foreach {name code edit} $cases {
   lassign $edit how first second
@@ -64,7 +64,7 @@ foreach {name code edit} $cases {
 
 # Bind with a reach of 1 um, which no group centre lies within
 set ::env(SPARE_REACH) 1
-judge out_of_reach FLW-1416 [run_binding out_of_reach $good_lines]
+judge out_of_reach FLW-1456 [run_binding out_of_reach $good_lines]
 unset ::env(SPARE_REACH)
 
 # Bind the small patch itself
@@ -93,7 +93,7 @@ proc move_fill {args} {
   trace remove variable ::lifted write move_fill
 }
 trace add variable ::lifted write move_fill
-judge cell_moved FLW-1418 [run_binding cell_moved $good_lines]
+judge cell_moved FLW-1458 [run_binding cell_moved $good_lines]
 
 # Take a pin off its net that the patch does not name, once the edit has
 # begun. The NAND2x1 spares within reach are taken by now, so an AND2x2 serves.
@@ -105,7 +105,7 @@ proc drop_pin {args} {
   trace remove variable ::lifted write drop_pin
 }
 trace add variable ::lifted write drop_pin
-judge pin_dropped FLW-1418 [run_binding pin_dropped $lines]
+judge pin_dropped FLW-1458 [run_binding pin_dropped $lines]
 
 puts "eco_bind_faults: $passes passed, $failures failed"
 if {$failures > 0} {
