@@ -148,6 +148,9 @@ foreach patch_file $patch_files {
         if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
           utl::error FLW 1447 "$where: $name/$pin is not an input pin of the database"
         }
+        if {[string match spare_g* [$inst getName]]} {
+          utl::error FLW 1447 "$where: $name/$pin belongs to a spare cell, which only a gate line can use"
+        }
         set key [pin_name $iterm]
         if {[dict exists $rewired_here $key]} {
           utl::error FLW 1448 "$where: $key rewired twice"
@@ -356,9 +359,10 @@ foreach id $gate_order {
 }
 
 # Bind the gates greedily: of the gates still unbound, the one whose nearest
-# free spare is closest binds first, ties going to the earlier line of the
-# patch. Distances are Manhattan, to the spare's centre, and only groups
-# whose centre lies within the reach of the target offer spares.
+# free spare is closest binds first. Ties go to the earlier gate of the
+# patch and the earlier spare of the sites file. Distances are Manhattan,
+# to the spare's centre, and only groups whose centre lies within the reach
+# of the target offer spares.
 proc manhattan {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -369,7 +373,6 @@ while {[llength $unbound] > 0} {
   foreach id $unbound {
     set type [lindex [dict get $gates $id] 0]
     set target [lrange [dict get $targets $id] 0 1]
-    set searched {}
     set nearest {}
     foreach spare [expr {[dict exists $free $type] ? [dict get $free $type] : {}}] {
       regexp {^(spare_g[0-9]+)_} $spare -> group
@@ -377,7 +380,6 @@ while {[llength $unbound] > 0} {
       if {$group_distance > $reach} {
         continue
       }
-      lappend searched $group
       set distance [manhattan $target [dict get $spare_centre $spare]]
       if {$nearest eq "" || $distance < [lindex $nearest 1]} {
         set nearest [list $spare $distance $group_distance]

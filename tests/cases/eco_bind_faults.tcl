@@ -46,6 +46,7 @@ set cases {
   existing_output FLW-1446 {replace 4 gate\tcommand_none\tINVx1\tA=new:command_any\tY=base:_00050_}
   output_rewired  FLW-1447 {append rewire\t_47796_\tY\tnew:command_none}
   no_such_pin     FLW-1447 {append rewire\t_47796_\tQ\tnew:command_none}
+  spare_rewired   FLW-1447 {append rewire\tspare_g00_invx1_2\tA\tnew:command_none}
   pin_twice       FLW-1448 {append rewire\t_47796_\tB\tnew:command_any}
   two_drivers     FLW-1450 {append gate\textra\tINVx1\tA=base:_00050_\tY=new:command_any}
   no_driver       FLW-1450 {replace 5 rewire\t_47796_\tB\tnew:nothing}
