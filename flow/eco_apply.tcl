@@ -309,11 +309,19 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 note "worst slack in ps, release database before and ECO after:"
-note [format "  %-22s %-5s %-4s %8s %8s  %s" scope check corner before after "endpoint after"]
+note [format "  %-22s %-11s %-4s %8s %8s  %s" scope check corner before after "endpoint after"]
 foreach row $timing {
   lassign $row scope check corner slack endpoint
   set before [expr {[dict exists $base $scope,$check,$corner] ? [dict get $base $scope,$check,$corner] : "-"}]
-  note [format "  %-22s %-5s %-4s %8s %8s  %s" $scope $check $corner $before $slack $endpoint]
+  note [format "  %-22s %-11s %-4s %8s %8s  %s" $scope $check $corner $before $slack $endpoint]
+}
+
+# Check that no slew, capacitance or fanout limit is missed more often than before
+foreach row $timing {
+  lassign $row scope limit - count
+  if {$scope eq "limits" && [dict exists $base limits,$limit,all] && $count > [dict get $base limits,$limit,all]} {
+    utl::error FLW 1469 "$count $limit limits missed after the ECO, [dict get $base limits,$limit,all] before"
+  }
 }
 
 # Check hold on the new links against the margin. A miss is mended by a

@@ -125,9 +125,14 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# Count the slew, capacitance and fanout limits missed anywhere
+foreach limit {slew capacitance fanout} {
+  lappend timing [list limits $limit all [sta::max_${limit}_violation_count] -]
+}
+
 # Write the table
 set channel [open $::env(OUT_TIMING) w]
-puts $channel "# Worst slack of $::env(IN_DB): scope, check, corner, slack in ps, endpoint"
+puts $channel "# Worst slack of $::env(IN_DB): scope, check, corner, slack in ps, endpoint; then counts of missed limits"
 foreach row $timing {
   puts $channel [join $row \t]
   puts [format "eco_timing: %-22s %-5s %-4s %8s ps  %s" {*}$row]

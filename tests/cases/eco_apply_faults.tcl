@@ -5,7 +5,8 @@
 # left out, a count that disagrees, a net that did not change, an unknown
 # via, a non-default rule, and an open left by a missing pin access. A
 # hold margin above the good wiring's worst new link must stop it too,
-# with a hold patch.
+# with a hold patch, and so must a base layout claimed to miss fewer slew
+# limits.
 
 define_corners slow fast
 foreach lib $::env(VIEW_LIBS) {
@@ -109,6 +110,25 @@ if {$worst_hold eq ""} {
     puts "eco_apply_faults: FAIL, the hold miss wrote no hold buffer"
     incr failures
   }
+}
+
+# Claim a base layout that missed one slew limit fewer than the good run
+set channel [open $::env(BASE_TIMING)]
+set base_text [read $channel]
+close $channel
+set slew_count ""
+regexp {\nlimits\tslew\tall\t(-?[0-9]+)\t} $base_text -> slew_count
+if {$slew_count eq ""} {
+  puts "eco_apply_faults: FAIL, the base timing $::env(BASE_TIMING) has no slew count"
+  incr failures
+} else {
+  set base_timing $::env(BASE_TIMING)
+  set ::env(BASE_TIMING) $case_dir/base_fewer_misses.tsv
+  set channel [open $::env(BASE_TIMING) w]
+  puts -nonewline $channel [regsub {\nlimits\tslew\tall\t-?[0-9]+\t} $base_text "\nlimits\tslew\tall\t[expr {$slew_count - 1}]\t"]
+  close $channel
+  judge slew_limit FLW-1469 [run_apply slew_limit $good_text]
+  set ::env(BASE_TIMING) $base_timing
 }
 
 # Run the bad files that stop before any edit
