@@ -278,6 +278,12 @@ HANDOFF_DB := $(RESULTS)/6_final.odb
 HANDOFF_HINTS := $(SYNTH_HINTS)
 HANDOFF_RTL = $(RTL_FILES)
 
+# Used spare list and patch table of a hand-off changed in the metal layers,
+# both empty for the base layout. The spare list and the spare check read
+# them.
+USED_SPARES ?=
+ECO_PATCH ?=
+
 # Equivalence of the hand-off netlist with its RTL
 FINAL_EQUIV := $(BUILD)/equiv/final/result.txt
 equiv-final: $(FINAL_EQUIV)
@@ -472,12 +478,12 @@ $(VIEWS)/$(DESIGN).gds: $(HANDOFF_DEF)
 	cp $(HANDOFF_DIR)/$(DESIGN).gds $@
 
 # Spare cells of the final layout, for changes in the metal layers alone
-$(eval $(call stamp,spare_list,flow/report_spares.tcl flow/settings.tcl flow/config.mk,$(PNR_CMD)))
-$(VIEWS)/$(DESIGN)_spares.tsv: $(HANDOFF_DEF) $(STAMPS)/spare_list.sha256
+$(eval $(call stamp,spare_list,flow/report_spares.tcl flow/read_used_spares.tcl flow/settings.tcl flow/config.mk,$(PNR_CMD)))
+$(VIEWS)/$(DESIGN)_spares.tsv: $(HANDOFF_DEF) $(STAMPS)/spare_list.sha256 $(USED_SPARES)
 	@mkdir -p $(VIEW_WORK)
-	IN_DB=$(HANDOFF_DB) SPARE_SITES=$(FINAL_DIR)/spare_sites.tsv OUT_TSV=$@ \
+	IN_DB=$(HANDOFF_DB) SPARE_SITES=$(FINAL_DIR)/spare_sites.tsv USED_SPARES=$(USED_SPARES) OUT_TSV=$@ \
 	  $(PNR_CMD) flow/report_spares.tcl > $(VIEW_WORK)/spares.log 2>&1 || { tail -20 $(VIEW_WORK)/spares.log; rm -f $@; exit 1; }
-	@grep -h "^Spare list" $(VIEW_WORK)/spares.log
+	@sed -n '/^Spare list/,$$p' $(VIEW_WORK)/spares.log
 
 # Outline, pin, supply and M7 reserve tables of the final layout. The
 # integration notes hold a pasted copy, so the target fails until they
@@ -550,7 +556,7 @@ FINAL_CHECK_DIR := $(HANDOFF_DIR)/checks
 FINAL_CHECK_ENV = IN_DB=$(HANDOFF_DB) SITES=$(RESULTS)/bit_slice_sites.tsv \
   ABSTRACT_LEF=$(abspath $(VIEWS)/$(DESIGN).lef) SUPPLY_NETLIST=$(abspath $(VIEWS)/$(DESIGN)_pg.v) \
   SPARE_SITES=$(FINAL_DIR)/spare_sites.tsv SCAN_CHAINS=$(HANDOFF_DIR)/scan_chains.tsv \
-  CASE_DIR=$(abspath $(FINAL_CHECK_DIR))
+  USED_SPARES=$(USED_SPARES) ECO_PATCH=$(ECO_PATCH) CASE_DIR=$(abspath $(FINAL_CHECK_DIR))
 FINAL_CHECKS := check_reserve_routed check_abstract check_final_floorplan check_final_slices check_input_reach \
   check_spares
 FINAL_CASES := reserve_violation reserve_routed_wire reserve_band_narrowed abstract_band_obstruction \
@@ -558,7 +564,8 @@ FINAL_CASES := reserve_violation reserve_routed_wire reserve_band_narrowed abstr
   final_floorplan_grown final_pin_side bit_slice_moved input_reach_moved_pin \
   spare_output_connected spare_input_untied spare_flop_off_scan_en spare_flop_out_of_chain \
   spare_flop_clock_gated spare_flop_data_untied spare_cell_removed spare_cell_moved spare_cell_unfixed \
-  spare_register_far
+  spare_register_far spare_cell_firm spare_cell_unplanned spare_sites_disagree spare_register_past_reach \
+  spare_used_miswired spare_used_dont_touch_lost spare_used_list_bad spare_patch_table
 .PHONY: final-checks
 final-checks: $(HANDOFF_DEF) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pg.v scripts/check_slvt_share.py tests/cases/slvt_share_over.py
 	@mkdir -p $(FINAL_CHECK_DIR); rm -f $(FINAL_CHECK_DIR)/results.txt; \

@@ -91,6 +91,52 @@ if {[dict size $chain_of] == 0} {
   utl::error FLW 1324 "$::env(SCAN_CHAINS) lists no flip-flop"
 }
 
+# Read the ECO's used spares. With no list every spare must be free.
+set used [dict create]
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  source $::env(LAYOUT_SCRIPTS)/read_used_spares.tcl
+  set used [read_used_spares $::env(USED_SPARES)]
+  set ecos [lsort -unique [lmap entry [dict values $used] { dict get $entry eco }]]
+  puts "Spare cells: [dict size $used] used by [expr {[llength $ecos] ? [join $ecos {, }] : "no ECO"}]\
+        in $::env(USED_SPARES)"
+} else {
+  puts "Spare cells: no used spare list, every spare judged free"
+}
+
+# Read the registers that the ECO's patch changes: the fourth field of each
+# root line
+set served [dict create]
+set patch ""
+if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
+  set patch $::env(ECO_PATCH)
+  if {![file readable $patch]} {
+    utl::error FLW 1326 "the patch table $patch is not readable"
+  }
+  set channel [open $patch]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    set fields [split $line \t]
+    set kind [lindex $fields 0]
+    if {[string match "#*" $line]} {
+      continue
+    } elseif {$kind eq "root" && [llength $fields] == 4 && [lindex $fields 3] ne ""} {
+      dict set served [lindex $fields 3] 0
+    } elseif {$kind in {boundary rewire} && [llength $fields] == 4} {
+      continue
+    } elseif {$kind eq "gate" && [llength $fields] >= 4} {
+      continue
+    } else {
+      close $channel
+      utl::error FLW 1326 "$patch line $number is not a root, boundary, gate or rewire line: $line"
+    }
+  }
+  close $channel
+  if {[dict size $served] == 0} {
+    utl::error FLW 1326 "$patch has no root line, so it names no changed register"
+  }
+}
+
 # List the planned cells of each group with their masters
 set plan [dict create]
 for {set group 0} {$group < $group_count} {incr group} {
@@ -107,6 +153,23 @@ for {set group 0} {$group < $group_count} {incr group} {
   dict set plan $prefix $cells
 }
 set group_size [expr {[llength $spare_cells] + $spare_flops + 2}]
+
+# Hold the used list to the plan. Only logic cells can be used: the ECO
+# stage maps onto nothing else, and the check has no rule for a used
+# flip-flop or tie.
+dict for {name entry} $used {
+  set cell [dict get $entry cell]
+  if {![regexp {^(spare_g[0-9]+)_} $name -> group] || ![dict exists $plan $group]
+      || ![dict exists [dict get $plan $group] $name]} {
+    fault used_list $name "the used list names $name, which no group plans"
+    dict unset used $name
+  } elseif {[dict get $plan $group $name] in {TIELOx1 SDFHx1}} {
+    fault used_list $name "the used list names $name, a [dict get $plan $group $name], not a logic cell"
+    dict unset used $name
+  } elseif {[dict get $plan $group $name] ne $cell} {
+    fault used_list $name "the used list calls $name a $cell, the plan a [dict get $plan $group $name]"
+  }
+}
 
 # Hold the record to the plan
 dict for {group cells} $plan {
@@ -137,8 +200,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Judge each planned cell: present, its master, fixed at its recorded site,
-# dont_touch unless a flip-flop
+# Judge each planned cell: present, its master, LOCKED at its recorded site,
+# dont_touch unless a flip-flop. FIRM is not enough, because the flow holds
+# cells FIRM for a step and frees them after it, and a DEF read back gives
+# FIRM for every FIXED cell.
 set complete {}
 set fixed 0
 dict for {group cells} $plan {
@@ -164,8 +229,8 @@ dict for {group cells} $plan {
     set status [$inst getPlacementStatus]
     lassign [$inst getLocation] x y
     lassign [dict get $sites $name] site_x site_y
-    if {$status ni {LOCKED FIRM}} {
-      fault status $name "$name is $status, not fixed"
+    if {$status ne "LOCKED"} {
+      fault status $name "$name is $status, not LOCKED"
       set whole 0
     }
     if {$x != $site_x || $y != $site_y} {
@@ -174,11 +239,11 @@ dict for {group cells} $plan {
                           [expr {double($site_x) / $dbu}] [expr {double($site_y) / $dbu}]]
       set whole 0
     }
-    if {$status in {LOCKED FIRM} && $x == $site_x && $y == $site_y} {
+    if {$status eq "LOCKED" && $x == $site_x && $y == $site_y} {
       incr fixed
     }
     if {$cell ne "SDFHx1" && ![$inst isDoNotTouch]} {
-      fault dont_touch $name "$name has lost dont_touch"
+      fault dont_touch $name "$name[expr {[dict exists $used $name] ? " (used)" : ""}] has lost dont_touch"
     }
   }
   if {$whole && [dict exists $recorded_groups $group]} {
@@ -296,14 +361,24 @@ proc reaches {net inst_name pin_name port_name} {
   return 0
 }
 
-# Check the logic cells: every input on a tie cell, every output open,
-# and the logic tie's net kept from repair
+# Name of a pin's net, or "no net"
+proc net_name {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" ? "no net" : [string map {\\ {}} [$net getName]]}]
+}
+
+# Check the logic cells: a free cell has every input on a tie cell and every
+# output open, a used cell has each pin on the net that the list gives and
+# every other input on the group's logic tie, and the logic tie's net is
+# kept from repair
 set logic_count 0
+set used_count 0
 dict for {group cells} $plan {
   set tie [$block findInst ${group}_tie_logic]
+  set tie_net "NULL"
   if {$tie ne "NULL"} {
-    set net [[$tie findITerm L] getNet]
-    if {$net eq "NULL" || ![$net isDoNotTouch]} {
+    set tie_net [[$tie findITerm L] getNet]
+    if {$tie_net eq "NULL" || ![$tie_net isDoNotTouch]} {
       fault dont_touch ${group}_tie_logic "${group}_tie_logic/L is not on a dont_touch net"
     }
   }
@@ -313,6 +388,33 @@ dict for {group cells} $plan {
       continue
     }
     incr logic_count
+
+    if {[dict exists $used $name]} {
+      incr used_count
+      set listed [dict get $used $name pins]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+          continue
+        }
+        if {[dict exists $listed $pin]} {
+          set want [string map {\\ {}} [dict get $listed $pin]]
+          if {[net_name $iterm] ne $want} {
+            fault used_pin $name "$name/$pin is on [net_name $iterm], the used list says $want"
+          }
+          dict unset listed $pin
+        } elseif {[$iterm isOutputSignal]} {
+          fault used_pin $name "$name/$pin, an output, is not in the used list"
+        } elseif {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} {
+          fault used_pin $name "$name/$pin is on [net_name $iterm], neither listed nor on ${group}_tie_logic"
+        }
+      }
+      foreach pin [dict keys $listed] {
+        fault used_list $name "the used list gives $name a pin $pin, which its cell lacks"
+      }
+      continue
+    }
+
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
@@ -394,9 +496,9 @@ dict for {group cells} $plan {
     }
   }
 }
-puts [format "Spare cells: %d groups of %d cells planned, %d complete, %d cells fixed at their sites,\
-              %d logic cells and %d flip-flops judged" \
-        [dict size $plan] $group_size [llength $complete] $fixed $logic_count $flop_count]
+puts [format "Spare cells: %d groups of %d cells planned, %d complete, %d cells LOCKED at their sites,\
+              %d logic cells (%d used) and %d flip-flops judged" \
+        [dict size $plan] $group_size [llength $complete] $fixed $logic_count $used_count $flop_count]
 if {[llength $clock_depths] > 0} {
   puts [format "Spare cells: flip-flop clocks %d to %d cells from clk, none gated" \
           [tcl::mathfunc::min {*}$clock_depths] [tcl::mathfunc::max {*}$clock_depths]]
@@ -427,12 +529,19 @@ foreach group $complete {
   }
 }
 
-# Measure each unit register's reach to the nearest complete group
+# Measure the reach of each register set to the nearest complete group:
+# the four units, the configuration unit, and the registers that the ECO's
+# patch changes. The configuration unit has no groups of its own and its
+# counters lie in the north-west, outside the units' regions.
+set sets [concat $units config]
+if {$patch ne ""} {
+  lappend sets served
+}
 set counts [dict create]
 set farthest [dict create]
-foreach unit $units {
-  dict set counts $unit 0
-  dict set farthest $unit [list -1.0 "" ""]
+foreach register_set $sets {
+  dict set counts $register_set 0
+  dict set farthest $register_set [list -1.0 "" ""]
 }
 set beyond 0
 foreach inst [$block getInsts] {
@@ -441,16 +550,19 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [string map {\\ {}} [$inst getName]]
-  set unit ""
-  foreach candidate $units {
+  set member {}
+  foreach candidate [concat $units config] {
     if {[string match "u_${candidate}.*" $name] || [string match "u_${candidate}/*" $name]} {
-      set unit $candidate
+      lappend member $candidate
     }
   }
-  if {$unit eq ""} {
+  if {[dict exists $served $name]} {
+    lappend member served
+    dict set served $name 1
+  }
+  if {[llength $member] == 0} {
     continue
   }
-  dict incr counts $unit
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -464,8 +576,11 @@ foreach inst [$block getInsts] {
       set nearest_group $group
     }
   }
-  if {$nearest > [lindex [dict get $farthest $unit] 0]} {
-    dict set farthest $unit [list $nearest $name $nearest_group]
+  foreach register_set $member {
+    dict incr counts $register_set
+    if {$nearest > [lindex [dict get $farthest $register_set] 0]} {
+      dict set farthest $register_set [list $nearest $name $nearest_group]
+    }
   }
   if {$nearest > $reach_limit} {
     incr beyond
@@ -473,28 +588,41 @@ foreach inst [$block getInsts] {
                                [format "%s at (%.2f, %.2f) lies %.2f um from %s" $name $x $y $nearest $nearest_group]}]
   }
 }
+dict for {name seen} $served {
+  if {!$seen} {
+    fault served $name "$name, which $patch changes, is not a register of the layout"
+  }
+}
+
+# Report the farthest register of each set
 set worst [list -1.0 "" ""]
-foreach unit $units {
-  lassign [dict get $farthest $unit] distance name group
-  if {[dict get $counts $unit] == 0} {
-    fault unit $unit "no register of u_$unit found"
+foreach register_set $sets {
+  lassign [dict get $farthest $register_set] distance name group
+  if {[dict get $counts $register_set] == 0} {
+    fault unit $register_set [expr {$register_set eq "served" ? "no register that $patch names found" : \
+                                      "no register of u_$register_set found"}]
     continue
   }
   if {$group eq "none"} {
-    puts [format "Spare reach: %-9s %5d registers, no complete group" $unit [dict get $counts $unit]]
+    puts [format "Spare reach: %-9s %5d registers, no complete group" $register_set [dict get $counts $register_set]]
   } else {
     puts [format "Spare reach: %-9s %5d registers, farthest %.2f um (%s to %s)" \
-            $unit [dict get $counts $unit] $distance $name $group]
+            $register_set [dict get $counts $register_set] $distance $name $group]
   }
   if {$distance > [lindex $worst 0]} {
     set worst [list $distance $name $group]
   }
 }
-if {[dict size $centres] > 0} {
-  puts [format "Spare reach: %d registers beyond %s um, farthest %.2f um (%s)" \
-          $beyond $reach_limit {*}[lrange $worst 0 1]]
+if {$patch eq ""} {
+  puts "Spare reach: served    no patch table given, so no set of ECO registers"
 } else {
-  puts "Spare reach: no complete group, every register of the units at fault"
+  puts "Spare reach: served    the root registers of $patch"
+}
+if {[dict size $centres] > 0} {
+  puts [format "Spare reach: sets %s measured, %d registers beyond %s um, farthest %.2f um (%s)" \
+          [join $sets {, }] $beyond $reach_limit {*}[lrange $worst 0 1]]
+} else {
+  puts "Spare reach: no complete group, every register of [join $sets {, }] at fault"
 }
 
 # Report the verdict
