@@ -12,8 +12,9 @@ shows; no design change followed. Rows R22 to R27 come from a review of the
 landed layout, flow and checks, each with a fix. Row R28 records the
 functional change of release 1.2, and the section below the table works its
 cases through the patched RTL. Row R29 comes from the testbench of the
-functional change of release 1.4. The last section holds the review of the plan
-of release 1.3. Test names are runs of the testbench
+functional change of release 1.4. The last sections hold the review of the
+plan of release 1.3 and the cases that the metal-only change of release 1.4
+failed, with their fixes. Test names are runs of the testbench
 (``+test=NAME``). A run that is not yet written or not yet passing is named as
 such in the last column.
 
@@ -528,3 +529,61 @@ When this section was written, only the faults check had run on the
 release's files. On commit ``65e8ab6`` it caught all nine faults of the base
 configuration, ``empty_evict_code_zero`` among them. The other checks wait
 for the layout of release 1.3.
+
+Spare check after a metal-only change
+-------------------------------------
+
+The spare check of release 1.3 expected every spare unused. The rows below
+are cases that it passed or could not judge once an ECO connects spares,
+found by reading the check and by runs of it on the layout of release 1.3,
+with the fix in the check and the case that covers it. The cases run in
+``make final-checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SC1
+     - An ECO lifts ``dont_touch`` from the spares that it uses, and from
+       their tie nets, to connect them. If it does not set it again, a later
+       repair step may resize, buffer or remove a used cell, which changes
+       the base layers. The check failed every connected spare on its pins,
+       so it could not tell a used spare with ``dont_touch`` from one without.
+     - medium
+     - The check reads the ECO's used spare list and judges a used spare by
+       it, and a used spare must be ``dont_touch`` after the ECO. Every
+       spare, used or free, must be ``dont_touch``, except the flip-flops,
+       which the plan leaves free of it for the tree builder.
+     - ``spare_used_dont_touch_lost``: a spare wired as its list says
+       passes, then fails once ``dont_touch`` is lifted from it.
+       ``spare_used_miswired``.
+   * - SC2
+     - A spare left ``FIRM`` passed the check, which accepted ``FIRM`` as
+       well as ``LOCKED``. The flow holds cells ``FIRM`` for a step and frees
+       them after it (the bit slices go back to ``PLACED`` after detailed
+       placement), and a database read back from DEF gives every ``FIXED``
+       cell as ``FIRM``. Such a spare can be moved by a later step.
+     - medium
+     - The check requires ``LOCKED``, which spare placement sets. In the
+       database of release 1.3 all 475 spare cells are ``LOCKED``, and the
+       logic cells and ties are ``dont_touch``.
+     - ``spare_cell_firm``
+   * - SC3
+     - ECO 2 changes the ERRORS counter of the configuration unit, but the
+       reach was measured only for the registers of the four units. A
+       register of the configuration unit, or any other register that an
+       ECO changes, could lie beyond the reach of every group and pass.
+     - medium
+     - The check also measures the configuration unit's registers and,
+       given the ECO's patch table, the registers of its root lines, and
+       prints the farthest of each set. On the layout of release 1.3 the
+       configuration unit's 290 registers lie within 25.50 um of a group
+       (``make final-checks``) and its 32 ERRORS registers within 15.60 um
+       (``spare_patch_table``).
+     - ``spare_register_past_reach`` (ERRORS bit 0 and a packer register
+       moved past the reach inside the die), ``spare_patch_table``

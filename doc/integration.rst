@@ -466,7 +466,7 @@ Spare cells
 ~~~~~~~~~~~
 
 The layout carries groups of spare cells for a later change in the metal
-layers alone. Each group is fixed in place before global placement
+layers alone. Each group is placed ``LOCKED`` before global placement
 (``FIXED`` in the DEF), so no later step moves it, and holds the cells below,
 all LVT. ``SPARE_CELLS``, ``SPARE_FLOPS`` and ``SPARE_GROUPS`` in
 ``flow/config.mk`` set the contents and the count (19 groups of 25 cells, 475
@@ -491,22 +491,48 @@ two ``TIELOx1``                     the logic tie ``spare_gNN_tie_logic``
 =================================== ========================================
 
 The spare flip-flops are ordinary members of the 16 chains and count in
-their lengths. Every register of the four units lies within the reach that
-the specification sets (section Spare cells) of a complete group, measured
+their lengths. Every register of the four units and of the configuration
+unit lies within the reach that the specification sets (section Spare
+cells) of a complete group, measured
 from the register's centre to the mean of the group's cell centres
 (Manhattan).
 
 To make a change with them, take the nearest group of the unit from the
 list. Lift ``dont_touch`` from each cell that you use and from its tie net,
-move its inputs from the tie to the new nets, and connect its output. A
+move its inputs from the tie to the new nets, and connect its output. Set
+``dont_touch`` again on the cell and the tie net afterwards, because the
+spare check requires it on every logic cell and tie, used or free. A
 spare flip-flop keeps its place in its chain: connect D and take the new
 signal, inverted, from QN, which still feeds the next flip-flop's SI. Then
 route the changed nets incrementally, so that no cell moves and the base
-layers stay as they are.
+layers stay as they are. Edit the routed database itself and not a DEF
+read back from it, because a DEF gives every ``FIXED`` cell back as
+``FIRM`` and drops ``dont_touch``.
+
+The change records each spare that it used in a list of used spares, one
+tab-separated line per cell, with ``#`` starting a comment line. Every pin of
+the cell that is no longer on the group's logic tie is listed, outputs
+included, and a pin left out must still be on the tie:
+
+=============== ==========================================================
+Field           Contents
+=============== ==========================================================
+spare           instance name, such as ``spare_g00_or4x1_7``
+ECO             name of the change that used the cell (``eco2``)
+gate            the change's own name for the gate mapped onto the cell
+cell            cell type without its ``_ASAP7_75t_L`` suffix (``OR4x1``)
+pins            one field per pin, ``<pin>=<net>`` with the database's net
+                name (``A=_00263_``)
+=============== ==========================================================
+
+Only the logic cells can be listed, because the ECO stage maps new logic onto
+nothing else.
 
 ``make views`` writes the list from the final database with
-``flow/report_spares.tcl``. Its first line says what wrote it, the second
-names the columns, and each further line is one cell:
+``flow/report_spares.tcl``, and marks the cells that a change used from its
+used list (``USED_SPARES=<file>`` on the command line, none for the base
+layout). Its first line says what wrote it, the second names the columns,
+and each further line is one cell:
 
 =============== ==========================================================
 Column          Contents
@@ -522,15 +548,53 @@ Column          Contents
 ``group``       ``spare_gNN``
 ``unit``        the unit whose region the group serves: ``matcher``,
                 ``allocator``, ``evictor`` or ``packer``
+``state``       ``free``, or ``used`` by a change
+``eco``         the change that used the cell, ``-`` when free
+``gate``        the change's gate on the cell, ``-`` when free
 =============== ==========================================================
 
+The list's generator also prints the count of free cells of each type by
+the unit of their group, ties left out. The table below is that summary for
+the list of release 1.3, printed by ``make build/views/tamarack_zc_spares.tsv``
+(a part of ``make views``) on the layout of release 1.3 with no used list,
+so every spare is free. A change replaces it with the summary of its own
+list.
+
+=========== ======= ========= ======= ====== =====
+Cell        matcher allocator evictor packer total
+=========== ======= ========= ======= ====== =====
+INVx1       16      24        16      20     76
+NAND2x1     4       6         4       5      19
+AND2x2      4       6         4       5      19
+OR3x1       4       6         4       5      19
+OR4x1       8       12        8       10     38
+AO21x1      12      18        12      15     57
+OA21x2      4       6         4       5      19
+OA22x2      4       6         4       5      19
+MAJx2       4       6         4       5      19
+OA331x1     4       6         4       5      19
+HB1xp67     8       12        8       10     38
+BUFx2       4       6         4       5      19
+SDFHx1      16      24        16      20     76
+=========== ======= ========= ======= ====== =====
+
+The configuration unit has no groups of its own. Its registers lie in the
+western part of the block among the matcher's and the allocator's, and the
+groups of those units serve them.
+
 ``make final-checks`` holds the final layout to this plan with
-``flow/check_spares.tcl``: every cell present, of its type and fixed at the
-site that placement recorded, the ties and open outputs, each flip-flop's
-clock traced back to ``clk`` with no clock gate on the way, its shift enable
-to ``scan_en`` and its chain links as the stitching recorded them, and the
-reach of every register. The check expects every spare unused, so a layout
-changed with spares fails it until the check is told which cells were used.
+``flow/check_spares.tcl``. Every cell must be present, of its type and
+``LOCKED`` at the site that placement recorded, and every cell but the
+flip-flops must be ``dont_touch``. A free logic cell keeps its inputs on the
+tie and its outputs open. A used one must have each listed pin on the listed
+net and every other input on its group's logic tie. Each flip-flop's clock
+must trace back to ``clk`` with no clock gate on the way, its shift enable
+to ``scan_en``, and its chain links must be as the stitching recorded them.
+The reach is measured for the registers of the four units, of the
+configuration unit, and of the registers that a change alters (the root
+lines of its patch table). For a layout changed with spares, give the check
+the change's lists as ``USED_SPARES=<file> ECO_PATCH=<file>`` on the command
+line. Without a used list it expects every spare free.
 
 What was not checked
 --------------------

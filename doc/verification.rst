@@ -396,12 +396,15 @@ Check (``make`` target)        What it holds                                  Fa
                                slices, input reach, abstract pins against the such as ``input_``
                                layout's, supply pins on M9, supply netlist    ``reach_moved_pin``
                                connections
-``final-checks`` (spares)      every spare group complete and fixed at its    ten cases, such as
-                               site, spare logic inputs tied and outputs      ``spare_output_``
-                               open, spare flip-flops on the ungated clock,   ``connected`` and
-                               ``scan_en`` and their chain places, every      ``spare_register_``
-                               register of the four units within 36 um of a   ``far``
-                               group
+``final-checks`` (spares)      every spare group complete and ``LOCKED`` at   18 cases, such as
+                               its site, every spare but the flip-flops       ``spare_cell_firm``,
+                               ``dont_touch``, free logic inputs tied and     ``spare_used_``
+                               outputs open, used cells wired as the used     ``miswired`` and
+                               list says, spare flip-flops on the ungated     ``spare_register_``
+                               clock, ``scan_en`` and their chain places,     ``past_reach``
+                               the registers of the four units, of the
+                               configuration unit and of the patch table's
+                               roots within 36 um of a group
 ``eco-test``                   the ECO stage's cone finder gives the expected ``eco_cones_``
                                table on small netlists, and in the metal-only ``unproven_lost``,
                                mode the expected patch for a change on a      ``eco_cones_``
@@ -436,12 +439,21 @@ Not covered
 * No run reaches a counter wrap at 2^32.
 * The scan shift runs without cell timing; shift timing rests on the
   sign-off's shift mode.
-* The spare check expects every spare unused, and reads dont_touch from the
-  database, not from a DEF. Its reach case moves a register outside the die,
-  since every row site lies within the reach; a cell left FIRM, an unplanned
-  ``spare_g*`` instance and a sites file that disagrees with the plan have no
-  case. Clock and chain tracing go by cell names (``BUF*``, ``INV*``,
-  ``HB*``), and a buffer tree of inverter pairs on ``scan_en`` is accepted.
+* The spare check reads ``LOCKED`` and dont_touch from the database. A DEF
+  read back gives every ``FIXED`` cell as ``FIRM`` without dont_touch, so
+  the check cannot judge a layout rebuilt from its DEF. Clock and chain
+  tracing go by cell names (``BUF*``, ``INV*``, ``HB*``), and a buffer tree
+  of inverter pairs on ``scan_en`` is accepted.
+* Every row site lies within the reach, so the reach cases move registers
+  off the rows. ``spare_register_far`` moves one out of the die, and
+  ``spare_register_past_reach`` moves two to a point over a register file
+  inside the die, 36.06 um from the nearest group. A fault that leaves a
+  group incomplete also drops the group from the reach, so it brings reach
+  faults on the registers around that group as well.
+* The spare check holds a used cell's pins to the used list, but neither
+  the list to the patch table nor the listed nets to the new logic. The
+  ECO's equivalence run covers the logic. A used list can name logic cells
+  only, because the check has no rule for a used spare flip-flop or tie.
 * The sign-off's bench runs keep the RTL assertions (run ``faults`` saw
   the decoder's ``ordered_gap`` fire), but the mutants check reads the RTL
   without its assertions.
