@@ -42,25 +42,60 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $::env
 set detailed_ms [expr {[clock milliseconds] - $start}]
 note "detailed route: [format %.1f [expr {$detailed_ms / 1000.0}]] s"
 
-# Count the violations that the router left
+# Count the violations that the router left between a routed net and a net.
+# The blockages that stand in for the held clock nets' rule overlap held
+# wiring, and the old wire of a touched net too where the base layout
+# already ran it closer than the rule, which the router reports but cannot
+# have made. The splice step checks the rule's spacing on new wire itself.
 if {![file exists $::env(OUT_DRC)]} {
   utl::error FLW 1402 "eco_route_held: the router wrote no violation report $::env(OUT_DRC)"
 }
+set routed_set [dict create]
+foreach name $routed_nets {
+  dict set routed_set $name 1
+}
 set violations 0
+set held_only 0
 set fh [open $::env(OUT_DRC)]
 set lines 0
+set kind ""
 while {[gets $fh line] >= 0} {
-  if {[string trim $line] ne ""} {
+  set line [string trim $line]
+  if {$line ne ""} {
     incr lines
   }
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
+  if {[string match "violation type:*" $line]} {
+    set kind $line
+  } elseif {[string match "srcs:*" $line]} {
+    if {$kind eq ""} {
+      utl::error FLW 1403 "eco_route_held: sources without a violation type in $::env(OUT_DRC)"
+    }
+    set ours 0
+    set blockage 0
+    foreach source [lrange $line 1 end] {
+      if {[string match "net:*" $source] && [dict exists $routed_set [string range $source 4 end]]} {
+        set ours 1
+      }
+      if {[string match "obstruction:*" $source]} {
+        set blockage 1
+      }
+    }
+    if {$blockage && [llength [lrange $line 1 end]] == 2} {
+      set ours 0
+    }
+    if {$ours} {
+      incr violations
+    } else {
+      incr held_only
+    }
+    set kind ""
   }
 }
 close $fh
-if {$lines > 0 && $violations == 0} {
+if {$lines > 0 && $violations + $held_only == 0} {
   utl::error FLW 1403 "eco_route_held: $::env(OUT_DRC) has lines but none in the known form"
 }
+note "violations against the blockages or between held wiring alone: $held_only"
 note "violations left: $violations"
 
 write_def $::env(OUT_DEF)

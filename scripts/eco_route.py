@@ -33,6 +33,7 @@ class Library:
     def __init__(self, paths, units):
         self.units = units
         self.width = {}
+        self.spacing = {}
         self.layer_order = []
         self.vias = {}
         self.macros = {}
@@ -70,6 +71,8 @@ class Library:
         while not (words[index] == "END" and words[index + 1] == name):
             if words[index] == "WIDTH" and name not in self.width:
                 self.width[name] = self.dbu(words[index + 1])
+            if words[index] == "SPACING" and words[index + 2] == ";" and name not in self.spacing:
+                self.spacing[name] = self.dbu(words[index + 1])
             index += 1
         if name not in self.layer_order:
             self.layer_order.append(name)
@@ -655,14 +658,18 @@ def prepare(arguments):
     # Hold the unchanged nets, and cut the touched ones back
     held_lines = []
     held_rules = []
+    keep_out = []
     route_lines = []
     summary = []
+    rule_spacing = read_rules(design, "SPACING")
+    region = changed_region(nets, changed, components, design.units)
     for net in nets:
         resolve_vias(net, geometry)
         if plain(net.name) not in changed:
             held_lines.extend(held_statement(net, geometry, rules))
             if net.rule:
                 held_rules.append((net.name, net.rule))
+                keep_out.extend(rule_keep_out(net, geometry, rules, rule_spacing, library, region))
             continue
         kind, added, removed = changed[plain(net.name)]
         current = {(plain(inst), pin) for inst, pin in net.pins}
@@ -680,7 +687,7 @@ def prepare(arguments):
             continue
         # Fixed wiring keeps the router off the old wire, which it would
         # otherwise trim where a pin shape already covers it
-        wiring, note = cut_branches(net, removed, library, components)
+        wiring, note = cut_branches(net, added, removed, library, components)
         route_lines.extend(regular_statement(net, wiring, "FIXED"))
         summary.append(f"{net.name}\ttouched\t{note}")
 
@@ -689,8 +696,11 @@ def prepare(arguments):
     base_count = sum(1 for _ in design.statements("SPECIALNETS"))
     count_held = sum(1 for line in held_lines if line.startswith("    - "))
     count_route = sum(1 for line in route_lines if line.startswith("    - "))
+    header = design.header()
+    if keep_out:
+        header = with_blockages(header, keep_out)
     with open(arguments.out, "w") as out:
-        for line in design.header():
+        for line in header:
             out.write(line + "\n")
         out.write(f"SPECIALNETS {base_count + count_held} ;\n")
         for line in base_special:
@@ -708,18 +718,76 @@ def prepare(arguments):
             out.write(f"{name}\t{rule}\n")
     print(f"eco_route: {count_held} nets held as special wiring, {len(held_rules)} of them under a rule, "
           f"{count_route} left to route")
+    print(f"eco_route: {len(keep_out)} routing blockages within ({region[0]} {region[1]}) ({region[2]} {region[3]}) "
+          f"keep new wire at the rule's spacing from those")
     for line in summary:
         print("  " + line)
     print(f"eco_route: wrote {arguments.out}")
 
 
-def cut_branches(net, removed, library, components):
+def changed_region(nets, changed, components, units, margin_um=20):
+    """The box of every instance on a changed net, removed pins included, with a margin."""
+    xs, ys = [], []
+    for net in nets:
+        if plain(net.name) not in changed:
+            continue
+        _, added, removed = changed[plain(net.name)]
+        for inst, _ in list(net.pins) + list(removed):
+            if plain(inst) in components:
+                _, x, y, _ = components[plain(inst)]
+                xs.append(x)
+                ys.append(y)
+    if not xs:
+        raise RouteError("no placed instance on the changed nets")
+    margin = margin_um * units
+    return (min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
+
+
+def rule_keep_out(net, geometry, rules, rule_spacing, library, region):
+    """Blockages that widen a held net's shapes by what its rule's spacing adds to the layer's own.
+
+    Special wiring carries no rule, so the router would keep only the
+    layer's spacing from a held clock wire. A new wire kept at that spacing
+    from the blockage keeps the rule's spacing from the wire itself.
+    """
+    boxes, _ = wire_shapes(net.wiring, net.rule, geometry, rules)
+    lines = []
+    for layer in sorted(boxes):
+        spacing = rule_spacing.get(net.rule, {}).get(layer)
+        if spacing is None or layer not in library.spacing:
+            raise RouteError(f"net {net.name}: no spacing of rule {net.rule} or of the LEF on {layer}")
+        grow = spacing - library.spacing[layer]
+        if grow <= 0:
+            continue
+        for xl, yl, xh, yh in boxes[layer]:
+            if xh < region[0] or xl > region[2] or yh < region[1] or yl > region[3]:
+                continue
+            lines.append(f"    - LAYER {layer} RECT ( {xl - grow} {yl - grow} ) ( {xh + grow} {yh + grow} ) ;")
+    return lines
+
+
+def with_blockages(header, lines):
+    """Add routing blockages to the BLOCKAGES section of a DEF header, or give it one."""
+    header = list(header)
+    for number, line in enumerate(header):
+        words = line.split()
+        if words[:1] == ["BLOCKAGES"] and words[-1] == ";":
+            end = header.index("END BLOCKAGES", number)
+            header[number] = f"BLOCKAGES {int(words[1]) + len(lines)} ;"
+            return header[:end] + lines + header[end:]
+    return header + [f"BLOCKAGES {len(lines)} ;"] + lines + ["END BLOCKAGES"]
+
+
+def cut_branches(net, added, removed, library, components):
     """Cut a touched net's wiring back from each removed pin to where it still serves another pin."""
     if not removed:
         return net.wiring, "keeps its wiring"
     graph = WireGraph(net.wiring)
     pins = {}
-    for inst, pin in list(net.pins) + list(removed):
+    # A pin that the net gains has no wire yet, so it stays out of the cut
+    gained = {(plain(inst), pin) for inst, pin in added}
+    kept = [(inst, pin) for inst, pin in net.pins if (plain(inst), pin) not in gained]
+    for inst, pin in kept + list(removed):
         pins[f"{plain(inst)}/{pin}"] = pin_boxes(library, components, inst, pin)
     graph.attach_pins(pins)
     groups = graph.components(pins)
@@ -728,7 +796,7 @@ def cut_branches(net, removed, library, components):
         raise RouteError(f"net {net.name}: its wiring joins its pins in {len(groups)} groups ({sizes}), "
                          f"so the branches to cut can't be told")
     removed_names = [f"{plain(inst)}/{pin}" for inst, pin in removed]
-    kept_names = [f"{plain(inst)}/{pin}" for inst, pin in net.pins]
+    kept_names = [f"{plain(inst)}/{pin}" for inst, pin in kept]
     for name in removed_names:
         if not graph.pin_nodes[name]:
             raise RouteError(f"net {net.name}: no wiring reaches removed pin {name}")
