@@ -52,7 +52,7 @@ eco-test:
 # variant, as in make eco-layout ECO=name
 ECO ?=
 ECO_TARGETS := eco-source eco-synth eco-cones eco-layout eco-final eco-equiv eco-function eco-four-state \
-  eco-bench-lanes signoff-run-eco
+  eco-bench-lanes signoff-run-eco eco-route-check eco-route-test eco-metal-test
 .PHONY: $(ECO_TARGETS)
 ECO_DIR := build/$(ECO)
 ECO_RTL_PATCH := eco/$(ECO)_rtl.patch
@@ -64,10 +64,22 @@ ifeq ($(strip $(ECO)),)
 ECO_ERROR := no ECO named; run it as make $(firstword $(MAKECMDGOALS) eco-layout) ECO=name, with its patches in eco/name_*.patch
 else ifneq ($(shell printf '%s\n' '$(subst ',-,$(ECO))' | grep -cxE '[a-z][a-z0-9_]*'),1)
 ECO_ERROR := the ECO's name must be lower-case letters, digits and underscores, starting with a letter
-else ifneq ($(filter $(ECO),flow views signoff_run $(VARIANT)),)
-ECO_ERROR := the ECO's name $(ECO) is taken by the base layout's build folder or flow variant
+else ifneq ($(filter $(ECO),eco flow views signoff_run $(VARIANT)),)
+ECO_ERROR := the ECO's name $(ECO) is taken by the base layout's build folder or flow variant, or by this file
 else ifeq ($(wildcard $(ECO_RTL_PATCH)),)
 ECO_ERROR := no patch $(ECO_RTL_PATCH) for ECO $(ECO)
+endif
+
+# An ECO's own settings, in eco/NAME.mk. ECO_MODE = place places the new
+# cones' cells in fill, as ECO 1 of release 1.2 did; ECO_MODE = metal
+# rewires spare cells and routes the changed nets alone, so that only the
+# metal masks change.
+ECO_MODE := place
+ifeq ($(ECO_ERROR),)
+-include eco/$(ECO).mk
+ifeq ($(filter place metal,$(ECO_MODE)),)
+ECO_ERROR := eco/$(ECO).mk sets ECO_MODE to $(ECO_MODE); it must be place or metal
+endif
 endif
 
 ifneq ($(ECO_ERROR),)
@@ -122,6 +134,31 @@ $(ECO_COMPARE): $(ECO_DESIGN) $(STAMPS)/$(ECO_STAMP)_compare.sha256
 	@grep -h "^eco_compare" $@.part
 	mv $@.part $@
 
+# The metal-only patch: new logic on the spare cell types, cut into the base
+# layout's routed netlist, with every boundary net and changed next value
+# proven
+ECO_PATCH := $(ECO_DIR)/patch.tsv
+ECO_BASE_NETLIST := $(FINAL_DIR)/$(DESIGN).v
+$(eval $(call stamp,$(ECO_STAMP)_patch,scripts/eco_cones.py,$(VIEW_LIBS)))
+$(ECO_PATCH): $(ECO_SYNTH) $(ECO_COMPARE) $(FINAL_DEF) $(STAMPS)/$(ECO_STAMP)_patch.sha256
+	python3 scripts/eco_cones.py --metal --old $(ECO_BASE_NETLIST) --new $(ECO_SYNTH) --compare $(ECO_COMPARE) \
+	  --lef $(ECO_TEST_LEFS) --liberty $(VIEW_LIBS) --def $(FINAL_DEF) --work $(ECO_DIR)/patch --out $@.part \
+	  > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; rm -f $@.part; exit 1; }
+	@grep -h "^eco_cones: [0-9]\|^  boundary" $(ECO_DIR)/patch.log
+	mv $@.part $@
+
+# The ECO on the base layout's routed database from make final, written as
+# the routed stage of flow variant $(ECO), whose final stage then writes the
+# DEF, netlist and GDS
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO)
+ECO_ROUTED := $(ECO_RESULTS)/5_route.odb
+
+# Hold is repaired only below the sign-off's bar of 10 ps at the fast
+# corner, so that the ECO leaves the rest of the layout alone
+ECO_HOLD_MARGIN_PS := 10
+
+ifeq ($(ECO_MODE),place)
+
 # The new cones of the changed registers, taken from the patched netlist,
 # then the cut-log case on this ECO's own comparison
 ECO_CONES := $(ECO_DIR)/cones.tsv
@@ -137,35 +174,7 @@ $(ECO_CONES): $(ECO_SYNTH) $(ECO_COMPARE) $(SYNTH_NETLIST) $(STAMPS)/$(ECO_STAMP
 	@grep -h "^eco_cones_unproven_lost:" $(ECO_DIR)/cones_test.log | tail -1
 	mv $@.part $@
 
-# The metal-only patch: new logic on the spare cell types, cut into the base
-# layout's routed netlist, with every boundary net and changed next value
-# proven. ECO_MODE=metal selects it for make eco-cones.
-ECO_MODE ?= place
-ECO_PATCH := $(ECO_DIR)/patch.tsv
-# The base layout is read as it stands, so that its build is never redone from here
-ECO_BASE_NETLIST := $(FINAL_DIR)/$(DESIGN).v
-$(eval $(call stamp,$(ECO_STAMP)_patch,scripts/eco_cones.py $(wildcard $(ECO_BASE_NETLIST) $(FINAL_DEF)),$(VIEW_LIBS)))
-$(ECO_PATCH): $(ECO_SYNTH) $(ECO_COMPARE) $(STAMPS)/$(ECO_STAMP)_patch.sha256
-	@test -f $(ECO_BASE_NETLIST) -a -f $(FINAL_DEF) || { echo "eco-cones: FAIL, no base layout in $(FINAL_DIR); run make final"; exit 1; }
-	python3 scripts/eco_cones.py --metal --old $(ECO_BASE_NETLIST) --new $(ECO_SYNTH) --compare $(ECO_COMPARE) \
-	  --lef $(ECO_TEST_LEFS) --liberty $(VIEW_LIBS) --def $(FINAL_DEF) --work $(ECO_DIR)/patch --out $@.part \
-	  > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; rm -f $@.part; exit 1; }
-	@grep -h "^eco_cones: [0-9]\|^  boundary" $(ECO_DIR)/patch.log
-	mv $@.part $@
-ifeq ($(ECO_MODE),metal)
-eco-cones: $(ECO_PATCH)
-else ifeq ($(ECO_MODE),place)
 eco-cones: $(ECO_CONES)
-else
-eco-cones:
-	$(error eco-cones: ECO_MODE must be place or metal, not $(ECO_MODE))
-endif
-
-# The ECO on the base layout's routed database from make final, written as
-# the routed stage of flow variant $(ECO), whose final stage then writes the
-# DEF, netlist and GDS
-ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO)
-ECO_ROUTED := $(ECO_RESULTS)/5_route.odb
 
 # Parasitics of the base layout, from the sign-off's own extraction
 BASE_PARASITICS_OUT := $(ECO_DIR)/base_parasitics
@@ -177,9 +186,6 @@ $(BASE_SPEF)/SS.spef $(BASE_SPEF)/FF.spef &: $(FINAL_DEF)
 	@grep -h "parasitics\|^SIGNOFF" $(ECO_DIR)/base_parasitics.log
 	@grep -q "^SIGNOFF PARTIAL" $(ECO_DIR)/base_parasitics.log
 
-# Hold is repaired only below the sign-off's bar of 10 ps at the fast
-# corner, so that the ECO leaves the rest of the layout alone
-ECO_HOLD_MARGIN_PS := 10
 $(eval $(call stamp,$(ECO_STAMP)_layout,flow/eco.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS)))
 $(ECO_ROUTED): $(ECO_CONES) $(FINAL_DEF) $(BASE_SPEF)/SS.spef $(BASE_SPEF)/FF.spef $(STAMPS)/$(ECO_STAMP)_layout.sha256
 	@mkdir -p $(ECO_RESULTS) $(ECO_DIR)/layout
@@ -191,10 +197,146 @@ $(ECO_ROUTED): $(ECO_CONES) $(FINAL_DEF) $(BASE_SPEF)/SS.spef $(BASE_SPEF)/FF.sp
 	mv $@.part.odb $@
 eco-layout: $(ECO_ROUTED)
 
+else
+
+eco-cones: $(ECO_PATCH)
+
+# Bind the patch to the nearest free spares and rewire them on the base
+# layout's routed database. A hold fix found by the apply step below comes
+# back as eco/NAME_hold.tsv, a second table of the same form.
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_PATCH_TABLE := $(ECO_PATCH)
+ECO_HOLD_TABLE := $(wildcard eco/$(ECO)_hold.tsv)
+ECO_PATCH_TABLES := $(ECO_PATCH_TABLE) $(ECO_HOLD_TABLE)
+ECO_TAKEN_SPARES ?=
+$(eval $(call stamp,$(ECO_STAMP)_bind,flow/eco_bind.tcl flow/settings.tcl flow/config.mk $(ECO_HOLD_TABLE),$(PNR_CMD)))
+$(ECO_LAYOUT)/rewired.odb $(ECO_LAYOUT)/rewired.def $(ECO_LAYOUT)/changed_nets.tsv $(ECO_LAYOUT)/used_spares.tsv &: \
+    $(ECO_PATCH_TABLE) $(FINAL_DEF) $(STAMPS)/$(ECO_STAMP)_bind.sha256
+	@mkdir -p $(ECO_LAYOUT)
+	IN_DB=$(RESULTS)/6_final.odb PATCH="$(ECO_PATCH_TABLES)" SPARE_SITES=$(FINAL_DIR)/spare_sites.tsv \
+	  TAKEN_SPARES="$(ECO_TAKEN_SPARES)" ECO_NAME=$(ECO) OUT_DIR=$(ECO_LAYOUT) \
+	  $(PNR_CMD) flow/eco_bind.tcl > $(ECO_LAYOUT)/bind.log 2>&1 || { tail -20 $(ECO_LAYOUT)/bind.log; exit 1; }
+	@grep -h "^eco_bind: bound\|^eco_bind: nets changed" $(ECO_LAYOUT)/bind.log
+
+# Timing of the base layout at the patch's endpoints and changed nets
+$(eval $(call stamp,$(ECO_STAMP)_base_timing,flow/eco_timing.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS)))
+$(ECO_LAYOUT)/base_timing.tsv: $(ECO_LAYOUT)/changed_nets.tsv $(FINAL_DEF) $(STAMPS)/$(ECO_STAMP)_base_timing.sha256
+	IN_DB=$(RESULTS)/6_final.odb SDC=constraints/func.sdc FAST_LIBS="$(FAST_VIEW_LIBS)" PATCH="$(ECO_PATCH_TABLES)" \
+	  CHANGED_NETS=$(ECO_LAYOUT)/changed_nets.tsv OUT_SPEF=$(ECO_LAYOUT)/base.spef OUT_TIMING=$@.part \
+	  $(PNR_CMD) flow/eco_timing.tcl > $(ECO_LAYOUT)/base_timing.log 2>&1 || { tail -20 $(ECO_LAYOUT)/base_timing.log; exit 1; }
+	mv $@.part $@
+
+# Held-net route: a scratch layout from the rewired DEF in which every other
+# net is special wiring, the changed nets routed there on M2 to M6, and
+# their wiring checked and cut out for the database
+$(eval $(call stamp,$(ECO_STAMP)_held,scripts/eco_route.py,))
+$(ECO_LAYOUT)/scratch.def $(ECO_LAYOUT)/held_rules.tsv &: $(ECO_LAYOUT)/rewired.def $(ECO_LAYOUT)/changed_nets.tsv \
+    $(STAMPS)/$(ECO_STAMP)_held.sha256
+	python3 scripts/eco_route.py prepare --def $(ECO_LAYOUT)/rewired.def --changed $(ECO_LAYOUT)/changed_nets.tsv \
+	  --lef $(VIEW_LEFS) --out $(ECO_LAYOUT)/scratch.def --held-rules $(ECO_LAYOUT)/held_rules.tsv \
+	  > $(ECO_LAYOUT)/prepare.log 2>&1 || { tail -20 $(ECO_LAYOUT)/prepare.log; rm -f $(ECO_LAYOUT)/scratch.def; exit 1; }
+	@grep -h "^eco_route: [0-9]" $(ECO_LAYOUT)/prepare.log
+
+$(eval $(call stamp,$(ECO_STAMP)_route,flow/eco_route_held.tcl,$(PNR_CMD)))
+$(ECO_LAYOUT)/routed.def: $(ECO_LAYOUT)/scratch.def $(STAMPS)/$(ECO_STAMP)_route.sha256
+	IN_DEF=$< OUT_DEF=$@.part OUT_DRC=$(ECO_LAYOUT)/route_drc.rpt OUT_REPORT=$(ECO_LAYOUT)/route_report.txt \
+	  $(PNR_CMD) flow/eco_route_held.tcl > $(ECO_LAYOUT)/route.log 2>&1 || { tail -30 $(ECO_LAYOUT)/route.log; rm -f $@.part; exit 1; }
+	@sed 's/^/eco_route_held: /' $(ECO_LAYOUT)/route_report.txt
+	@grep -q "^violations left: 0$$" $(ECO_LAYOUT)/route_report.txt || { echo "eco_route_held: FAIL, violations left"; exit 1; }
+	mv $@.part $@
+
+$(ECO_LAYOUT)/wiring.def $(ECO_LAYOUT)/route_summary.tsv &: $(ECO_LAYOUT)/routed.def $(ECO_LAYOUT)/held_rules.tsv \
+    $(STAMPS)/$(ECO_STAMP)_held.sha256
+	python3 scripts/eco_route.py splice --scratch $(ECO_LAYOUT)/scratch.def --routed $(ECO_LAYOUT)/routed.def \
+	  --lef $(VIEW_LEFS) --held-rules $(ECO_LAYOUT)/held_rules.tsv --out $(ECO_LAYOUT)/wiring.def \
+	  --summary $(ECO_LAYOUT)/route_summary.tsv > $(ECO_LAYOUT)/splice.log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT)/splice.log; rm -f $(ECO_LAYOUT)/wiring.def; exit 1; }
+	@grep -h "held nets came back\|wire added" $(ECO_LAYOUT)/splice.log
+
+
+# Splice the wiring into the rewired database, time it and check hold
+$(eval $(call stamp,$(ECO_STAMP)_apply,flow/eco_apply.tcl flow/eco_timing.tcl flow/eco_wiring.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS)))
+$(ECO_ROUTED): $(ECO_LAYOUT)/wiring.def $(ECO_LAYOUT)/rewired.odb $(ECO_LAYOUT)/base_timing.tsv $(STAMPS)/$(ECO_STAMP)_apply.sha256
+	@mkdir -p $(ECO_RESULTS)
+	IN_DB=$(ECO_LAYOUT)/rewired.odb CHANGED_NETS=$(ECO_LAYOUT)/changed_nets.tsv SPLICED_DEF=$(ECO_LAYOUT)/wiring.def \
+	  USED_SPARES=$(ECO_LAYOUT)/used_spares.tsv PATCH="$(ECO_PATCH_TABLES)" SDC=constraints/func.sdc \
+	  FAST_LIBS="$(FAST_VIEW_LIBS)" ECO_NAME=$(ECO) BASE_TIMING=$(ECO_LAYOUT)/base_timing.tsv \
+	  HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) OUT_REPORT=$(ECO_LAYOUT)/apply_report.txt OUT_SPEF=$(ECO_LAYOUT)/eco.spef \
+	  OUT_TIMING=$(ECO_LAYOUT)/timing.tsv OUT_HOLD_PATCH=$(ECO_LAYOUT)/hold_patch.tsv OUT_DB=$@.part.odb \
+	  $(PNR_CMD) flow/eco_apply.tcl > $(ECO_LAYOUT)/apply.log 2>&1 || { tail -30 $(ECO_LAYOUT)/apply.log; rm -f $@.part.odb; exit 1; }
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	mv $@.part.odb $@
+eco-layout: $(ECO_ROUTED)
+
+# Rule check of the ECO's routed database around the changed nets, against the base layout over the same box
+ECO_ROUTE_CHECK := $(ECO_DIR)/route_check
+.PHONY: eco-route-check
+eco-route-check: $(ECO_ROUTED)
+	@mkdir -p $(ECO_ROUTE_CHECK)
+	IN_DB=$(ECO_ROUTED) CHANGED=$(ECO_LAYOUT)/changed_nets.tsv OUT_DRC=$(ECO_ROUTE_CHECK)/eco_drc.rpt \
+	  $(PNR_CMD) flow/eco_route_check.tcl > $(ECO_ROUTE_CHECK)/eco.log 2>&1 || { tail -20 $(ECO_ROUTE_CHECK)/eco.log; exit 1; }
+	IN_DB=$(RESULTS)/6_final.odb BOX="$$(sed -n 's/^eco_route_check: box //p' $(ECO_ROUTE_CHECK)/eco.log)" \
+	  OUT_DRC=$(ECO_ROUTE_CHECK)/base_drc.rpt \
+	  $(PNR_CMD) flow/eco_route_check.tcl > $(ECO_ROUTE_CHECK)/base.log 2>&1 || { tail -20 $(ECO_ROUTE_CHECK)/base.log; exit 1; }
+	python3 scripts/eco_route.py drc --base $(ECO_ROUTE_CHECK)/base_drc.rpt --eco $(ECO_ROUTE_CHECK)/eco_drc.rpt
+
+# Failure cases of the held-net route (about 40 s for the Python cases, four processes, and 3 s for the router case)
+ECO_ROUTE_TEST := $(ECO_DIR)/route_test
+.PHONY: eco-route-test
+eco-route-test: $(ECO_LAYOUT)/wiring.def
+	@rm -rf $(ECO_ROUTE_TEST); mkdir -p $(ECO_ROUTE_TEST); pass=0; fail=0; \
+	if python3 tests/cases/eco_route_faults.py $(ECO_LAYOUT)/rewired.def $(ECO_LAYOUT)/scratch.def \
+	     $(ECO_LAYOUT)/held_rules.tsv $(ECO_LAYOUT)/routed.def $(ECO_LAYOUT)/changed_nets.tsv $(ECO_ROUTE_TEST) $(VIEW_LEFS) \
+	     > $(ECO_ROUTE_TEST)/eco_route_faults.log 2>&1; \
+	then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	grep -h "^eco_route_[a-z_]*: \(PASS\|FAIL\)" $(ECO_ROUTE_TEST)/eco_route_faults.log || echo "eco_route_faults: FAIL, no result line"; \
+	if IN_DEF=$(ECO_LAYOUT)/rewired.def WIRING=$(ECO_LAYOUT)/wiring.def CHANGED=$(ECO_LAYOUT)/changed_nets.tsv \
+	     OUT_DRC=$(ECO_ROUTE_TEST)/check_short_drc.rpt $(PNR_CMD) tests/cases/eco_route_check_short.tcl \
+	     > $(ECO_ROUTE_TEST)/eco_route_check_short.log 2>&1; \
+	then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	grep -h "^eco_route_check_short: \(PASS\|FAIL\)" $(ECO_ROUTE_TEST)/eco_route_check_short.log \
+	  || echo "eco_route_check_short: FAIL, no result line"; \
+	for layout in rewired scratch held_moved; do \
+	  def=$(ECO_LAYOUT)/$$layout.def; test $$layout = held_moved && def=$(ECO_ROUTE_TEST)/held_moved.def; \
+	  IN_DEF=$$def CHANGED=$(ECO_LAYOUT)/changed_nets.tsv OUT_SHAPES=$(ECO_ROUTE_TEST)/$${layout}_shapes.tsv \
+	    $(PNR_CMD) flow/eco_route_shapes.tcl > $(ECO_ROUTE_TEST)/$${layout}_shapes.log 2>&1 \
+	    || { echo "eco_route_shapes: FAIL, no shape totals of $$layout"; fail=$$((fail + 1)); }; \
+	done; \
+	if cmp -s $(ECO_ROUTE_TEST)/rewired_shapes.tsv $(ECO_ROUTE_TEST)/scratch_shapes.tsv \
+	   && test -s $(ECO_ROUTE_TEST)/scratch_shapes.tsv; then \
+	  pass=$$((pass + 1)); echo "eco_route_shapes: PASS, the held nets' shapes are those of the rewired layout"; \
+	else fail=$$((fail + 1)); echo "eco_route_shapes: FAIL, the held nets' shapes differ from the rewired layout's"; fi; \
+	if test -s $(ECO_ROUTE_TEST)/held_moved_shapes.tsv \
+	   && ! cmp -s $(ECO_ROUTE_TEST)/rewired_shapes.tsv $(ECO_ROUTE_TEST)/held_moved_shapes.tsv; then \
+	  pass=$$((pass + 1)); echo "eco_route_shapes_moved: PASS, a held shape moved by 1 nm shows"; \
+	else fail=$$((fail + 1)); echo "eco_route_shapes_moved: FAIL, a held shape moved by 1 nm went unseen"; fi; \
+	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+# Failure cases of the binding and apply steps 
+ECO_METAL_TEST := $(ECO_DIR)/metal_test
+.PHONY: eco-metal-test
+eco-metal-test: $(ECO_ROUTED)
+	@rm -rf $(ECO_METAL_TEST); mkdir -p $(ECO_METAL_TEST); pass=0; fail=0; \
+	if IN_DB=$(RESULTS)/6_final.odb SPARE_SITES=$(FINAL_DIR)/spare_sites.tsv CASE_DIR=$(abspath $(ECO_METAL_TEST)) \
+	     $(PNR_CMD) tests/cases/eco_bind_faults.tcl > $(ECO_METAL_TEST)/eco_bind_faults.log 2>&1; \
+	then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	grep -h "^eco_bind_faults: \(FAIL\|PASS\)" $(ECO_METAL_TEST)/eco_bind_faults.log || echo "eco_bind_faults: FAIL, no result line"; \
+	if IN_DB=$(ECO_LAYOUT)/rewired.odb CHANGED_NETS=$(ECO_LAYOUT)/changed_nets.tsv SPLICED_DEF=$(ECO_LAYOUT)/wiring.def \
+	     USED_SPARES=$(ECO_LAYOUT)/used_spares.tsv PATCH="$(ECO_PATCH_TABLES)" SDC=constraints/func.sdc \
+	     FAST_LIBS="$(FAST_VIEW_LIBS)" ECO_NAME=$(ECO) BASE_TIMING=$(ECO_LAYOUT)/base_timing.tsv \
+	     HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) CASE_DIR=$(abspath $(ECO_METAL_TEST)) \
+	     $(PNR_CMD) tests/cases/eco_apply_faults.tcl > $(ECO_METAL_TEST)/eco_apply_faults.log 2>&1; \
+	then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	grep -h "^eco_apply_faults: \(FAIL\|PASS\)" $(ECO_METAL_TEST)/eco_apply_faults.log || echo "eco_apply_faults: FAIL, no result line"; \
+	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+endif
+
 # Final stage of the ECO'd layout: the flow's report, DEF, netlist and GDS
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO)
 ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_FINAL_DEF := $(ECO_FINAL_DIR)/$(DESIGN).def
+ECO_FINAL_DB := $(ECO_RESULTS)/6_final.odb
 eco-final: $(ECO_FINAL_DEF) $(ECO_FINAL_DIR)/$(DESIGN).png
 $(ECO_FINAL_DEF): $(ECO_ROUTED)
 	@mkdir -p $(dir $@)
@@ -205,12 +347,14 @@ $(ECO_FINAL_DEF): $(ECO_ROUTED)
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_DIR)/$(DESIGN).gds
 	cp $(RESULTS)/scan_chains.tsv $(ECO_FINAL_DIR)/scan_chains.tsv
 	cp $(RESULTS)/spare_sites.tsv $(ECO_FINAL_DIR)/spare_sites.tsv
+	$(if $(filter metal,$(ECO_MODE)),cp $(ECO_LAYOUT)/used_spares.tsv $(ECO_LAYOUT)/changed_nets.tsv $(ECO_FINAL_DIR)/)
 	cp $(ECO_RESULTS)/6_final.def $@
 
 # Picture of the ECO'd layout with its new nets alone
 $(eval $(call stamp,$(ECO_STAMP)_picture,flow/eco_picture.tcl,$(PICTURE_CMD)))
 $(ECO_FINAL_DIR)/$(DESIGN).png: $(ECO_FINAL_DEF) $(STAMPS)/$(ECO_STAMP)_picture.sha256
-	IN_DEF=$< OUT_PNG=$@ ECO_NAME=$(ECO) $(PICTURE_CMD) flow/eco_picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 \
+	IN_DEF=$< OUT_PNG=$@ ECO_NAME=$(ECO) CHANGED_NETS=$(wildcard $(ECO_FINAL_DIR)/changed_nets.tsv) \
+	  $(PICTURE_CMD) flow/eco_picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
 
 # Equivalence of the ECO'd netlist with the patched RTL

@@ -5,24 +5,35 @@ foreach lef $::env(VIEW_LEFS) {
 }
 read_def $::env(IN_DEF)
 
-# Take the wires off every signal net but the ECO's new ones in this
-# session, and hide the clock tree, so that the picture shows the register
-# files and the new nets alone
+# Take the wires off every signal net but the ECO's own in this session,
+# and hide the clock tree, so that the picture shows the register files and
+# the ECO's nets alone: its new nets, and for a metal-only ECO every net
+# that its list of changed nets names
 set prefix $::env(ECO_NAME)
+set changed [dict create]
+if {[info exists ::env(CHANGED_NETS)] && $::env(CHANGED_NETS) ne ""} {
+  set channel [open $::env(CHANGED_NETS)]
+  while {[gets $channel line] >= 0} {
+    if {$line ne "" && [string index $line 0] ne "#"} {
+      dict set changed [string map {\\ ""} [lindex [split $line \t] 0]] 1
+    }
+  }
+  close $channel
+}
 set shown 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
     continue
   }
-  if {[string match ${prefix}_net* [$net getName]]} {
+  if {[string match ${prefix}_* [$net getName]] || [dict exists $changed [string map {\\ ""} [$net getName]]]} {
     incr shown
     continue
   }
   odb::dbWire_destroy [$net getWire]
 }
-puts "ECO picture: $shown new nets shown"
+puts "ECO picture: $shown nets shown"
 if {$shown == 0} {
-  utl::error FLW 1310 "ECO picture: no routed net named ${prefix}_net*"
+  utl::error FLW 1310 "ECO picture: no routed net named ${prefix}_* or listed as changed"
 }
 set options {}
 foreach control {Nets/Clock Nets/Power Nets/Ground Layers/M8 Layers/M9 "Instances/Physical/Fill cell"} {
