@@ -267,27 +267,28 @@ $(eval $(call stamp,grid_picture,flow/grid_picture.tcl,$(PICTURE_CMD)))
 $(FINAL_DIR)/grid.png: $(FINAL_DEF) $(STAMPS)/grid_picture.sha256
 	IN_DEF=$< OUT_PNG=$@ $(PICTURE_CMD) flow/grid_picture.tcl > $(FINAL_DIR)/grid_picture.log 2>&1
 
-# ECO stage, its targets named by ECO=name
+# ECO stage, its targets named by ECO=name. The release's own ECO is the
+# default.
+RELEASE_ECO := eco2
+ECO ?= $(RELEASE_ECO)
 include eco/eco.mk
 
-# Hand-off layout: the base layout of make final. The equivalence, scan
-# shift, views and own checks below judge it.
-HANDOFF_DIR := $(FINAL_DIR)
-HANDOFF_DEF := $(FINAL_DEF)
-HANDOFF_DB := $(RESULTS)/6_final.odb
-HANDOFF_HINTS := $(SYNTH_HINTS)
-HANDOFF_RTL = $(RTL_FILES)
-
-# Used spare list and patch table of a hand-off changed in the metal layers,
-# both empty for the base layout. The spare list and the spare check read
-# them.
-USED_SPARES ?=
-ECO_PATCH ?=
+# Hand-off layout of release 1.4: ECO 2 on the base layout of make final,
+# changed in the metal layers alone. The equivalence, scan shift, views and
+# own checks below judge it, with its used spare list and patch table.
+HANDOFF_DIR := build/$(RELEASE_ECO)/final
+HANDOFF_DEF := $(HANDOFF_DIR)/$(DESIGN).def
+HANDOFF_DB := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(RELEASE_ECO)/6_final.odb
+HANDOFF_SYNTH := build/$(RELEASE_ECO)/synth/$(DESIGN).v
+HANDOFF_HINTS := $(dir $(HANDOFF_SYNTH))hints
+HANDOFF_RTL = $(addprefix build/$(RELEASE_ECO)/src/,$(RTL_FILES))
+HANDOFF_USED_SPARES := $(HANDOFF_DIR)/used_spares.tsv
+HANDOFF_PATCH := build/$(RELEASE_ECO)/patch.tsv
 
 # Equivalence of the hand-off netlist with its RTL
 FINAL_EQUIV := $(BUILD)/equiv/final/result.txt
 equiv-final: $(FINAL_EQUIV)
-$(FINAL_EQUIV): $(HANDOFF_DEF) $(SYNTH_NETLIST) $(STAMPS)/equiv.sha256
+$(FINAL_EQUIV): $(HANDOFF_DEF) $(HANDOFF_SYNTH) $(STAMPS)/equiv.sha256
 	$(EQUIV_CMD) $(dir $@) $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_HINTS) $(THREADS) $(EQUIV_BUDGET) $(DESIGN) $(HANDOFF_RTL)
 
 # Scan shift through every chain of the hand-off netlist, and through a copy
@@ -479,9 +480,9 @@ $(VIEWS)/$(DESIGN).gds: $(HANDOFF_DEF)
 
 # Spare cells of the final layout, for changes in the metal layers alone
 $(eval $(call stamp,spare_list,flow/report_spares.tcl flow/read_used_spares.tcl flow/settings.tcl flow/config.mk,$(PNR_CMD)))
-$(VIEWS)/$(DESIGN)_spares.tsv: $(HANDOFF_DEF) $(STAMPS)/spare_list.sha256 $(USED_SPARES)
+$(VIEWS)/$(DESIGN)_spares.tsv: $(HANDOFF_DEF) $(STAMPS)/spare_list.sha256
 	@mkdir -p $(VIEW_WORK)
-	IN_DB=$(HANDOFF_DB) SPARE_SITES=$(FINAL_DIR)/spare_sites.tsv USED_SPARES=$(USED_SPARES) OUT_TSV=$@ \
+	IN_DB=$(HANDOFF_DB) SPARE_SITES=$(FINAL_DIR)/spare_sites.tsv USED_SPARES=$(HANDOFF_USED_SPARES) OUT_TSV=$@ \
 	  $(PNR_CMD) flow/report_spares.tcl > $(VIEW_WORK)/spares.log 2>&1 || { tail -20 $(VIEW_WORK)/spares.log; rm -f $@; exit 1; }
 	@sed -n '/^Spare list/,$$p' $(VIEW_WORK)/spares.log
 
@@ -556,7 +557,7 @@ FINAL_CHECK_DIR := $(HANDOFF_DIR)/checks
 FINAL_CHECK_ENV = IN_DB=$(HANDOFF_DB) SITES=$(RESULTS)/bit_slice_sites.tsv \
   ABSTRACT_LEF=$(abspath $(VIEWS)/$(DESIGN).lef) SUPPLY_NETLIST=$(abspath $(VIEWS)/$(DESIGN)_pg.v) \
   SPARE_SITES=$(FINAL_DIR)/spare_sites.tsv SCAN_CHAINS=$(HANDOFF_DIR)/scan_chains.tsv \
-  USED_SPARES=$(USED_SPARES) ECO_PATCH=$(ECO_PATCH) CASE_DIR=$(abspath $(FINAL_CHECK_DIR))
+  USED_SPARES=$(HANDOFF_USED_SPARES) ECO_PATCH=$(HANDOFF_PATCH) CASE_DIR=$(abspath $(FINAL_CHECK_DIR))
 FINAL_CHECKS := check_reserve_routed check_abstract check_final_floorplan check_final_slices check_input_reach \
   check_spares
 FINAL_CASES := reserve_violation reserve_routed_wire reserve_band_narrowed abstract_band_obstruction \
@@ -623,24 +624,30 @@ account:
 	  > $(ACCOUNT_DIR)/truncated.log 2>&1; status=$$?; grep -h "^account_power_truncated:" $(ACCOUNT_DIR)/truncated.log \
 	  || echo "account_power_truncated: FAIL, no result line"; exit $$status
 
-# Sign-off from a clean build: the base layout to GDS and the views, the
-# sign-off command on the base configuration, then the own checks of the
-# hand-off layout, each run whatever failed before it
+# Sign-off from a clean build: the base layout to GDS, the release's ECO on
+# it and the views, the sign-off command on both configurations side by
+# side, then the own checks of the ECO and of the hand-off layout, each run
+# whatever failed before it
 SIGNOFF_OUT ?= build/signoff_run
-SIGNOFF_STEPS := final-checks check-views pin-table scan-test equiv-final four-state check-lanes bench-lanes
-.PHONY: signoff signoff-run
+SIGNOFF_STEPS := final-checks check-views pin-table scan-test equiv-final eco-route-check eco-route-test \
+  eco-metal-test four-state eco-four-state check-lanes bench-lanes eco-bench-lanes
+.PHONY: signoff signoff-run signoff-runs
 signoff:
-	rm -rf $(BUILD) $(VIEWS) $(SIGNOFF_OUT) build/signoff.log
+	rm -rf $(BUILD) build/$(RELEASE_ECO) $(VIEWS) $(SIGNOFF_OUT) build/signoff_run_$(RELEASE_ECO) build/signoff.log \
+	  build/signoff_$(RELEASE_ECO).log
 	@mkdir -p build; rm -f build/signoff_times.txt; \
-	for step in build signoff-run $(SIGNOFF_STEPS); do \
+	for step in build signoff-runs $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; start=$$(date +%s); \
-	  if [ $$step = build ]; then targets="final views"; else targets=$$step; fi; \
-	  if $(MAKE) --no-print-directory $$targets; then result=PASS; else result=FAIL; fi; \
+	  if [ $$step = build ]; then targets="final eco-final views"; \
+	  elif [ $$step = signoff-runs ]; then targets="-j 2 signoff-run signoff-run-eco"; else targets=$$step; fi; \
+	  if $(MAKE) --no-print-directory ECO=$(RELEASE_ECO) $$targets; then result=PASS; else result=FAIL; fi; \
 	  echo "$$step $$result $$(( $$(date +%s) - start ))" >> build/signoff_times.txt; \
 	done; \
 	echo "== summary"; \
-	verdict=$$(grep -h "^SIGNOFF " build/signoff.log 2>/dev/null | tail -1); echo "$${verdict:-no sign-off verdict in build/signoff.log}"; \
-	awk '{ printf "%-14s %-5s %6d s\n", $$1, $$2, $$3 } $$2 == "PASS" { pass++ } $$2 != "PASS" { fail++ } \
+	for log in build/signoff.log build/signoff_$(RELEASE_ECO).log; do \
+	  verdict=$$(grep -h "^SIGNOFF " $$log 2>/dev/null | tail -1); echo "$${verdict:-no sign-off verdict in $$log}"; \
+	done; \
+	awk '{ printf "%-15s %-5s %6d s\n", $$1, $$2, $$3 } $$2 == "PASS" { pass++ } $$2 != "PASS" { fail++ } \
 	  END { printf "%d passed, %d failed\n", pass, fail; exit fail > 0 }' build/signoff_times.txt
 
 # The sign-off command on the built layout; only a full pass counts

@@ -112,4 +112,57 @@ build = "make eco-source ECO=eco2"
 command = "make eco-bench-lanes ECO=eco2"
 says = "tamarack_zc_config.sv"
 
-# layout part follows
+# Release 1.3 bounds, which the ECO keeps: the standard cells' power on the
+# workload and their area
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.9
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8356
+
+# The routed database of release 1.3 is the start, and the change is in the
+# metal layers alone:
+# - base_layers: every cell, spare and filler where it was, none added or
+#   removed, so that no base-layer mask changes
+# - ports, pins, pin_order, outline: the abstract that the top level holds
+# - clock_tree: the gates and buffers of the tree and their sinks, since a
+#   moved clock trunk would shift hold at FF
+# - placement: no start cell moved or removed
+# - layers M7, M8, M9 and V6 to V8: the reserve bands on M7 and the supply
+#   straps on M8 and M9 are the top level's, and the held-net route uses M1
+#   to M6 only
+[frozen]
+start = "build/flow/final/tamarack_zc.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+reason = "metal-only ECO on the routed database of release 1.3: base layers, placement, abstract and clock tree kept so that only metal masks change, and M7 to M9 with V6 to V8 kept because the top level owns the M7 reserve bands and the M8 and M9 straps"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The nets that the patch changes, derived in the record ECO 2 from the
+# mapped logic and the load split: the 4 outputs of the mapped gates, the 4
+# existing nets that they read (one of them, net7546, also among the next),
+# the 7 nets of the zeroing select that give up the ERRORS registers' 32
+# pins and the clock gates' enable term, and the logic tie of the one group
+# whose spares the patch takes: 15 nets. The held-net route moves no other
+# net.
+[[goal]]
+figure = "nets_rerouted"
+max = 15
