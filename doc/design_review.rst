@@ -530,14 +530,101 @@ release's files. On commit ``65e8ab6`` it caught all nine faults of the base
 configuration, ``empty_evict_code_zero`` among them. The other checks wait
 for the layout of release 1.3.
 
-Spare check after a metal-only change
--------------------------------------
+Release 1.4 metal-only change
+-----------------------------
 
-The spare check of release 1.3 expected every spare unused. The rows below
+Release 1.4 makes ECO 2 on the routed database of release 1.3 with spare
+cells and new wiring alone. The rows below are cases that the ECO stage,
+the held-net route or the spare check of release 1.3 failed or could not
+judge, found by reading them against the change and by trial runs of ECO 2,
+with the fix and the case or run that covers it. Row R29 above holds the
+testbench's case. The M rows' cases run in ``make eco-test`` (cone finder)
+and ``make signoff`` (route and binding cases, and the sign-off's frozen
+check), the SC rows' in ``make final-checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The counters sit behind clock gates. A patch taken from the D pins'
+       fan-in alone zeroes D on a read of ERRORS, but the gate's enable
+       stays ``reset || clearing || counting``, so the registers are not
+       clocked and ERRORS is unchanged on a read.
+     - high
+     - The cone finder takes the enable pin of each changed register's
+       clock gate as a root too, found by tracing the clock back through
+       the tree's buffers. ECO 2's patch moves the enable's zeroing term to
+       the new select.
+     - ``eco_cones_clock_gate``: the finder of release 1.3 copies the D
+       cones and never touches the gate.
+   * - M2
+     - The resynthesized cone of the ERRORS registers is the 32-bit
+       incrementer, more than 60 gates with an exclusive-OR a bit. Copying
+       it needs cells that no spare group holds, while the change is a few
+       gates.
+     - high
+     - The metal-only mode cuts the base netlist at pins whose required
+       function the patched netlist holds, and rebuilds that function back
+       to nets that the base already holds, proven equal by SAT. ECO 2
+       takes 4 spare cells and moves 33 pins.
+     - ``eco_cones_bounded``, and ECO 2's own patch (record ECO 2)
+   * - M3
+     - The placing mode's route destroys each touched net's wire and runs
+       the router on the whole routed database, which moves neighbouring
+       nets and the clock trunks. A moved trunk shifts hold at FF, which
+       had 2.7 ps above its bar.
+     - high
+     - The held-net route: a scratch layout from DEF in which every other
+       net is special wiring, the changed nets routed on M2 to M6, and
+       their wiring spliced into the database. The splice step fails when a
+       held net, the placement or a touched net's old wire comes back
+       changed, or when new wire lies on M7 to M9 or V6 to V8. The
+       sign-off's frozen check keeps the clock tree and the layers M7 to M9
+       and V6 to V8.
+     - ``eco_route_faults`` in ``make eco-route-test`` (a held shape moved
+       by 1 nm, wire added on M7, an old wire element removed), and the
+       frozen check of the ECO's configuration
+   * - M4
+     - A net that both gains and loses pins (``net7546`` in ECO 2, which
+       gives up ERRORS loads and feeds the new AND gate) stopped the held
+       route: the gained pin has no wire yet, and the cut took it for a
+       third group of pins.
+     - medium
+     - The cut leaves gained pins out.
+     - ECO 2's own route (record ECO 2)
+   * - M5
+     - Special wiring carries no non-default rule, so the router kept only
+       the layer's spacing from the held clock nets. On ECO 2 it ran new M6
+       wire 32 nm from a clock net whose rule asks for 64.
+     - medium
+     - Routing blockages near the changed nets widen each held clock shape
+       by what the rule adds to the layer's spacing. The splice step still
+       measures the rule's spacing on new wire and fails below it.
+     - ``eco_route_faults`` (a stub 40 nm from a clock wire), and ECO 2's
+       own route, which the splice step failed before the fix
+   * - M6
+     - Spare cells and their tie nets are ``dont_touch``, and the database
+       refuses to connect or disconnect their pins. An ECO that could not
+       lift it would have to place new cells; one that lifts it and does
+       not set it again leaves the used spares to later repairs.
+     - medium
+     - The binding step lifts ``dont_touch`` on exactly the spares that it
+       uses and their group's logic tie, rewires, and sets it again; it
+       checks every cell's master, place, status and ``dont_touch`` against
+       the start. The spare check (SC1) holds the result.
+     - ``eco_bind_faults`` in ``make eco-metal-test``,
+       ``spare_used_dont_touch_lost``
+
+The spare check of release 1.3 expected every spare unused. The SC rows
 are cases that it passed or could not judge once an ECO connects spares,
 found by reading the check and by runs of it on the layout of release 1.3,
-with the fix in the check and the case that covers it. The cases run in
-``make final-checks``.
+with the fix in the check and the case that covers it.
 
 .. list-table::
    :header-rows: 1
