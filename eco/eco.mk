@@ -186,7 +186,7 @@ $(BASE_SPEF)/SS.spef $(BASE_SPEF)/FF.spef &: $(FINAL_DEF)
 	@grep -h "parasitics\|^SIGNOFF" $(ECO_DIR)/base_parasitics.log
 	@grep -q "^SIGNOFF PARTIAL" $(ECO_DIR)/base_parasitics.log
 
-$(eval $(call stamp,$(ECO_STAMP)_layout,flow/eco.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS)))
+$(eval $(call stamp,$(ECO_STAMP)_layout,flow/eco.tcl flow/eco_corners.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS)))
 $(ECO_ROUTED): $(ECO_CONES) $(FINAL_DEF) $(BASE_SPEF)/SS.spef $(BASE_SPEF)/FF.spef $(STAMPS)/$(ECO_STAMP)_layout.sha256
 	@mkdir -p $(ECO_RESULTS) $(ECO_DIR)/layout
 	IN_DB=$(RESULTS)/6_final.odb SDC=constraints/func.sdc FAST_LIBS="$(FAST_VIEW_LIBS)" \
@@ -219,7 +219,7 @@ $(ECO_LAYOUT)/rewired.odb $(ECO_LAYOUT)/rewired.def $(ECO_LAYOUT)/changed_nets.t
 	@grep -h "^eco_bind: bound\|^eco_bind: nets changed" $(ECO_LAYOUT)/bind.log
 
 # Timing of the base layout at the patch's endpoints and changed nets
-$(eval $(call stamp,$(ECO_STAMP)_base_timing,flow/eco_timing.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS)))
+$(eval $(call stamp,$(ECO_STAMP)_base_timing,flow/eco_timing.tcl flow/eco_corners.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS)))
 $(ECO_LAYOUT)/base_timing.tsv: $(ECO_LAYOUT)/changed_nets.tsv $(FINAL_DEF) $(STAMPS)/$(ECO_STAMP)_base_timing.sha256
 	IN_DB=$(RESULTS)/6_final.odb SDC=constraints/func.sdc FAST_LIBS="$(FAST_VIEW_LIBS)" PATCH="$(ECO_PATCH_TABLES)" \
 	  CHANGED_NETS=$(ECO_LAYOUT)/changed_nets.tsv OUT_SPEF=$(ECO_LAYOUT)/base.spef OUT_TIMING=$@.part \
@@ -255,7 +255,7 @@ $(ECO_LAYOUT)/wiring.def $(ECO_LAYOUT)/route_summary.tsv &: $(ECO_LAYOUT)/routed
 
 
 # Splice the wiring into the rewired database, time it and check hold
-$(eval $(call stamp,$(ECO_STAMP)_apply,flow/eco_apply.tcl flow/eco_timing.tcl flow/eco_wiring.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS)))
+$(eval $(call stamp,$(ECO_STAMP)_apply,flow/eco_apply.tcl flow/eco_timing.tcl flow/eco_corners.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS)))
 $(ECO_ROUTED): $(ECO_LAYOUT)/wiring.def $(ECO_LAYOUT)/rewired.odb $(ECO_LAYOUT)/base_timing.tsv $(STAMPS)/$(ECO_STAMP)_apply.sha256
 	@mkdir -p $(ECO_RESULTS)
 	IN_DB=$(ECO_LAYOUT)/rewired.odb CHANGED_NETS=$(ECO_LAYOUT)/changed_nets.tsv SPLICED_DEF=$(ECO_LAYOUT)/wiring.def \

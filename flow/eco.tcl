@@ -1,14 +1,7 @@
 # ECO on the routed database
 
 # Read both corners, the routed database and the sign-off's parasitics
-define_corners slow fast
-foreach lib $::env(VIEW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(IN_DB)
+source $::env(LAYOUT_SCRIPTS)/eco_corners.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set ::clock_tree_built 1

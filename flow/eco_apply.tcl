@@ -1,15 +1,6 @@
 # Spliced wiring of a metal-only ECO
 
-if {[ord::get_db_block] eq "NULL"} {
-  define_corners slow fast
-  foreach lib $::env(VIEW_LIBS) {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $::env(FAST_LIBS) {
-    read_liberty -corner fast $lib
-  }
-  read_db $::env(IN_DB)
-}
+source $::env(LAYOUT_SCRIPTS)/eco_corners.tcl
 set db [ord::get_db]
 set tech [$db getTech]
 set block [ord::get_db_block]

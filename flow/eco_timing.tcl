@@ -1,16 +1,6 @@
 # Timing at the endpoints of an ECO
 
-# Read both corners and the database, unless the calling script has
-if {[ord::get_db_block] eq "NULL"} {
-  define_corners slow fast
-  foreach lib $::env(VIEW_LIBS) {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $::env(FAST_LIBS) {
-    read_liberty -corner fast $lib
-  }
-  read_db $::env(IN_DB)
-}
+source $::env(LAYOUT_SCRIPTS)/eco_corners.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

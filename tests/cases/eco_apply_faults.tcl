@@ -8,14 +8,7 @@
 # with a hold patch, and so must a base layout claimed to miss fewer slew
 # limits.
 
-define_corners slow fast
-foreach lib $::env(VIEW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(IN_DB)
+source $::env(LAYOUT_SCRIPTS)/eco_corners.tcl
 set block [ord::get_db_block]
 set case_dir $::env(CASE_DIR)/eco_apply_faults
 file mkdir $case_dir
