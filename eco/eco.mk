@@ -350,11 +350,11 @@ $(ECO_FINAL_DEF): $(ECO_ROUTED)
 	$(if $(filter metal,$(ECO_MODE)),cp $(ECO_LAYOUT)/used_spares.tsv $(ECO_LAYOUT)/changed_nets.tsv $(ECO_FINAL_DIR)/)
 	cp $(ECO_RESULTS)/6_final.def $@
 
-# Picture of the ECO'd layout with its new nets alone
+# Pictures of the ECO'd layout with its nets alone, whole and framed
 $(eval $(call stamp,$(ECO_STAMP)_picture,flow/eco_picture.tcl,$(PICTURE_CMD)))
 $(ECO_FINAL_DIR)/$(DESIGN).png: $(ECO_FINAL_DEF) $(STAMPS)/$(ECO_STAMP)_picture.sha256
-	IN_DEF=$< OUT_PNG=$@ ECO_NAME=$(ECO) CHANGED_NETS=$(wildcard $(ECO_FINAL_DIR)/changed_nets.tsv) \
-	  $(PICTURE_CMD) flow/eco_picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 \
+	IN_DEF=$< OUT_PNG=$@ OUT_ZOOM_PNG=$(ECO_FINAL_DIR)/$(DESIGN)_zoom.png ECO_NAME=$(ECO) \
+	  CHANGED_NETS=$(wildcard $(ECO_FINAL_DIR)/changed_nets.tsv) $(PICTURE_CMD) flow/eco_picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
 
 # Equivalence of the ECO'd netlist with the patched RTL
