@@ -6,16 +6,20 @@ Tamarack-ZC is delivered as one hard macro, placed once per memory partition
 level above it and what it guarantees. The behaviour at the ports is in the
 interface description, and the block's plan is in the specification.
 
-Release 1.3 hands off its base layout, built from the RTL with status
-code 7 in it and with the spare cells placed (specification, section Spare
-cells). No ECO'd layout is handed off. The outline, pin, supply and band
-tables are those that ``make pin-table`` wrote for the layouts of releases
-1.1 and 1.2, which are equal. The target writes them for the current final
-layout to ``build/views/pins.rst`` and fails until this page holds the same
-tables. The other figures come from run ``signoff_1_3``, the whole
+Release 1.4 hands off the layout of ECO 2: the base layout of release 1.3,
+built from the RTL with status code 7 in it and with the spare cells placed
+(specification, section Spare cells), changed in the metal layers alone so
+that a read of ERRORS clears it (record ECO 2). Its base layers, outline,
+pins, M7 bands and clock tree are those of release 1.3, and its abstract's
+outline and pins are identical to release 1.3's. The outline, pin, supply
+and band tables are those that ``make pin-table`` wrote for the layouts of
+releases 1.1 and 1.2, which are equal. The target writes them for the
+hand-off layout to ``build/views/pins.rst`` and fails until this page holds
+the same tables. The other figures come from run ``signoff_1_3``, the whole
 sign-off of the layout of release 1.3 (built from commit ``919a3d3``), and
 its flow report, unless the text names another run (record Release 1.3
-layout).
+layout); ECO 2 changed 15 nets near the configuration unit and none of
+those figures by more than the record check's 2% (run ``signoff_1_4``).
 
 Outline and orientation
 -----------------------
@@ -336,8 +340,8 @@ Views
 The hand-off views are the GDS, the abstract LEF, Liberty at SS and FF, two
 netlists (without and with supply pins), SPEF and the SDC of both modes.
 ``make views`` writes them from the final layout into ``build/views``,
-with their checksums in ``SHA256SUMS``. The views of release 1.3 are
-written from its base layout, the final stage of the flow.
+with their checksums in ``SHA256SUMS``. The views of release 1.4 are
+written from the layout of ECO 2, the final stage of its flow variant.
 
 ==================================================== ===========================================
 File                                                 Contents
@@ -555,18 +559,20 @@ Column          Contents
 
 The list's generator also prints the count of free cells of each type by
 the unit of their group, ties left out. The table below is that summary for
-the list of release 1.3, printed by ``make build/views/tamarack_zc_spares.tsv``
-(a part of ``make views``) on the layout of release 1.3 with no used list,
-so every spare is free. A change replaces it with the summary of its own
-list.
+the list of release 1.4, printed by ``make build/views/tamarack_zc_spares.tsv``
+(a part of ``make views``) on the layout of ECO 2 with its used list. ECO 2
+took one INVx1, one NAND2x1, one AND2x2 and one OR3x1 of group g00, a
+matcher group in the north-west corner; every other spare is free. Before
+ECO 2 each unit had 4 (matcher), 6, 4 and 5 groups' worth of each type, as
+the groups' contents in the specification give.
 
 =========== ======= ========= ======= ====== =====
 Cell        matcher allocator evictor packer total
 =========== ======= ========= ======= ====== =====
-INVx1       16      24        16      20     76
-NAND2x1     4       6         4       5      19
-AND2x2      4       6         4       5      19
-OR3x1       4       6         4       5      19
+INVx1       15      24        16      20     75
+NAND2x1     3       6         4       5      18
+AND2x2      3       6         4       5      18
+OR3x1       3       6         4       5      18
 OR4x1       8       12        8       10     38
 AO21x1      12      18        12      15     57
 OA21x2      4       6         4       5      19
@@ -592,9 +598,10 @@ must trace back to ``clk`` with no clock gate on the way, its shift enable
 to ``scan_en``, and its chain links must be as the stitching recorded them.
 The reach is measured for the registers of the four units, of the
 configuration unit, and of the registers that a change alters (the root
-lines of its patch table). For a layout changed with spares, give the check
-the change's lists as ``USED_SPARES=<file> ECO_PATCH=<file>`` on the command
-line. Without a used list it expects every spare free.
+lines of its patch table). ``make final-checks`` gives the check the used
+list and patch table of the hand-off's change (``build/eco2/final/used_spares.tsv``
+and ``build/eco2/patch.tsv`` in release 1.4). Without a used list it expects
+every spare free.
 
 What was not checked
 --------------------

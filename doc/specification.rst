@@ -568,11 +568,41 @@ Instance                    Cell
                             ``spare_gNN_flop_zero``
 =========================== ===============================================
 
+This section's figures come from the trial placement of the folded
+floorplan. Those of the final layout (area, leakage and reach as placed)
+come with its sign-off.
+
+Using the spares
+^^^^^^^^^^^^^^^^
+
 The ECO stage of release 1.2 removes dead gates and fill cells and places
-new cells, which a metal-only change may not do. Its metal-only mode, which
-would only rewire spare cells, is the next release's work. This section's
-figures come from the trial placement of the folded floorplan. Those of the
-final layout (area, leakage and reach as placed) come with its sign-off.
+new cells, which a metal-only change may not do. Its metal-only mode, from
+release 1.4, changes connections only:
+
+#. The patch is the new logic between nets that the routed database
+   already holds, not the changed registers' whole fan-in cones. The cone
+   finder takes each changed register's D pin and the enable pin of its
+   clock gate as roots, cuts the base netlist where a signal of the patched
+   netlist would make each root right, and rebuilds that signal back to
+   existing nets, each proven equal to its patched signal by SAT.
+#. The new logic is mapped onto the group's logic types, and each gate is
+   bound to the nearest free spare of its type, within ``SPARE_REACH`` of
+   the pins that it connects. A type or count that the groups in reach lack
+   stops the stage. No cell is placed, moved, resized or removed, and no
+   fill cell is taken.
+#. The stage lifts ``dont_touch`` on the spares that it uses and their
+   group's logic tie, rewires them and the loads that the patch moves, and
+   sets ``dont_touch`` again.
+#. The changed nets are routed on M2 to M6 in a scratch layout in which
+   every other net is held as special wiring, and their wiring is spliced
+   into the database. Touched nets keep their wires and gain or lose
+   branches only, and M7 to M9 with V6 to V8 stay as they are.
+#. Hold on a new link is met at FF with a spare ``HB1xp67`` where needed,
+   never with a new cell.
+
+The sign-off configuration of such an ECO keeps base layers, placement,
+abstract and clock tree frozen against the release's routed database, and
+bounds cells added, removed, moved and resized at 0.
 
 Power grid and routing layers
 -----------------------------

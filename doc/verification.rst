@@ -412,6 +412,22 @@ Check (``make`` target)        What it holds                                  Fa
                                gate's new enable and a cone bounded by        ``eco_cones_rare``
                                existing nets, and it stops on a boundary net
                                that only a rare input tells apart
+``eco-route-test``             the held-net route's splice step and rule      9 cases such as
+                               check fail on a held shape moved by 1 nm, a    ``eco_route_upper_``
+                               moved cell, wire on M7, an old wire element    ``layer``, and
+                               removed, an open changed net, new wire 40 nm   ``eco_route_check_``
+                               from a clock wire, a removed pin kept, and a   ``short``
+                               short between two changed nets; the held
+                               nets' shapes in the scratch layout equal the
+                               rewired layout's
+``eco-metal-test``             the binding step stops on every bad patch      ``eco_bind_faults``
+                               table and edit, and binds a small patch; the   (17 cases),
+                               apply step applies good wiring and stops on    ``eco_apply_faults``
+                               bad wiring, an open or short, a changed cell   (11 cases)
+                               and a hold miss below 10 ps at FF
+``eco-route-check``            the router's rule check finds no violation in  ``eco_route_drc_new``
+                               the changed nets' box that the base layout     in ``eco-route-test``
+                               lacks
 ``check-views``                each Liberty view against the block's own      ``views_arc_scaled``,
                                timing at its corner, within 5 ps; pin         ``views_pin_flipped``
                                directions against the RTL

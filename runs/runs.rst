@@ -134,6 +134,18 @@ setup repair                 setup repair after placement's sizing      WNS from
                              as special wiring, old wires fixed         violations, no new rule-check violation
                                                                         (record: Held-net route of the ECO 2
                                                                         trial)
+``eco2_trials``              ECO 2 through ``make eco-final`` with the  the cut stopped on a net that both gains
+                             metal-only mode, before two fixes of the   and loses pins; then new M6 wire 32 nm
+                             held route                                 from a clock net of a 64 nm rule, which
+                                                                        the splice step failed (record ECO 2)
+``eco2_layout``              ``make eco-final ECO=eco2`` in a clean     4 spares of g00, 33 pins moved, 15 nets
+                             build of ``ed099d0``                       routed on M2 to M6 with 130.3 um added,
+                                                                        0 router violations, no hold buffer
+                                                                        (record ECO 2)
+``signoff_1_4``              ``signoff run --record`` of the ECO 2      PASS, 30 checks, lock, frozen, goals and
+                             configuration on the clean build of        twelve faults included; setup 37.6 ps,
+                             ``ed099d0``                                hold 12.7 ps, 16.532 mW, 8,302.6 um2, 15
+                                                                        nets rerouted (record ECO 2)
 ============================ ========================================== ===========================================
 
 Figures by run
@@ -170,4 +182,6 @@ crossing_relief   global route --        --        --        9          --    --
 layout_1_3        routed       +34.1     0         +13.2     2          --    --
 clock_spacing     global route --        --        --        1          --    --
 signoff_1_3       sign-off     +37.6     0         +12.7     2          0     8,302.6
+eco2_layout       routed       +34.1     --        +13.1     --         --    --
+signoff_1_4       sign-off     +37.6     0         +12.7     2          0     8,302.6
 ================= ============ ========= ========= ========= ========== ===== ===========
