@@ -107,3 +107,30 @@ equiv        32 s   equivalence of the placed netlist
 early        246 s  early sign-off of the placement
 total        988 s
 ============ ====== ==================================================
+
+Release 1.4
+-----------
+
+Release 1.4 keeps CI's steps. Its ``eco-test`` now also runs the cone
+finder's metal-only mode on four case files, with Yosys mapping and
+proving each patch, and the two cut logs in both modes. ``.ci/run`` was
+timed on commit ``d65d164`` from a clean clone with an empty ``HOME``: it
+passed all 9 steps in 906 s of wall time, 15.1 minutes. The last
+7 minutes of a ``make signoff`` (its own checks, four threads) ran during
+its first steps.
+
+============ ====== ==================================================
+Step         Time   Work
+============ ====== ==================================================
+ci-function  452 s  sign-off checks lock, design, bench, coverage and
+                    mutants, four threads
+check-lanes  5 s    lane-count elaboration
+bench-lanes  8 s    every testbench run with LANES = 4
+four-state   1 s    reset and ops runs in four states
+eco-test     10 s   the cone finder's cases in both modes
+place        136 s  synthesis, floorplan and placement
+test         54 s   the layout checks on damaged copies
+equiv        29 s   equivalence of the placed netlist
+early        211 s  early sign-off of the placement
+total        906 s
+============ ====== ==================================================

@@ -146,6 +146,11 @@ setup repair                 setup repair after placement's sizing      WNS from
                              configuration on the clean build of        twelve faults included; setup 37.6 ps,
                              ``ed099d0``                                hold 12.7 ps, 16.532 mW, 8,302.6 um2, 15
                                                                         nets rerouted (record ECO 2)
+``release_1_4``              ``make signoff`` from a clean clone and    base PASS with 30 checks, ECO 2 with 31,
+                             ``signoff run --release`` of ECO 2,        lock and record included; all 15 steps
+                             ``5fea08a``                                (record: Release 1.4)
+``ci_1_4``                   ``.ci/run``, commit ``d65d164``, the last  all 9 steps in 906 s (record CI time)
+                             7 minutes of a ``make signoff`` beside it
 ============================ ========================================== ===========================================
 
 Figures by run
