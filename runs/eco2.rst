@@ -156,7 +156,7 @@ Own checks on the ECO'd layout
 
 In the same build, the own checks of the hand-off passed on the ECO'd
 layout: ``make views`` (abstract, netlists, timing views, SPEF, SDC, GDS,
-spare list), ``make final-checks`` (32 checks and cases, the spare check
+spare list), ``make final-checks`` (38 checks and cases, the spare check
 with the used list: 4 spares used by eco2, the 32 served registers within
 15.60 um of g00, the configuration unit's 290 within 25.50 um),
 ``make check-views``, ``make pin-table``, ``make scan-test``, ``make
