@@ -520,6 +520,7 @@ package tamarack_zc_model_pkg;
         COMMAND_READ: begin
           stall_read = index == REGISTER_STALLS;
           value = 32'(counter(int'(index)));
+          if (index == REGISTER_ERRORS) registers[REGISTER_ERRORS] = '0;
         end
         COMMAND_ENABLES: begin
           registers[REGISTER_ENABLES] = 32'(packet.depth[10:8]);
