@@ -7,6 +7,12 @@ BUILD := build/flow
 THREADS ?= 4
 VARIANT ?= base
 
+# Functional period of the flow in ps, which constraints/func.sdc reads. The
+# one layout of both grades is built at the 1.1 GHz grade's period; each
+# sign-off configuration sets its own in its functional mode. Every stage's
+# stamp holds it.
+export CORE_PERIOD_PS := 909
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 FLOORPLAN_SCRIPTS := $(addprefix flow/,config.mk plan.tcl floorplan.tcl pin_place.tcl scan_swap.tcl \
@@ -65,7 +71,7 @@ all: place route-probe ir test
 STAMPS := $(BUILD)/stamps
 define stamp
 $(STAMPS)/$(1).sha256: export STAMP_FILES = $(2)
-$(STAMPS)/$(1).sha256: export STAMP_COMMANDS = $(subst $(CURDIR),.,$(filter-out $(MAKE),$(FLOW_HOME) $(3)))
+$(STAMPS)/$(1).sha256: export STAMP_COMMANDS = $(subst $(CURDIR),.,$(filter-out $(MAKE),$(FLOW_HOME) $(3))) period=$(CORE_PERIOD_PS)
 $(STAMPS)/$(1).sha256: FORCE
 	+@STAMP=$$@ sh -c "$$$$STAMP_SCRIPT"
 endef

@@ -1,7 +1,13 @@
 # Tamarack-ZC functional mode
 
-# Core clock
-create_clock -name core_clk -period 1000 [get_ports clk]
+# Core clock. The functional period in ps comes from CORE_PERIOD_PS, which
+# each sign-off configuration's functional mode sets (909 for the 1.1 GHz
+# grade, 1000 for the 1.0 GHz grade) and the Makefile sets to 909 for the
+# flow, which builds the one layout of both grades at the shorter period.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  error "func.sdc: CORE_PERIOD_PS, the functional period in ps, is not set"
+}
+create_clock -name core_clk -period $::env(CORE_PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 

@@ -17,6 +17,7 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
@@ -77,8 +78,10 @@ name = "empty_evict_code_zero"
 patch = "tests/cases/empty_evict_code_zero.patch"
 fails = "bench:run/test=directed"
 
-# Release 1.1 bounds: the standard cells' power on the workload and their
-# area, each 10% and 5% under release 1.0 (60.88 - 42.11 mW, 8,795.8 um2)
+# The standard cells' power on the workload at 1000 ps, 10% under release
+# 1.0 (60.88 - 42.11 mW), and their area on the layout of release 2.0, which
+# is 5% over the 8,356 um2 of release 1.4's layout since it spends area for
+# the 909 ps grade
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
@@ -86,4 +89,4 @@ max = 16.9
 
 [[goal]]
 figure = "cell_area_um2"
-max = 8356
+max = 8774

@@ -1,0 +1,91 @@
+include = "signoff/tamarack_zc_1g1.limits.toml"
+design = "designs/tamarack_zc_1g1.json"
+
+[files]
+synth = "build/flow/synth/tamarack_zc.v"
+def = "build/flow/final/tamarack_zc.def"
+gds = "build/flow/final/tamarack_zc.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan, with the clock gates' test enables moved to scan_en, and stitched by location after global placement into 16 chains whose ends replace the RTL's ties on scan_out"
+
+# Deliberate bugs that the directed run was written to catch (R18 to R21)
+[[fault]]
+patch = "tests/cases/bench_ready_ignores_wait.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+patch = "tests/cases/bench_evict_without_gap.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+patch = "tests/cases/bench_bubble_word_zero.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+patch = "tests/cases/bench_raw_block_only.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+patch = "tests/cases/bench_clear_block_only.patch"
+fails = "bench:run/test=directed"
+
+# A configuration packet that moves on before the earlier reply reaches the
+# packer, which the backpressure run's configuration stall was written to show
+[[fault]]
+patch = "tests/cases/bench_config_ignores_reply.patch"
+fails = "bench:run/test=backpressure"
+
+# Deliberate bugs that show only in four states or with four lanes, which
+# the bench check does not run
+[[fault]]
+name = "four_state_unreset_offer"
+patch = "tests/cases/four_state_unreset_offer.patch"
+command = "make four-state"
+says = "unknown control output"
+
+[[fault]]
+name = "lanes4_no_write_gap"
+patch = "tests/cases/lanes4_no_write_gap.patch"
+command = "make bench-lanes"
+says = "status of packet"
+
+# The status register takes the evictor's format unchanged, so an evict of
+# an empty slot gives code 0 as before release 1.2; every run with such an
+# evict shows it
+[[fault]]
+name = "empty_evict_code_zero"
+patch = "tests/cases/empty_evict_code_zero.patch"
+fails = "bench:run/test=directed"
+
+# The standard cells' power on the workload at 909 ps, the same energy a
+# cycle as the 16.9 mW goal at 1000 ps, and their area, 5% over the 8,356
+# um2 goal of release 1.4's layout
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 18.6
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8774
