@@ -237,6 +237,26 @@ global-route: $(CTS_DEF) $(STAMPS)/route.sha256
 	  || { tail -30 $(BUILD)/route/global_route.log; exit 1; }
 	@grep -h "^Global route: \|^Global route setup: " $(BUILD)/route/global_route.log
 
+# Path families at three points of the flow: the placed netlist before setup
+# repair, the built tree on global routes before their repair, and the
+# global-route database that detailed routing starts from. Each lists every
+# endpoint within 5% of the period and the ten worst paths.
+PATHS_DIR := $(BUILD)/paths
+PATH_POINTS := place_gp:3_3_place_gp:place:1 cts_grt:4_cts:global_route:0 grt:5_1_grt:global_route:0
+.PHONY: paths
+paths: $(CTS_DEF)
+	@mkdir -p $(PATHS_DIR)
+	@for point in $(PATH_POINTS); do \
+	  set -- $$(echo $$point | tr : ' '); name=$$1; db=$$2; stage=$$3; repair=$$4; \
+	  IN_DB=$(RESULTS)/$$db.odb SDC=constraints/func.sdc PATH_STAGE=$$stage REPAIR_DESIGN=$$repair \
+	    SLACK_LIMIT_PS=$$(( $(CORE_PERIOD_PS) / 20 )) WORST_PATHS=10 \
+	    OUT_ENDPOINTS=$(PATHS_DIR)/$$name.tsv OUT_PATHS=$(PATHS_DIR)/$$name.json \
+	    $(PNR_CMD) flow/report_paths.tcl > $(PATHS_DIR)/$$name.log 2>&1 || { tail -20 $(PATHS_DIR)/$$name.log; exit 1; }; \
+	  python3 scripts/path_families.py $(PATHS_DIR)/$$name.tsv $(PATHS_DIR)/$$name.json --title $$name \
+	    > $(PATHS_DIR)/$$name.txt || exit 1; \
+	  head -1 $(PATHS_DIR)/$$name.txt; \
+	done
+
 # Final: the routed layout's DEF, netlist and GDS, a report and a picture
 FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
