@@ -78,6 +78,30 @@ name = "empty_evict_code_zero"
 patch = "tests/cases/empty_evict_code_zero.patch"
 fails = "bench:run/test=directed"
 
+# A read of any register clears ERRORS. The directed run reads every other
+# register between evicts of empty slots and a read of ERRORS, and catches it.
+[[fault]]
+name = "errors_clear_other_read"
+patch = "tests/cases/errors_clear_other_read.patch"
+fails = "bench:run/test=directed"
+
+# A read of ERRORS straight behind an evict of an empty slot reaches S6 with
+# that evict's format, and the zeroing select wins over the evict. The reset
+# run sends exactly that pair as each reset ends, and read_clear_alone fires
+# there with eight lanes and with four. The four-lane runs print a failed
+# assertion by file and line alone, and read_clear_alone is the only
+# assertion in the configuration unit.
+[[fault]]
+name = "errors_clear_order_broken"
+patch = "tests/cases/errors_clear_order_broken.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+name = "errors_clear_order_broken_lanes4"
+patch = "tests/cases/errors_clear_order_broken.patch"
+command = "make bench-lanes"
+says = "tamarack_zc_config.sv"
+
 # The standard cells' power on the workload at 1000 ps, 10% under release
 # 1.0 (60.88 - 42.11 mW), and their area on the layout of release 2.0, which
 # is 5% over the 8,356 um2 of release 1.4's layout since it spends area for
