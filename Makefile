@@ -13,6 +13,11 @@ VARIANT ?= base
 # stamp holds it.
 export CORE_PERIOD_PS := 909
 
+# Sign-off configurations of the 1.0 GHz and the 1.1 GHz grade, which judge
+# that same layout
+CONFIG_1G0 := signoff/$(DESIGN).toml
+CONFIG_1G1 := signoff/$(DESIGN)_1g1.toml
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 FLOORPLAN_SCRIPTS := $(addprefix flow/,config.mk plan.tcl floorplan.tcl pin_place.tcl scan_swap.tcl \
@@ -179,11 +184,12 @@ $(eval $(call stamp,equiv,$(RTL_FILES) $(EQUIV_SCRIPT),$(EQUIV_CMD) $(SYNTH_HINT
 $(EQUIV_RESULT): $(PLACE_NETLIST) $(SYNTH_NETLIST) $(STAMPS)/equiv.sha256
 	$(EQUIV_CMD) $(dir $@) $(PLACE_NETLIST) $(SYNTH_HINTS) $(THREADS) $(EQUIV_BUDGET) $(DESIGN) $(RTL_FILES)
 
-# Early sign-off of the placed layout, whose best verdict is PARTIAL
+# Early sign-off of the placed layout at the 1.1 GHz grade's period, whose
+# best verdict is PARTIAL
 EARLY_OUT ?= $(BUILD)/early
 early: $(PLACE_DEF)
 	@mkdir -p $(BUILD)
-	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(EARLY_OUT) -j $(THREADS) 2>&1 \
+	signoff run $(CONFIG_1G1) --early $(PLACE_DEF) --out $(EARLY_OUT) -j $(THREADS) 2>&1 \
 	  | tee $(BUILD)/early.log
 	@grep -q "^SIGNOFF PARTIAL" $(BUILD)/early.log
 
@@ -293,28 +299,22 @@ $(eval $(call stamp,grid_picture,flow/grid_picture.tcl,$(PICTURE_CMD)))
 $(FINAL_DIR)/grid.png: $(FINAL_DEF) $(STAMPS)/grid_picture.sha256
 	IN_DEF=$< OUT_PNG=$@ $(PICTURE_CMD) flow/grid_picture.tcl > $(FINAL_DIR)/grid_picture.log 2>&1
 
-# ECO stage, its targets named by ECO=name. The release's own ECO is the
-# default.
-RELEASE_ECO := eco2
-ECO ?= $(RELEASE_ECO)
+# ECO stage, its targets named by ECO=name
 include eco/eco.mk
 
-# Hand-off layout of release 1.4: ECO 2 on the base layout of make final,
-# changed in the metal layers alone. The equivalence, scan shift, views and
-# own checks below judge it, with its used spare list and patch table.
-HANDOFF_DIR := build/$(RELEASE_ECO)/final
-HANDOFF_DEF := $(HANDOFF_DIR)/$(DESIGN).def
-HANDOFF_DB := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(RELEASE_ECO)/6_final.odb
-HANDOFF_SYNTH := build/$(RELEASE_ECO)/synth/$(DESIGN).v
-HANDOFF_HINTS := $(dir $(HANDOFF_SYNTH))hints
-HANDOFF_RTL = $(addprefix build/$(RELEASE_ECO)/src/,$(RTL_FILES))
-HANDOFF_USED_SPARES := $(HANDOFF_DIR)/used_spares.tsv
-HANDOFF_PATCH := build/$(RELEASE_ECO)/patch.tsv
+# Hand-off layout: the base layout of make final, the one layout of both
+# speed grades. The equivalence, scan shift, views and own checks below
+# judge it.
+HANDOFF_DIR := $(FINAL_DIR)
+HANDOFF_DEF := $(FINAL_DEF)
+HANDOFF_DB := $(RESULTS)/6_final.odb
+HANDOFF_HINTS := $(SYNTH_HINTS)
+HANDOFF_RTL = $(RTL_FILES)
 
 # Equivalence of the hand-off netlist with its RTL
 FINAL_EQUIV := $(BUILD)/equiv/final/result.txt
 equiv-final: $(FINAL_EQUIV)
-$(FINAL_EQUIV): $(HANDOFF_DEF) $(HANDOFF_SYNTH) $(STAMPS)/equiv.sha256
+$(FINAL_EQUIV): $(HANDOFF_DEF) $(SYNTH_NETLIST) $(STAMPS)/equiv.sha256
 	$(EQUIV_CMD) $(dir $@) $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_HINTS) $(THREADS) $(EQUIV_BUDGET) $(DESIGN) $(HANDOFF_RTL)
 
 # Scan shift through every chain of the hand-off netlist, and through a copy
@@ -369,7 +369,7 @@ test: $(PLACE_DEF) $(PLACE_NETLIST) $(SYNTH_NETLIST)
 FUNCTION_OUT ?= $(BUILD)/function
 ci-function:
 	@mkdir -p $(BUILD)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT) -j $(THREADS) 2>&1 \
+	signoff run $(CONFIG_1G1) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT) -j $(THREADS) 2>&1 \
 	  | tee $(BUILD)/function.log
 	@grep -q "^SIGNOFF PARTIAL" $(BUILD)/function.log
 
@@ -508,7 +508,7 @@ $(VIEWS)/$(DESIGN).gds: $(HANDOFF_DEF)
 $(eval $(call stamp,spare_list,flow/report_spares.tcl flow/read_used_spares.tcl flow/settings.tcl flow/config.mk,$(PNR_CMD)))
 $(VIEWS)/$(DESIGN)_spares.tsv: $(HANDOFF_DEF) $(STAMPS)/spare_list.sha256
 	@mkdir -p $(VIEW_WORK)
-	IN_DB=$(HANDOFF_DB) SPARE_SITES=$(FINAL_DIR)/spare_sites.tsv USED_SPARES=$(HANDOFF_USED_SPARES) OUT_TSV=$@ \
+	IN_DB=$(HANDOFF_DB) SPARE_SITES=$(FINAL_DIR)/spare_sites.tsv OUT_TSV=$@ \
 	  $(PNR_CMD) flow/report_spares.tcl > $(VIEW_WORK)/spares.log 2>&1 || { tail -20 $(VIEW_WORK)/spares.log; rm -f $@; exit 1; }
 	@sed -n '/^Spare list/,$$p' $(VIEW_WORK)/spares.log
 
@@ -583,7 +583,7 @@ FINAL_CHECK_DIR := $(HANDOFF_DIR)/checks
 FINAL_CHECK_ENV = IN_DB=$(HANDOFF_DB) SITES=$(RESULTS)/bit_slice_sites.tsv \
   ABSTRACT_LEF=$(abspath $(VIEWS)/$(DESIGN).lef) SUPPLY_NETLIST=$(abspath $(VIEWS)/$(DESIGN)_pg.v) \
   SPARE_SITES=$(FINAL_DIR)/spare_sites.tsv SCAN_CHAINS=$(HANDOFF_DIR)/scan_chains.tsv \
-  USED_SPARES=$(HANDOFF_USED_SPARES) ECO_PATCH=$(HANDOFF_PATCH) CASE_DIR=$(abspath $(FINAL_CHECK_DIR))
+  CASE_DIR=$(abspath $(FINAL_CHECK_DIR))
 FINAL_CHECKS := check_reserve_routed check_abstract check_final_floorplan check_final_slices check_input_reach \
   check_spares
 FINAL_CASES := reserve_violation reserve_routed_wire reserve_band_narrowed abstract_band_obstruction \
@@ -650,35 +650,45 @@ account:
 	  > $(ACCOUNT_DIR)/truncated.log 2>&1; status=$$?; grep -h "^account_power_truncated:" $(ACCOUNT_DIR)/truncated.log \
 	  || echo "account_power_truncated: FAIL, no result line"; exit $$status
 
-# Sign-off from a clean build: the base layout to GDS, the release's ECO on
-# it and the views, the sign-off command on both configurations side by
-# side, then the own checks of the ECO and of the hand-off layout, each run
-# whatever failed before it
+# Sign-off from a clean build: the layout to GDS and the views, the sign-off
+# command on the configurations of both grades side by side, then the own
+# checks of the hand-off layout, each run whatever failed before it. The
+# count at the end takes each verdict as one more item, which passes only as
+# SIGNOFF PASS.
 SIGNOFF_OUT ?= build/signoff_run
-SIGNOFF_STEPS := final-checks check-views pin-table scan-test equiv-final eco-route-check eco-route-test \
-  eco-metal-test four-state eco-four-state check-lanes bench-lanes eco-bench-lanes
-.PHONY: signoff signoff-run signoff-runs
+SIGNOFF_1G1_OUT ?= build/signoff_run_1g1
+SIGNOFF_LOGS := build/signoff.log build/signoff_1g1.log
+SIGNOFF_STEPS := final-checks check-views pin-table scan-test equiv-final four-state check-lanes bench-lanes
+.PHONY: signoff signoff-run signoff-run-1g1
 signoff:
-	rm -rf $(BUILD) build/$(RELEASE_ECO) $(VIEWS) $(SIGNOFF_OUT) build/signoff_run_$(RELEASE_ECO) build/signoff.log \
-	  build/signoff_$(RELEASE_ECO).log
+	rm -rf $(BUILD) $(VIEWS) $(SIGNOFF_OUT) $(SIGNOFF_1G1_OUT) $(SIGNOFF_LOGS)
 	@mkdir -p build; rm -f build/signoff_times.txt; \
 	for step in build signoff-runs $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; start=$$(date +%s); \
-	  if [ $$step = build ]; then targets="final eco-final views"; \
-	  elif [ $$step = signoff-runs ]; then targets="-j 2 signoff-run signoff-run-eco"; else targets=$$step; fi; \
-	  if $(MAKE) --no-print-directory ECO=$(RELEASE_ECO) $$targets; then result=PASS; else result=FAIL; fi; \
+	  if [ $$step = build ]; then targets="final views"; \
+	  elif [ $$step = signoff-runs ]; then targets="-j 2 signoff-run signoff-run-1g1"; else targets=$$step; fi; \
+	  if $(MAKE) --no-print-directory $$targets; then result=PASS; else result=FAIL; fi; \
 	  echo "$$step $$result $$(( $$(date +%s) - start ))" >> build/signoff_times.txt; \
 	done; \
-	echo "== summary"; \
-	for log in build/signoff.log build/signoff_$(RELEASE_ECO).log; do \
-	  verdict=$$(grep -h "^SIGNOFF " $$log 2>/dev/null | tail -1); echo "$${verdict:-no sign-off verdict in $$log}"; \
+	echo "== summary"; missed=0; \
+	for log in $(SIGNOFF_LOGS); do \
+	  verdict=$$(grep -h "^SIGNOFF " $$log 2>/dev/null | tail -1); echo "$$log: $${verdict:-no sign-off verdict}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) missed=$$((missed + 1)) ;; esac; \
 	done; \
-	awk '{ printf "%-15s %-5s %6d s\n", $$1, $$2, $$3 } $$2 == "PASS" { pass++ } $$2 != "PASS" { fail++ } \
-	  END { printf "%d passed, %d failed\n", pass, fail; exit fail > 0 }' build/signoff_times.txt
+	awk -v missed=$$missed '{ printf "%-15s %-5s %6d s\n", $$1, $$2, $$3 } $$2 == "PASS" { pass++ } $$2 != "PASS" { fail++ } \
+	  END { pass += $(words $(SIGNOFF_LOGS)) - missed; fail += missed; printf "%d passed, %d failed\n", pass, fail; exit fail > 0 }' \
+	  build/signoff_times.txt
 
-# The sign-off command on the built layout; only a full pass counts
+# The sign-off command on the built layout, one target for each grade; only
+# a full pass counts
 signoff-run:
 	@mkdir -p build
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) > build/signoff.log 2>&1; \
+	signoff run $(CONFIG_1G0) --out $(SIGNOFF_OUT) -j $(THREADS) > build/signoff.log 2>&1; \
 	  cat build/signoff.log
 	@grep -q "^SIGNOFF PASS" build/signoff.log
+
+signoff-run-1g1:
+	@mkdir -p build
+	signoff run $(CONFIG_1G1) --out $(SIGNOFF_1G1_OUT) -j $(THREADS) > build/signoff_1g1.log 2>&1; \
+	  cat build/signoff_1g1.log
+	@grep -q "^SIGNOFF PASS" build/signoff_1g1.log

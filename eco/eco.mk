@@ -64,7 +64,7 @@ ifeq ($(strip $(ECO)),)
 ECO_ERROR := no ECO named; run it as make $(firstword $(MAKECMDGOALS) eco-layout) ECO=name, with its patches in eco/name_*.patch
 else ifneq ($(shell printf '%s\n' '$(subst ',-,$(ECO))' | grep -cxE '[a-z][a-z0-9_]*'),1)
 ECO_ERROR := the ECO's name must be lower-case letters, digits and underscores, starting with a letter
-else ifneq ($(filter $(ECO),eco flow views signoff_run $(VARIANT)),)
+else ifneq ($(filter $(ECO),eco flow views signoff_run signoff_run_1g1 $(VARIANT)),)
 ECO_ERROR := the ECO's name $(ECO) is taken by the base layout's build folder or flow variant, or by this file
 else ifeq ($(wildcard $(ECO_RTL_PATCH)),)
 ECO_ERROR := no patch $(ECO_RTL_PATCH) for ECO $(ECO)
