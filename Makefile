@@ -449,8 +449,8 @@ bench-lanes:
 # Hand-off views of the hand-off layout, under build/views
 VIEWS := build/views
 VIEW_WORK := $(VIEWS)/work
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _pg.v _ss.lib _ff.lib _slow.spef _fast.spef _func.sdc _shift.sdc .gds \
-  _spares.tsv)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _pg.v _ss.lib _ff.lib _slow.spef _fast.spef _func.sdc _shift.sdc \
+  _1g0_func.sdc _1g0_shift.sdc .gds _spares.tsv)
 .PHONY: views
 views: $(VIEW_FILES)
 	@cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > SHA256SUMS
@@ -467,7 +467,9 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v &: $(HANDOFF
 	@grep -h "^Abstract" $(VIEW_WORK)/abstract.log
 
 # Constraints of the timing views, without the input drivers, which the
-# timing model would otherwise count into every input arc
+# timing model would otherwise count into every input arc. The copy still
+# reads the period from CORE_PERIOD_PS, which this file exports, so both
+# Liberty views are written at the 1.1 GHz grade's period.
 $(eval $(call stamp,timing_view_sdc,constraints/func.sdc,))
 $(VIEW_WORK)/timing_view.sdc: $(STAMPS)/timing_view_sdc.sha256
 	@mkdir -p $(dir $@)
@@ -492,13 +494,26 @@ $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_fast.spef &: $(HANDOFF_DEF) $(VIEW_
 	  $(PNR_CMD) flow/write_timing_view.tcl > $(VIEW_WORK)/ff.log 2>&1 || { tail -20 $(VIEW_WORK)/ff.log; exit 1; }
 	@grep -h "^Timing view" $(VIEW_WORK)/ff.log
 
-# Constraints of each mode, with the port budgets resolved on the final layout
+# Constraints of each mode for each grade, with the port budgets resolved on
+# the final layout: the 1.1 GHz grade's at the flow's period, and the
+# 1.0 GHz grade's, named _1g0_, at the period that its configuration sets.
+# Make takes the rule with the shorter stem, so the _1g0_ files never fall
+# to the first rule.
+PERIOD_1G0_PS := $(shell python3 -c 'import sys, tomllib; \
+  modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
+  print(next(mode["vars"]["CORE_PERIOD_PS"] for mode in modes if mode["name"] == "func"))' $(CONFIG_1G0) 2>/dev/null)
 $(foreach mode,$(basename $(notdir $(CONSTRAINTS))),\
-  $(eval $(call stamp,mode_$(mode),constraints/$(mode).sdc flow/write_mode_sdc.tcl,$(PNR_CMD))))
+  $(eval $(call stamp,mode_$(mode),constraints/$(mode).sdc flow/write_mode_sdc.tcl,$(PNR_CMD)))\
+  $(eval $(call stamp,mode_1g0_$(mode),constraints/$(mode).sdc flow/write_mode_sdc.tcl,$(PNR_CMD) period_1g0=$(PERIOD_1G0_PS))))
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(STAMPS)/mode_%.sha256
 	IN_DB=$(HANDOFF_DB) IN_SPEF=$(VIEWS)/$(DESIGN)_slow.spef SDC=constraints/$*.sdc OUT_SDC=$@ \
 	  $(PNR_CMD) flow/write_mode_sdc.tcl > $(VIEW_WORK)/$*_sdc.log 2>&1 || { tail -20 $(VIEW_WORK)/$*_sdc.log; exit 1; }
 	@grep -h "^Constraints" $(VIEW_WORK)/$*_sdc.log
+$(VIEWS)/$(DESIGN)_1g0_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(STAMPS)/mode_1g0_%.sha256
+	@test -n "$(PERIOD_1G0_PS)" || { echo "views: no functional period read from $(CONFIG_1G0)"; exit 1; }
+	IN_DB=$(HANDOFF_DB) IN_SPEF=$(VIEWS)/$(DESIGN)_slow.spef SDC=constraints/$*.sdc OUT_SDC=$@ CORE_PERIOD_PS=$(PERIOD_1G0_PS) \
+	  $(PNR_CMD) flow/write_mode_sdc.tcl > $(VIEW_WORK)/1g0_$*_sdc.log 2>&1 || { tail -20 $(VIEW_WORK)/1g0_$*_sdc.log; exit 1; }
+	@grep -h "^Constraints" $(VIEW_WORK)/1g0_$*_sdc.log
 
 $(VIEWS)/$(DESIGN).gds: $(HANDOFF_DEF)
 	@mkdir -p $(dir $@)

@@ -338,10 +338,12 @@ Views
 -----
 
 The hand-off views are the GDS, the abstract LEF, Liberty at SS and FF, two
-netlists (without and with supply pins), SPEF and the SDC of both modes.
-``make views`` writes them from the final layout into ``build/views``,
-with their checksums in ``SHA256SUMS``. The views of release 1.4 are
-written from the layout of ECO 2, the final stage of its flow variant.
+netlists (without and with supply pins), SPEF and the SDC of both modes for
+each speed grade. ``make views`` writes them from the final layout of
+``make final`` into ``build/views``, with their checksums in
+``SHA256SUMS``. The 1.1 GHz and the 1.0 GHz grade are the same layout, so
+they share every view but the SDC. The views of release 1.4 were written
+from the layout of ECO 2, the final stage of its flow variant.
 
 ==================================================== ===========================================
 File                                                 Contents
@@ -353,7 +355,10 @@ File                                                 Contents
                                                      ``VSS`` pins tied to the supply ports
 ``tamarack_zc_ss.lib``, ``tamarack_zc_ff.lib``       timing at SS and FF, functional mode
 ``tamarack_zc_slow.spef``, ``tamarack_zc_fast.spef`` parasitics of the routed wires
-``tamarack_zc_func.sdc``, ``tamarack_zc_shift.sdc``  constraints of each mode
+``tamarack_zc_func.sdc``, ``tamarack_zc_shift.sdc``  constraints of each mode, 1.1 GHz grade
+                                                     (909 ps)
+``tamarack_zc_1g0_func.sdc``,                        constraints of each mode, 1.0 GHz grade
+``tamarack_zc_1g0_shift.sdc``                        (1000 ps)
 ``tamarack_zc_spares.tsv``                           the spare cells, one a line, with their
                                                      sites (section Spare cells below)
 ==================================================== ===========================================
@@ -375,7 +380,9 @@ floorplan, placement and routing   ``tamarack_zc.lef``
 timing with the macro as one cell  ``tamarack_zc_ss.lib``, ``tamarack_zc_ff.lib``
 flat timing, and timing in shift   ``tamarack_zc.v`` with the SPEF of the corner
 mode                               and ``tamarack_zc_func.sdc`` or
-                                   ``tamarack_zc_shift.sdc``
+                                   ``tamarack_zc_shift.sdc`` (for the 1.0 GHz
+                                   grade ``tamarack_zc_1g0_func.sdc`` or
+                                   ``tamarack_zc_1g0_shift.sdc``)
 gate-level simulation              ``tamarack_zc.v`` with the kit's cell models
                                    and models of the register files
 LVS and netlists with supplies     ``tamarack_zc_pg.v``
@@ -384,10 +391,13 @@ the merged GDS                     ``tamarack_zc.gds`` and the register files'
 ================================== ==============================================
 
 Each Liberty view was written with one corner loaded, from the functional
-constraints without their input drivers, so an input arc holds no driver
-delay of the block's own. Give the inputs your own drivers at the level
-above. ``scan_en`` has no arcs, because functional mode holds it low, and
-no view models shift mode: time it flat, with the netlist and the SPEF.
+constraints of the 1.1 GHz grade without their input drivers, and serves
+both grades, because its arcs do not depend on the period (the SS view
+written from the 1.0 GHz grade's constraints on the same layout was
+identical byte for byte). An input arc holds no driver delay of the
+block's own. Give the inputs your own drivers at the level above.
+``scan_en`` has no arcs, because functional mode holds it low, and no view
+models shift mode: time it flat, with the netlist and the SPEF.
 
 ASAP7 has a single set of extraction rules, so the slow and fast SPEF hold
 the same parasitics and differ only in the numbering of inner nodes. The
