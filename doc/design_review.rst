@@ -12,7 +12,8 @@ shows; no design change followed. Rows R22 to R27 come from a review of the
 landed layout, flow and checks, each with a fix. Row R28 records the
 functional change of release 1.2, and the section below the table works its
 cases through the patched RTL. Row R29 comes from the testbench of the
-functional change of release 1.4. The last sections hold the review of the
+functional change of release 1.4, and row R30 from folding that change into
+the RTL for release 2.0. The last sections hold the review of the
 plan of release 1.3 and the cases that the metal-only change of release 1.4
 failed, with their fixes. Test names are runs of the testbench
 (``+test=NAME``). A run that is not yet written or not yet passing is named as
@@ -313,8 +314,8 @@ such in the last column.
        and (d), ``reset`` for (c) and (d); cases in section Release 1.2
        cases.
    * - R29
-     - From release 1.4 a read of ERRORS clears it. With
-       ``tests/cases/eco2_clear_other_read.patch`` any read clears it. The
+     - From release 1.4 a read of ERRORS clears it. With the fault
+       ``errors_clear_other_read`` any read clears it. The
        release 1.3 order, with the model taught the clear, catches this only
        where a read of another register happens to fall between an evict of
        an empty slot and a read of ERRORS (a read of EVICT_PLANE in
@@ -323,14 +324,29 @@ such in the last column.
        ERRORS, passes it, and so do ``workload``, ``backpressure`` and
        ``reopen``.
      - medium
-     - The ``directed`` run of ``eco/eco2_bench.patch`` evicts empty slots,
+     - The ``directed`` run, as ECO 2's testbench patch changed it and as
+       ``tb/`` holds it from release 2.0, evicts empty slots,
        reads every other register, then reads ERRORS twice and expects the
        count and then 0. It also reads ERRORS straight behind an evict of an
        empty slot, behind a held reply and as ``dw_ready`` rises after each
        reset.
-     - ``directed`` in the ECO's configuration, and its fault
-       ``eco2_clear_other_read`` (verification, section Clear of ERRORS on
+     - ``directed`` in both configurations, and the fault
+       ``errors_clear_other_read`` (verification, section Clear of ERRORS on
        a read).
+   * - R30
+     - The fault that clears ERRORS on another register's read patches
+       ECO 2's RTL patch, which the fold retires. Once the patch leaves
+       HEAD, the fault has nothing to apply to, and the clear on read in
+       ``rtl/`` has no fault of its own.
+     - low
+     - The fault is rewritten against ``rtl/`` as
+       ``errors_clear_other_read``, and the order fault, which already
+       patched ``rtl/``, is renamed ``errors_clear_order_broken``. Both are
+       faults of both base configurations. ECO 2's configuration and make
+       steps leave HEAD.
+     - The faults check of both configurations,
+       ``signoff/tamarack_zc.toml`` and ``signoff/tamarack_zc_1g1.toml``
+       (verification, section Clear of ERRORS on a read).
 
 Release 1.2 cases
 -----------------
@@ -538,9 +554,11 @@ cells and new wiring alone. The rows below are cases that the ECO stage,
 the held-net route or the spare check of release 1.3 failed or could not
 judge, found by reading them against the change and by trial runs of ECO 2,
 with the fix and the case or run that covers it. Row R29 above holds the
-testbench's case. The M rows' cases run in ``make eco-test`` (cone finder)
-and ``make signoff`` (route and binding cases, and the sign-off's frozen
-check), the SC rows' in ``make final-checks``.
+testbench's case. The M rows' cases of the cone finder run in ``make
+eco-test``. The route, binding and apply cases (``make eco-route-test`` and
+``make eco-metal-test``) and the sign-off's frozen check need a built ECO,
+so they ran in ``make signoff`` of release 1.4 and run on HEAD only with an
+ECO named. The SC rows' cases run in ``make final-checks``.
 
 .. list-table::
    :header-rows: 1

@@ -608,10 +608,10 @@ must trace back to ``clk`` with no clock gate on the way, its shift enable
 to ``scan_en``, and its chain links must be as the stitching recorded them.
 The reach is measured for the registers of the four units, of the
 configuration unit, and of the registers that a change alters (the root
-lines of its patch table). ``make final-checks`` gives the check the used
-list and patch table of the hand-off's change (``build/eco2/final/used_spares.tsv``
-and ``build/eco2/patch.tsv`` in release 1.4). Without a used list it expects
-every spare free.
+lines of its patch table). In release 1.4 ``make final-checks`` gave the
+check the used list and patch table of ECO 2. The hand-off layout of HEAD
+holds no change, so ``make final-checks`` gives it neither, and the check
+expects every spare free.
 
 What was not checked
 --------------------

@@ -190,7 +190,7 @@ Counter             Event in S6                            Zeroing select
 =================== ====================================== =====================
 
 Here ``clearing`` is a clear-counters command in S6, and ``read_clear``
-(release 1.4 on, in ECO 2's patched RTL) is a read of ERRORS in S6::
+(from release 1.4) is a read of ERRORS in S6::
 
     read_clear = reply_valid && reply_command == 0 && reply_register == 9
 
@@ -209,9 +209,9 @@ packet ahead of the evict leaves at least one bubble between them and is
 in S6 by *e+L-1*. Both arguments hold for LANES = 8 and 4. If the two did
 meet, the zeroing select would win and the evict would be lost.
 
-The assertion ``read_clear_alone`` in ``tamarack_zc_config`` of ECO 2's
-patched RTL (``eco/eco2_rtl.patch``) states this: outside reset,
-``read_clear`` and the ERRORS event are never high in the same cycle. Every testbench run checks it in the simulator, and synthesis
+The assertion ``read_clear_alone`` in ``tamarack_zc_config`` states this:
+outside reset, ``read_clear`` and the ERRORS event are never high in the
+same cycle. Every testbench run checks it in the simulator, and synthesis
 ignores it.
 
 Memories
