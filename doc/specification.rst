@@ -638,10 +638,18 @@ on VSS at the 1.5 : 1 outline (run ``signoff_outline``), under the 3% limit.
 Budgets
 -------
 
+The block comes in two speed grades from one layout. The 1.1 GHz grade is
+closed at 909 ps, and the 1.0 GHz grade is the same layout judged at
+1000 ps. The flow builds at 909 ps, and ``constraints/func.sdc`` takes the
+period from ``CORE_PERIOD_PS``, which each sign-off configuration sets in
+its functional mode. The interface in cycles is the same in both grades.
+
 ================ ======================================= ===================
 Item             Value                                   Source
 ================ ======================================= ===================
-period           1000 ps ``func``, 5000 ps ``shift``     statement of work
+period           909 ps ``func`` (1.1 GHz grade) or      statement of work
+                 1000 ps (1.0 GHz grade), 5000 ps
+                 ``shift``
 uncertainty      30 ps setup, 8 ps hold                  statement of work
 hold slack       at least 10 ps at FF on every path      flat timing at the
                                                          top, 4 to 6 ps worse
@@ -651,6 +659,11 @@ input delay      400 ps ``dw_*`` and ``rst_n``, 500 ps   statement of work
                  ``l2_ready``
 output delay     400 ps ``dw_ready``, 500 ps ``l2_*``,   statement of work
                  450 ps ``st_*``
+block's share    509 ps ``dw_*`` and ``rst_n`` inputs,       period less the
+at 909 ps        409 ps ``l2_ready``, 409 ps ``l2_*``    port delay, before
+                 outputs, 459 ps ``st_*``, 509 ps        uncertainty
+                 ``dw_ready`` (600, 500 and 550 ps at
+                 1000 ps)
 shift ports      1000 ps in and out                      20% of 5000 ps
 status latency   7 edges (8 with LANES = 4)              limit 8
 throughput       LANES samples a cycle, at least 95%     statement of work
@@ -658,7 +671,14 @@ throughput       LANES samples a cycle, at least 95%     statement of work
 cells            100,000 at most, 50,000 planned         statement of work
 SLVT share       at most 35% of the standard cells       statement of work
 utilization      48% at the start, outline fixed         statement of work
-static IR drop   3% per rail, with 2 mW added per macro  statement of work
+static IR drop   3% per rail, with 2 mW added per macro;  statement of work;
+                 at most 2.49% VDD and 2.13% VSS at the  release 1.4's drop
+                 909 ps activity                         kept for the level
+                                                         above
+standard-cell    at most 18.6 mW at 909 ps and 16.9 mW   the same energy a
+power            at 1000 ps on the workload              cycle as release 1.1
+standard-cell    at most 8,774 um2, spares included      5% over release
+area                                                     1.4's 8,356 um2
 M7 reserve       one third of the tracks, in bands       statement of work
 bit slices       lane registers within two rows of       statement of work
                  their scripted sites after repair
