@@ -220,7 +220,8 @@ while {$index < $total} {
   if {[dict exists $wiring [$net getName]]} {
     parse_failure $name "given twice"
   }
-  if {[llength $paths] == 0} {
+  # A net whose last load moved away keeps its driver alone and no wire
+  if {[llength $paths] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     parse_failure $name "no routed wiring"
   }
   dict set wiring [$net getName] $paths
@@ -244,6 +245,10 @@ dict for {name paths} $wiring {
   if {[$net getWire] ne "NULL"} {
     set old_length [[$net getWire] getLength]
     odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength $paths] == 0} {
+    dict set lengths $name [list $kind $old_length 0]
+    continue
   }
   set wire [odb::dbWire_create $net]
   set encoder [odb::new_dbWireEncoder]

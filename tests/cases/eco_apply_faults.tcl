@@ -3,7 +3,8 @@
 # Each bad wiring file is the good one with one change, and must stop the
 # apply step with its own message: a wire or via above M6, a changed net
 # left out, a count that disagrees, a net that did not change, an unknown
-# via, a non-default rule, and an open left by a missing pin access. A
+# via, a non-default rule, a net stripped of its wire, and an open left by a
+# missing pin access. A
 # hold margin above the good wiring's worst new link must stop it too,
 # with a hold patch, and so must a base layout claimed to miss fewer slew
 # limits.
@@ -133,6 +134,17 @@ judge unchanged_net FLW-1463 [run_apply unchanged_net [assemble [linsert $nets 0
 judge unknown_via FLW-1463 [run_apply unknown_via [regsub { VIA12\M} $good_text { VIA99}]]
 judge nondefault_rule FLW-1463 [run_apply nondefault_rule [assemble [lreplace $nets 0 0 \
   [regsub {\+ USE SIGNAL} [lindex $nets 0] {+ USE SIGNAL + NONDEFAULTRULE CTS_NDR_0}]]]]
+
+# Strip the wire of the first net that has one. Only a net left with its
+# driver alone may come without wire.
+set index [lsearch -regexp $nets \n]
+if {$index < 0} {
+  puts "eco_apply_faults: FAIL, no net of the good wiring has a wire to strip"
+  incr failures
+} else {
+  set stripped "[lindex [split [lindex $nets $index] \n] 0] ;"
+  judge wire_stripped FLW-1463 [run_apply wire_stripped [assemble [lreplace $nets $index $index $stripped]]]
+}
 
 # Take away the last pin access of a new net with two pins, which leaves it open
 set open_text ""
