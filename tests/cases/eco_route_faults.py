@@ -153,13 +153,17 @@ def main():
                                 str(work / "open_net.def"), "--nets", changed_path, "--lef", *lefs], "differ")
     print(f"eco_route_compare_differs: the route against {work / 'open_net.def'}")
 
-    # Give the ECO's rule check one violation more than the base layout's
+    # Give the ECO's rule check one violation more than the base layout's, on this ECO's own nets
+    touched = sorted(net for net, row in changed.items() if row[1] == "touched")
+    new = sorted(net for net, row in changed.items() if row[1] == "new")
+    if not touched or not new:
+        raise SystemExit("no touched and new changed nets to name in a rule report")
     violation = ("violation type: Metal Spacing\n\tsrcs: net:{0} net:{1}\n"
                  "\tbbox = (20.0000, 150.0000) - (20.0180, 150.0360) on Layer M2\n")
     base = work / "drc_base.rpt"
-    base.write_text(violation.format("VDD", "_00046_"))
+    base.write_text(violation.format("VDD", touched[0]))
     eco = work / "drc_eco.rpt"
-    eco.write_text(violation.format("VDD", "_00046_") + violation.format("_00047_", "eco2_errors_keep"))
+    eco.write_text(violation.format("VDD", touched[0]) + violation.format(touched[-1], new[0]))
     runs["drc_new"] = ([sys.executable, SCRIPT, "drc", "--base", str(base), "--eco", str(eco)], "are new")
     print(f"eco_route_drc_new: one violation added in {eco}")
 
