@@ -72,15 +72,16 @@ all: place route-probe ir test
 # Its recipe runs on every call, under make -n as well (the '+'), or -n would
 # list every stage. The make program and the checkout's path are left out of
 # the commands, so that neither forces a rebuild.
-# $(call stamp,name,files,commands)
+# $(call stamp,name,files,commands[,folder]), the folder being $(STAMPS)
+# unless given
 STAMPS := $(BUILD)/stamps
 define stamp
-$(STAMPS)/$(1).sha256: export STAMP_FILES = $(2)
-$(STAMPS)/$(1).sha256: export STAMP_COMMANDS = $(subst $(CURDIR),.,$(filter-out $(MAKE),$(FLOW_HOME) $(3))) period=$(CORE_PERIOD_PS)
-$(STAMPS)/$(1).sha256: FORCE
+$(or $(4),$(STAMPS))/$(1).sha256: export STAMP_FILES = $(2)
+$(or $(4),$(STAMPS))/$(1).sha256: export STAMP_COMMANDS = $(subst $(CURDIR),.,$(filter-out $(MAKE),$(FLOW_HOME) $(3))) period=$(CORE_PERIOD_PS)
+$(or $(4),$(STAMPS))/$(1).sha256: FORCE
 	+@STAMP=$$@ sh -c "$$$$STAMP_SCRIPT"
 endef
-$(STAMPS)/%.sha256: export STAMP_SCRIPT = mkdir -p $(STAMPS); \
+%.sha256: export STAMP_SCRIPT = mkdir -p $$(dirname $$STAMP); \
   { sha256sum $$STAMP_FILES && printf '%s\n' "$$STAMP_COMMANDS" | sha256sum | sed 's/-$$/commands/'; } \
     > $$STAMP.new || { rm -f $$STAMP.new; exit 1; }; \
   if cmp -s $$STAMP $$STAMP.new; then rm $$STAMP.new; exit 0; fi; \

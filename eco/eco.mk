@@ -48,37 +48,82 @@ eco-test:
 	done; \
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 
+# Probe ECO of the metal-only mode: the one-register change of
+# tests/cases/eco_probe_rtl.patch, made on the base layout of make final in
+# build/eco_probe, then the rule check and the failure cases of the held-net
+# route, binding and apply steps on it. The probe keeps its routed database
+# in its own folder, and make is told never to remake the base layout (-o),
+# so the base folder and the hand-off must come out as they went in; their
+# hashes are compared to hold that.
+ECO_PROBE := eco_probe
+ECO_PROBE_DIR := build/$(ECO_PROBE)
+ECO_PROBE_MAKE = $(MAKE) --no-print-directory ECO=$(ECO_PROBE) ECO_PATCH_DIR=tests/cases \
+  ECO_RESULTS=$(abspath $(ECO_PROBE_DIR))/results -o $(FINAL_DEF)
+ECO_PROBE_BASE = { find $(FINAL_DIR) $(STAMPS) -maxdepth 1 -type f; ls $(RESULTS)/6_final.*; } | sort | xargs sha256sum
+ECO_PROBE_STEPS := eco-route-check eco-route-test eco-metal-test
+.PHONY: eco-probe
+eco-probe:
+	@test -f $(FINAL_DEF) -a -f $(RESULTS)/6_final.odb -a -f $(STAMPS)/final.sha256 \
+	  || { echo "eco-probe: FAIL, no base layout; run make final first"; exit 1; }
+	@mkdir -p $(ECO_PROBE_DIR); rm -f $(ECO_PROBE_DIR)/times.txt; \
+	$(ECO_PROBE_BASE) > $(ECO_PROBE_DIR)/base_before.sha256 || exit 1; \
+	for step in eco-layout $(ECO_PROBE_STEPS); do \
+	  echo "== $$step"; start=$$(date +%s); \
+	  if $(ECO_PROBE_MAKE) $$step; then result=PASS; else result=FAIL; fi; \
+	  echo "$$step $$result $$(( $$(date +%s) - start ))" >> $(ECO_PROBE_DIR)/times.txt; \
+	  if [ $$step = eco-layout ] && [ $$result = FAIL ]; then \
+	    echo "eco-probe: the probe ECO was not built, so its checks were not run"; \
+	    for skipped in $(ECO_PROBE_STEPS); do echo "$$skipped NOTRUN 0" >> $(ECO_PROBE_DIR)/times.txt; done; \
+	    break; \
+	  fi; \
+	done; \
+	echo "== base layout"; $(ECO_PROBE_BASE) > $(ECO_PROBE_DIR)/base_after.sha256 || exit 1; \
+	if diff $(ECO_PROBE_DIR)/base_before.sha256 $(ECO_PROBE_DIR)/base_after.sha256; then \
+	  echo "eco_probe_base: PASS, $$(wc -l < $(ECO_PROBE_DIR)/base_after.sha256) files of the base layout unchanged"; \
+	  echo "base-unchanged PASS 0" >> $(ECO_PROBE_DIR)/times.txt; \
+	else \
+	  echo "eco_probe_base: FAIL, the probe changed files of the base layout"; \
+	  echo "base-unchanged FAIL 0" >> $(ECO_PROBE_DIR)/times.txt; \
+	fi; \
+	echo "== times"; awk '{ printf "%-16s %-6s %6d s\n", $$1, $$2, $$3 } $$2 == "PASS" { pass++ } $$2 != "PASS" { fail++ } \
+	  END { printf "%d passed, %d failed\n", pass, fail; exit fail > 0 }' $(ECO_PROBE_DIR)/times.txt
+
 # The ECO's name selects its patches, configuration, build folder and flow
-# variant, as in make eco-layout ECO=name
+# variant, as in make eco-layout ECO=name. Its patches and settings are read
+# from ECO_PATCH_DIR.
 ECO ?=
+ECO_PATCH_DIR ?= eco
 ECO_TARGETS := eco-source eco-synth eco-cones eco-layout eco-final eco-equiv eco-function eco-four-state \
   eco-bench-lanes signoff-run-eco eco-route-check eco-route-test eco-metal-test
 .PHONY: $(ECO_TARGETS)
 ECO_DIR := build/$(ECO)
-ECO_RTL_PATCH := eco/$(ECO)_rtl.patch
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_RTL_PATCH := $(ECO_PATCH_DIR)/$(ECO)_rtl.patch
 ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
 
 # Refuse a missing name, one that would share a folder or flow variant with
-# the base layout, and an ECO without its RTL patch
+# the base layout or the probe, and an ECO without its RTL patch
 ifeq ($(strip $(ECO)),)
-ECO_ERROR := no ECO named; run it as make $(firstword $(MAKECMDGOALS) eco-layout) ECO=name, with its patches in eco/name_*.patch
+ECO_ERROR := no ECO named; run it as make $(firstword $(MAKECMDGOALS) eco-layout) ECO=name, with its patches in $(ECO_PATCH_DIR)/name_*.patch
 else ifneq ($(shell printf '%s\n' '$(subst ',-,$(ECO))' | grep -cxE '[a-z][a-z0-9_]*'),1)
 ECO_ERROR := the ECO's name must be lower-case letters, digits and underscores, starting with a letter
 else ifneq ($(filter $(ECO),eco flow views signoff_run signoff_run_1g1 $(VARIANT)),)
 ECO_ERROR := the ECO's name $(ECO) is taken by the base layout's build folder or flow variant, or by this file
+else ifeq ($(ECO)$(filter tests/cases,$(ECO_PATCH_DIR)),$(ECO_PROBE))
+ECO_ERROR := the ECO's name $(ECO) is taken by the probe of make eco-probe
 else ifeq ($(wildcard $(ECO_RTL_PATCH)),)
 ECO_ERROR := no patch $(ECO_RTL_PATCH) for ECO $(ECO)
 endif
 
-# An ECO's own settings, in eco/NAME.mk. ECO_MODE = place places the new
-# cones' cells in fill, as ECO 1 of release 1.2 did; ECO_MODE = metal
-# rewires spare cells and routes the changed nets alone, so that only the
-# metal masks change.
+# An ECO's own settings, in NAME.mk of ECO_PATCH_DIR. ECO_MODE = place
+# places the new cones' cells in fill, as ECO 1 of release 1.2 did;
+# ECO_MODE = metal rewires spare cells and routes the changed nets alone, so
+# that only the metal masks change.
 ECO_MODE := place
 ifeq ($(ECO_ERROR),)
--include eco/$(ECO).mk
+-include $(ECO_PATCH_DIR)/$(ECO).mk
 ifeq ($(filter place metal,$(ECO_MODE)),)
-ECO_ERROR := eco/$(ECO).mk sets ECO_MODE to $(ECO_MODE); it must be place or metal
+ECO_ERROR := $(ECO_PATCH_DIR)/$(ECO).mk sets ECO_MODE to $(ECO_MODE); it must be place or metal
 endif
 endif
 
@@ -89,14 +134,14 @@ else
 
 # RTL patch first, then the others in name order
 ECO_SOURCE := $(ECO_DIR)/src
-ECO_PATCHES := $(ECO_RTL_PATCH) $(filter-out $(ECO_RTL_PATCH),$(sort $(wildcard eco/$(ECO)_*.patch)))
+ECO_PATCHES := $(ECO_RTL_PATCH) $(filter-out $(ECO_RTL_PATCH),$(sort $(wildcard $(ECO_PATCH_DIR)/$(ECO)_*.patch)))
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_STAMP := eco_$(ECO)
 
 # Patched copy of the RTL and testbench, and a design file that names it
 eco-source: $(ECO_DESIGN)
-$(eval $(call stamp,$(ECO_STAMP)_source,$(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv),))
-$(ECO_DESIGN): $(STAMPS)/$(ECO_STAMP)_source.sha256
+$(eval $(call stamp,$(ECO_STAMP)_source,$(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv),,$(ECO_STAMPS)))
+$(ECO_DESIGN): $(ECO_STAMPS)/$(ECO_STAMP)_source.sha256
 	rm -rf $(ECO_SOURCE)
 	@mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb $(ECO_SOURCE)/
@@ -116,8 +161,8 @@ $(ECO_DESIGN): $(STAMPS)/$(ECO_STAMP)_source.sha256
 ECO_SYNTH := $(ECO_DIR)/synth/$(DESIGN).v
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 eco-synth: $(ECO_SYNTH)
-$(eval $(call stamp,$(ECO_STAMP)_synth,$(ECO_PATCHES) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT),$(SYNTH_CMD) $(THREADS)))
-$(ECO_SYNTH): $(ECO_DESIGN) $(STAMPS)/$(ECO_STAMP)_synth.sha256
+$(eval $(call stamp,$(ECO_STAMP)_synth,$(ECO_PATCHES) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT),$(SYNTH_CMD) $(THREADS),$(ECO_STAMPS)))
+$(ECO_SYNTH): $(ECO_DESIGN) $(ECO_STAMPS)/$(ECO_STAMP)_synth.sha256
 	@mkdir -p $(dir $@)
 	@echo "eco-synth: $(words $(RTL_FILES)) patched RTL files of $(ECO), $(THREADS) threads"
 	$(SYNTH_CMD) $@ $(dir $@)reports $(THREADS) $(ECO_RTL_FILES) > $(dir $@)synth.log 2>&1 \
@@ -127,8 +172,8 @@ $(ECO_SYNTH): $(ECO_DESIGN) $(STAMPS)/$(ECO_STAMP)_synth.sha256
 # Register-by-register comparison of the base and the patched RTL, whose
 # unproven registers are the ones whose fan-in changed
 ECO_COMPARE := $(ECO_DIR)/compare.log
-$(eval $(call stamp,$(ECO_STAMP)_compare,$(ECO_PATCHES) $(RTL_FILES) scripts/eco_compare.sh scripts/eco_stubs.v,))
-$(ECO_COMPARE): $(ECO_DESIGN) $(STAMPS)/$(ECO_STAMP)_compare.sha256
+$(eval $(call stamp,$(ECO_STAMP)_compare,$(ECO_PATCHES) $(RTL_FILES) scripts/eco_compare.sh scripts/eco_stubs.v,,$(ECO_STAMPS)))
+$(ECO_COMPARE): $(ECO_DESIGN) $(ECO_STAMPS)/$(ECO_STAMP)_compare.sha256
 	bash scripts/eco_compare.sh $(ECO_DIR)/compare scripts/eco_stubs.v "$(RTL_FILES)" "$(ECO_RTL_FILES)" > $@.part 2>&1 \
 	  || { tail -20 $@.part; exit 1; }
 	@grep -h "^eco_compare" $@.part
@@ -139,8 +184,8 @@ $(ECO_COMPARE): $(ECO_DESIGN) $(STAMPS)/$(ECO_STAMP)_compare.sha256
 # proven
 ECO_PATCH := $(ECO_DIR)/patch.tsv
 ECO_BASE_NETLIST := $(FINAL_DIR)/$(DESIGN).v
-$(eval $(call stamp,$(ECO_STAMP)_patch,scripts/eco_cones.py,$(VIEW_LIBS)))
-$(ECO_PATCH): $(ECO_SYNTH) $(ECO_COMPARE) $(FINAL_DEF) $(STAMPS)/$(ECO_STAMP)_patch.sha256
+$(eval $(call stamp,$(ECO_STAMP)_patch,scripts/eco_cones.py,$(VIEW_LIBS),$(ECO_STAMPS)))
+$(ECO_PATCH): $(ECO_SYNTH) $(ECO_COMPARE) $(FINAL_DEF) $(ECO_STAMPS)/$(ECO_STAMP)_patch.sha256
 	python3 scripts/eco_cones.py --metal --old $(ECO_BASE_NETLIST) --new $(ECO_SYNTH) --compare $(ECO_COMPARE) \
 	  --lef $(ECO_TEST_LEFS) --liberty $(VIEW_LIBS) --def $(FINAL_DEF) --work $(ECO_DIR)/patch --out $@.part \
 	  > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; rm -f $@.part; exit 1; }
@@ -150,7 +195,7 @@ $(ECO_PATCH): $(ECO_SYNTH) $(ECO_COMPARE) $(FINAL_DEF) $(STAMPS)/$(ECO_STAMP)_pa
 # The ECO on the base layout's routed database from make final, written as
 # the routed stage of flow variant $(ECO), whose final stage then writes the
 # DEF, netlist and GDS
-ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO)
+ECO_RESULTS ?= $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO)
 ECO_ROUTED := $(ECO_RESULTS)/5_route.odb
 
 # Hold is repaired only below the sign-off's bar of 10 ps at the fast
@@ -162,8 +207,8 @@ ifeq ($(ECO_MODE),place)
 # The new cones of the changed registers, taken from the patched netlist,
 # then the cut-log case on this ECO's own comparison
 ECO_CONES := $(ECO_DIR)/cones.tsv
-$(eval $(call stamp,$(ECO_STAMP)_cones,scripts/eco_cones.py tests/cases/eco_cones_unproven_lost.py,))
-$(ECO_CONES): $(ECO_SYNTH) $(ECO_COMPARE) $(SYNTH_NETLIST) $(STAMPS)/$(ECO_STAMP)_cones.sha256
+$(eval $(call stamp,$(ECO_STAMP)_cones,scripts/eco_cones.py tests/cases/eco_cones_unproven_lost.py,,$(ECO_STAMPS)))
+$(ECO_CONES): $(ECO_SYNTH) $(ECO_COMPARE) $(SYNTH_NETLIST) $(ECO_STAMPS)/$(ECO_STAMP)_cones.sha256
 	python3 scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH) --compare $(ECO_COMPARE) \
 	  --lef $(ECO_TEST_LEFS) --out $@.part > $(ECO_DIR)/cones.log 2>&1 \
 	  || { cat $(ECO_DIR)/cones.log; rm -f $@.part; exit 1; }
@@ -186,8 +231,8 @@ $(BASE_SPEF)/SS.spef $(BASE_SPEF)/FF.spef &: $(FINAL_DEF)
 	@grep -h "parasitics\|^SIGNOFF" $(ECO_DIR)/base_parasitics.log
 	@grep -q "^SIGNOFF PARTIAL" $(ECO_DIR)/base_parasitics.log
 
-$(eval $(call stamp,$(ECO_STAMP)_layout,flow/eco.tcl flow/eco_corners.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS)))
-$(ECO_ROUTED): $(ECO_CONES) $(FINAL_DEF) $(BASE_SPEF)/SS.spef $(BASE_SPEF)/FF.spef $(STAMPS)/$(ECO_STAMP)_layout.sha256
+$(eval $(call stamp,$(ECO_STAMP)_layout,flow/eco.tcl flow/eco_corners.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS),$(ECO_STAMPS)))
+$(ECO_ROUTED): $(ECO_CONES) $(FINAL_DEF) $(BASE_SPEF)/SS.spef $(BASE_SPEF)/FF.spef $(ECO_STAMPS)/$(ECO_STAMP)_layout.sha256
 	@mkdir -p $(ECO_RESULTS) $(ECO_DIR)/layout
 	IN_DB=$(RESULTS)/6_final.odb SDC=constraints/func.sdc FAST_LIBS="$(FAST_VIEW_LIBS)" \
 	  SLOW_SPEF=$(BASE_SPEF)/SS.spef FAST_SPEF=$(BASE_SPEF)/FF.spef CONES=$(ECO_CONES) ECO_NAME=$(ECO) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
@@ -203,15 +248,15 @@ eco-cones: $(ECO_PATCH)
 
 # Bind the patch to the nearest free spares and rewire them on the base
 # layout's routed database. A hold fix found by the apply step below comes
-# back as eco/NAME_hold.tsv, a second table of the same form.
+# back as NAME_hold.tsv in ECO_PATCH_DIR, a second table of the same form.
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_PATCH_TABLE := $(ECO_PATCH)
-ECO_HOLD_TABLE := $(wildcard eco/$(ECO)_hold.tsv)
+ECO_HOLD_TABLE := $(wildcard $(ECO_PATCH_DIR)/$(ECO)_hold.tsv)
 ECO_PATCH_TABLES := $(ECO_PATCH_TABLE) $(ECO_HOLD_TABLE)
 ECO_TAKEN_SPARES ?=
-$(eval $(call stamp,$(ECO_STAMP)_bind,flow/eco_bind.tcl flow/settings.tcl flow/config.mk $(ECO_HOLD_TABLE),$(PNR_CMD)))
+$(eval $(call stamp,$(ECO_STAMP)_bind,flow/eco_bind.tcl flow/settings.tcl flow/config.mk $(ECO_HOLD_TABLE),$(PNR_CMD),$(ECO_STAMPS)))
 $(ECO_LAYOUT)/rewired.odb $(ECO_LAYOUT)/rewired.def $(ECO_LAYOUT)/changed_nets.tsv $(ECO_LAYOUT)/used_spares.tsv &: \
-    $(ECO_PATCH_TABLE) $(FINAL_DEF) $(STAMPS)/$(ECO_STAMP)_bind.sha256
+    $(ECO_PATCH_TABLE) $(FINAL_DEF) $(ECO_STAMPS)/$(ECO_STAMP)_bind.sha256
 	@mkdir -p $(ECO_LAYOUT)
 	IN_DB=$(RESULTS)/6_final.odb PATCH="$(ECO_PATCH_TABLES)" SPARE_SITES=$(FINAL_DIR)/spare_sites.tsv \
 	  TAKEN_SPARES="$(ECO_TAKEN_SPARES)" ECO_NAME=$(ECO) OUT_DIR=$(ECO_LAYOUT) \
@@ -219,8 +264,8 @@ $(ECO_LAYOUT)/rewired.odb $(ECO_LAYOUT)/rewired.def $(ECO_LAYOUT)/changed_nets.t
 	@grep -h "^eco_bind: bound\|^eco_bind: nets changed" $(ECO_LAYOUT)/bind.log
 
 # Timing of the base layout at the patch's endpoints and changed nets
-$(eval $(call stamp,$(ECO_STAMP)_base_timing,flow/eco_timing.tcl flow/eco_corners.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS)))
-$(ECO_LAYOUT)/base_timing.tsv: $(ECO_LAYOUT)/changed_nets.tsv $(FINAL_DEF) $(STAMPS)/$(ECO_STAMP)_base_timing.sha256
+$(eval $(call stamp,$(ECO_STAMP)_base_timing,flow/eco_timing.tcl flow/eco_corners.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS),$(ECO_STAMPS)))
+$(ECO_LAYOUT)/base_timing.tsv: $(ECO_LAYOUT)/changed_nets.tsv $(FINAL_DEF) $(ECO_STAMPS)/$(ECO_STAMP)_base_timing.sha256
 	IN_DB=$(RESULTS)/6_final.odb SDC=constraints/func.sdc FAST_LIBS="$(FAST_VIEW_LIBS)" PATCH="$(ECO_PATCH_TABLES)" \
 	  CHANGED_NETS=$(ECO_LAYOUT)/changed_nets.tsv OUT_SPEF=$(ECO_LAYOUT)/base.spef OUT_TIMING=$@.part \
 	  $(PNR_CMD) flow/eco_timing.tcl > $(ECO_LAYOUT)/base_timing.log 2>&1 || { tail -20 $(ECO_LAYOUT)/base_timing.log; exit 1; }
@@ -229,16 +274,16 @@ $(ECO_LAYOUT)/base_timing.tsv: $(ECO_LAYOUT)/changed_nets.tsv $(FINAL_DEF) $(STA
 # Held-net route: a scratch layout from the rewired DEF in which every other
 # net is special wiring, the changed nets routed there on M2 to M6, and
 # their wiring checked and cut out for the database
-$(eval $(call stamp,$(ECO_STAMP)_held,scripts/eco_route.py,))
+$(eval $(call stamp,$(ECO_STAMP)_held,scripts/eco_route.py,,$(ECO_STAMPS)))
 $(ECO_LAYOUT)/scratch.def $(ECO_LAYOUT)/held_rules.tsv &: $(ECO_LAYOUT)/rewired.def $(ECO_LAYOUT)/changed_nets.tsv \
-    $(STAMPS)/$(ECO_STAMP)_held.sha256
+    $(ECO_STAMPS)/$(ECO_STAMP)_held.sha256
 	python3 scripts/eco_route.py prepare --def $(ECO_LAYOUT)/rewired.def --changed $(ECO_LAYOUT)/changed_nets.tsv \
 	  --lef $(VIEW_LEFS) --out $(ECO_LAYOUT)/scratch.def --held-rules $(ECO_LAYOUT)/held_rules.tsv \
 	  > $(ECO_LAYOUT)/prepare.log 2>&1 || { tail -20 $(ECO_LAYOUT)/prepare.log; rm -f $(ECO_LAYOUT)/scratch.def; exit 1; }
 	@grep -h "^eco_route: [0-9]" $(ECO_LAYOUT)/prepare.log
 
-$(eval $(call stamp,$(ECO_STAMP)_route,flow/eco_route_held.tcl,$(PNR_CMD)))
-$(ECO_LAYOUT)/routed.def: $(ECO_LAYOUT)/scratch.def $(STAMPS)/$(ECO_STAMP)_route.sha256
+$(eval $(call stamp,$(ECO_STAMP)_route,flow/eco_route_held.tcl,$(PNR_CMD),$(ECO_STAMPS)))
+$(ECO_LAYOUT)/routed.def: $(ECO_LAYOUT)/scratch.def $(ECO_STAMPS)/$(ECO_STAMP)_route.sha256
 	IN_DEF=$< OUT_DEF=$@.part OUT_DRC=$(ECO_LAYOUT)/route_drc.rpt OUT_REPORT=$(ECO_LAYOUT)/route_report.txt \
 	  $(PNR_CMD) flow/eco_route_held.tcl > $(ECO_LAYOUT)/route.log 2>&1 || { tail -30 $(ECO_LAYOUT)/route.log; rm -f $@.part; exit 1; }
 	@sed 's/^/eco_route_held: /' $(ECO_LAYOUT)/route_report.txt
@@ -246,7 +291,7 @@ $(ECO_LAYOUT)/routed.def: $(ECO_LAYOUT)/scratch.def $(STAMPS)/$(ECO_STAMP)_route
 	mv $@.part $@
 
 $(ECO_LAYOUT)/wiring.def $(ECO_LAYOUT)/route_summary.tsv &: $(ECO_LAYOUT)/routed.def $(ECO_LAYOUT)/held_rules.tsv \
-    $(STAMPS)/$(ECO_STAMP)_held.sha256
+    $(ECO_STAMPS)/$(ECO_STAMP)_held.sha256
 	python3 scripts/eco_route.py splice --scratch $(ECO_LAYOUT)/scratch.def --routed $(ECO_LAYOUT)/routed.def \
 	  --lef $(VIEW_LEFS) --held-rules $(ECO_LAYOUT)/held_rules.tsv --out $(ECO_LAYOUT)/wiring.def \
 	  --summary $(ECO_LAYOUT)/route_summary.tsv > $(ECO_LAYOUT)/splice.log 2>&1 \
@@ -255,8 +300,8 @@ $(ECO_LAYOUT)/wiring.def $(ECO_LAYOUT)/route_summary.tsv &: $(ECO_LAYOUT)/routed
 
 
 # Splice the wiring into the rewired database, time it and check hold
-$(eval $(call stamp,$(ECO_STAMP)_apply,flow/eco_apply.tcl flow/eco_timing.tcl flow/eco_corners.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS)))
-$(ECO_ROUTED): $(ECO_LAYOUT)/wiring.def $(ECO_LAYOUT)/rewired.odb $(ECO_LAYOUT)/base_timing.tsv $(STAMPS)/$(ECO_STAMP)_apply.sha256
+$(eval $(call stamp,$(ECO_STAMP)_apply,flow/eco_apply.tcl flow/eco_timing.tcl flow/eco_corners.tcl $(CONSTRAINTS),$(PNR_CMD) $(FAST_VIEW_LIBS),$(ECO_STAMPS)))
+$(ECO_ROUTED): $(ECO_LAYOUT)/wiring.def $(ECO_LAYOUT)/rewired.odb $(ECO_LAYOUT)/base_timing.tsv $(ECO_STAMPS)/$(ECO_STAMP)_apply.sha256
 	@mkdir -p $(ECO_RESULTS)
 	IN_DB=$(ECO_LAYOUT)/rewired.odb CHANGED_NETS=$(ECO_LAYOUT)/changed_nets.tsv SPLICED_DEF=$(ECO_LAYOUT)/wiring.def \
 	  USED_SPARES=$(ECO_LAYOUT)/used_spares.tsv PATCH="$(ECO_PATCH_TABLES)" SDC=constraints/func.sdc \
@@ -351,8 +396,8 @@ $(ECO_FINAL_DEF): $(ECO_ROUTED)
 	cp $(ECO_RESULTS)/6_final.def $@
 
 # Pictures of the ECO'd layout with its nets alone, whole and framed
-$(eval $(call stamp,$(ECO_STAMP)_picture,flow/eco_picture.tcl,$(PICTURE_CMD)))
-$(ECO_FINAL_DIR)/$(DESIGN).png: $(ECO_FINAL_DEF) $(STAMPS)/$(ECO_STAMP)_picture.sha256
+$(eval $(call stamp,$(ECO_STAMP)_picture,flow/eco_picture.tcl,$(PICTURE_CMD),$(ECO_STAMPS)))
+$(ECO_FINAL_DIR)/$(DESIGN).png: $(ECO_FINAL_DEF) $(ECO_STAMPS)/$(ECO_STAMP)_picture.sha256
 	IN_DEF=$< OUT_PNG=$@ OUT_ZOOM_PNG=$(ECO_FINAL_DIR)/$(DESIGN)_zoom.png ECO_NAME=$(ECO) \
 	  CHANGED_NETS=$(wildcard $(ECO_FINAL_DIR)/changed_nets.tsv) $(PICTURE_CMD) flow/eco_picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
