@@ -461,11 +461,16 @@ Check (``make`` target)        What it holds                                  Fa
 ``eco-metal-test``             the binding step stops on every bad patch      ``eco_bind_faults``
                                table and edit, and binds a small patch; the   (17 cases),
                                apply step applies good wiring and stops on    ``eco_apply_faults``
-                               bad wiring, an open or short, a changed cell   (11 cases)
-                               and a hold miss below 10 ps at FF
+                               bad wiring, a net stripped of its wire, an     (12 cases)
+                               open or short, a changed cell and a hold miss
+                               below 10 ps at FF
 ``eco-route-check``            the router's rule check finds no violation in  ``eco_route_drc_new``
                                the changed nets' box that the base layout     in ``eco-route-test``
                                lacks
+``eco-probe``                  the probe ECO is made in the metal layers      the cases of the
+                               alone on the base layout, and the three        three targets above
+                               targets above pass on it; the base layout's
+                               files are unchanged
 ``check-views``                each Liberty view against the block's own      ``views_arc_scaled``,
                                timing at its corner, within 5 ps; pin         ``views_pin_flipped``
                                directions against the RTL
@@ -483,16 +488,155 @@ failed as they should: the die was 1.482 tall to 1 wide, 2.155 um short of
 bound, ``dw_mask[0]`` by 116.2 um and ``l2_ready`` by 157.2 um (record
 Outline and input registers).
 
-``eco-route-test``, ``eco-metal-test`` and ``eco-route-check`` need a built
-ECO. The route cases and the apply cases damage that ECO's own databases,
-DEF files and lists, and ``eco-route-check`` compares its database with
-the base. HEAD holds no ECO, so from release 2.0 they run only with an ECO
-named and are no step of ``make signoff``. The binding cases read the base
-layout alone, but their small patch names cells and nets of release 1.3's
-routed netlist. Run by hand on the layout of HEAD, they fail: 7 of the
-first 14 cases stop on the wrong message, and the small patch does not
-bind. They stay a listed miss until the patch is rewritten for the layout
-that the next ECO starts from.
+ECO stage tests
+---------------
+
+``make eco-test`` needs no layout. The tests of the metal-only mode
+(``eco-route-check``, ``eco-route-test`` and ``eco-metal-test``) need a real
+ECO on a routed layout, because the route cases and the apply cases damage
+that ECO's own databases, DEF files and lists. HEAD carries no ECO, so
+``make eco-probe`` makes one for them. You must build the base layout with
+``make final`` first.
+
+The probe ECO lives in ``tests/cases`` (``eco_probe_rtl.patch`` and
+``eco_probe.mk``, which the ECO stage reads through ``ECO_PATCH_DIR``). It
+changes the reset value of ENABLES from 7 to 6. It is never released, and no
+testbench run is made on it. ``make eco-probe`` runs the metal-only stage on
+the base layout of ``make final``, the hand-off of release 2.0, in
+``build/eco_probe``. It then runs the three targets on the result, each
+whatever the result of the one before it. If the probe ECO cannot be
+built, none of them runs and each counts as failed. The probe never
+remakes the base layout (make's ``-o``) and keeps its stamps and routed
+database in its own folder. It fails unless the files of
+``build/flow/final``, the base layout's stamps and ``6_final.*`` have the
+same hashes after the run as before.
+
+Run ``eco_probe_2_0`` (``make eco-probe`` at commit ``04338c8``, from an
+empty ``build/eco_probe``, on the base layout built from ``dde4ee8``, 4
+threads, on a machine shared with other builds) gave these results:
+
+==================== ====== ========= ==============================================
+Step                 Result Wall time  Detail
+==================== ====== ========= ==============================================
+``eco-layout``       PASS   423 s     synthesis 59 s, RTL comparison 275 s, cone
+                                      finder 13 s, binding, held-net route and
+                                      apply 75 s
+``eco-route-check``  PASS   2 s       0 violations in the changed nets' box, in
+                                      the base layout and in the ECO's
+``eco-route-test``   PASS   63 s      4 of 4 (9 damaged-copy cases, the short
+                                      and the two shape comparisons)
+``eco-metal-test``   PASS   50 s      2 of 2 (17 binding cases, 12 apply cases)
+base layout          PASS   0 s       30 files unchanged
+==================== ====== ========= ==============================================
+
+The whole target took 545 s. Run again with its stamps in place, it
+repeated the three targets alone, in 97 s.
+
+The cone finder found one register whose next value changes,
+``u_config.enables[0]``, and cut its D pin. Two spares of group g00, an
+INVx1 and an AND2x2, rebuild its next value from two existing nets,
+``_14410_`` (``u_reset.middle_reset`` inverted) and ``net9938``. The SAT
+solver proved 5 of 5 points. Six nets changed, two of them new, and the
+route added 72.95 um of wire on M2 to M6. The old D net ``_14939_`` lost its only load. The first run of the
+probe stopped in the apply step on it, because the held-net route had cut
+its whole wire and the apply step took a net without wire as a fault. The
+apply step now removes the wire of a net that keeps its driver alone and
+still stops on any other net without wire (case ``wire_stripped``).
+
+The binding cases read the base layout alone. Their small patch
+(``tests/cases/eco_bind_patch.tsv``) is a template, whose names
+``eco_bind_faults.tcl`` reads off the layout that it runs on: the output
+nets of the registers of ``u_config.reply_command[0]`` and ``[1]``, which
+synthesis names after the RTL, the logic cell with inputs A1 and B and
+output Y nearest to the first of them, and the first INVx1 spare of the
+sites file. On the layout of HEAD these are ``_00050_``, ``_00051_`` and
+``_47881_`` (an AO21x1). The test fails when it finds any of them missing,
+as it did with a signal name that the layout lacks. With the check for a
+pin rewired twice taken out of a copy of the binding script, ``pin_twice``
+stopped with FLW-1450 instead of FLW-1448 and the test failed.
+
+The binding cases (``eco_bind_faults``) and the apply cases
+(``eco_apply_faults``) of ``eco-metal-test`` catch these faults:
+
+=================== ================================================================
+Case                Bad input, and the stop it must give
+=================== ================================================================
+``unknown_kind``    a line of unknown kind (FLW-1440)
+``unparsed_pin``    a gate pin without ``=`` (FLW-1440)
+``missing_net``     a gate input on a net that the layout lacks (FLW-1442)
+``no_spare_type``   a gate of a type that no spare group holds (FLW-1444)
+``missing_output``  a gate without its output (FLW-1445)
+``existing_output`` a gate that drives an existing net (FLW-1446)
+``output_rewired``  a rewire of a cell's output pin (FLW-1447)
+``no_such_pin``     a rewire of a pin that the cell lacks (FLW-1447)
+``spare_rewired``   a rewire of a spare's pin (FLW-1447)
+``pin_twice``       one pin rewired twice (FLW-1448)
+``two_drivers``     a new net with two drivers (FLW-1450)
+``no_driver``       a new net with no driver (FLW-1450)
+``dangling``        a new net with no load (FLW-1450)
+``out_of_reach``    a reach of 1 um, within which no group centre lies (FLW-1456)
+small patch         the good patch, which must bind to two spares
+``cell_moved``      a filler moved by one site once the edit has begun (FLW-1458)
+``pin_dropped``     pin A1 of the rewired cell taken off its net once the edit has
+                    begun (FLW-1458)
+good wiring         the good wiring, which must apply and be timed
+``hold_margin``     a hold margin 1 ps above the worst hold slack of a new link
+                    (FLW-1466, and a hold buffer in the hold patch)
+``slew_limit``      a base layout claimed to miss one slew limit fewer (FLW-1469)
+``wire_on_m7``      a wire on M7 (FLW-1463)
+``via_to_m7``       a via up to M7 (FLW-1463)
+``net_left_out``    a changed net left out (FLW-1464)
+``count_off``       a net count one too high (FLW-1464)
+``unchanged_net``   wiring of a net that did not change (FLW-1463)
+``unknown_via``     an unknown via (FLW-1463)
+``nondefault_rule`` a non-default rule (FLW-1463)
+``wire_stripped``   a net of two pins or more without wire (FLW-1463)
+``open_net``        a new net of two pins without its last pin access, an open that
+                    the extraction finds (FLW-1472)
+=================== ================================================================
+
+The cases of ``eco-route-test`` damage copies of the held-net route's
+inputs and outputs, and each must stop the splice step, the prepare step,
+the comparison or the rule check:
+
+============================= ============================================================
+Case                          Bad input
+============================= ============================================================
+``eco_route_held_moved``      a held shape of the routed DEF moved by 1 nm
+``eco_route_cell_moved``      a cell of the routed DEF moved by one site
+``eco_route_upper_layer``     a via and a stub on M7
+``eco_route_old_wire_cut``    one element taken from a touched net's fixed wire
+``eco_route_open_net``        a via taken from the largest new net
+``eco_route_rule_spacing``    a new stub 40 nm from an M4 wire of a clock net whose rule
+                              asks for more
+``eco_route_pin_kept``        a changed-net list that keeps a removed pin on its net,
+                              given to the prepare step
+``eco_route_compare_differs`` the route against the copy of ``eco_route_open_net``,
+                              which must differ
+``eco_route_drc_new``         an ECO rule report with one violation more than the base
+                              layout's, on the ECO's own nets
+``eco_route_check_short``     an M2 segment of one changed net copied into another, where
+                              the rule check must find violations
+``eco_route_shapes``          the held nets' shape totals in the scratch layout, which
+                              must equal the rewired layout's
+``eco_route_shapes_moved``    a held shape moved by 1 nm, which must change the totals
+============================= ============================================================
+
+Not checked by the probe:
+
+* The probe changes one register and binds two spares of one group. It
+  has no clock-gate root and needs no hold buffer. The hold fix is
+  exercised only by the case ``hold_margin``, which writes a hold patch,
+  and no second binding pass is run.
+* ``eco-final``, ``eco-equiv``, the spare check with a used list and the
+  sign-off are not run on the probe.
+* ``make eco-probe`` is no step of CI or of ``make signoff``. Its times
+  above come from a machine that other builds shared (load average 6 to 9
+  on 15 cores).
+* The route summary lists ``_14939_``, whose whole wire was cut, as a new
+  net of one pin.
+* The binding cases pick their cells by name and place on the layout they
+  run on, so a layout without the two registers stops them.
 
 Not covered
 -----------
