@@ -674,7 +674,7 @@ account:
 SIGNOFF_OUT ?= build/signoff_run
 SIGNOFF_1G1_OUT ?= build/signoff_run_1g1
 SIGNOFF_LOGS := build/signoff.log build/signoff_1g1.log
-SIGNOFF_STEPS := final-checks check-views pin-table scan-test equiv-final four-state check-lanes bench-lanes
+SIGNOFF_STEPS := final-checks check-views pin-table scan-test equiv-final four-state check-lanes bench-lanes eco-probe
 .PHONY: signoff signoff-run signoff-run-1g1
 signoff:
 	rm -rf $(BUILD) $(VIEWS) $(SIGNOFF_OUT) $(SIGNOFF_1G1_OUT) $(SIGNOFF_LOGS)

@@ -630,9 +630,9 @@ Not checked by the probe:
   and no second binding pass is run.
 * ``eco-final``, ``eco-equiv``, the spare check with a used list and the
   sign-off are not run on the probe.
-* ``make eco-probe`` is no step of CI or of ``make signoff``. Its times
-  above come from a machine that other builds shared (load average 6 to 9
-  on 15 cores).
+* ``make eco-probe`` is a step of ``make signoff`` but not of CI, which
+  builds no final layout. Its times above come from a machine that other
+  builds shared (load average 6 to 9 on 15 cores).
 * The route summary lists ``_14939_``, whose whole wire was cut, as a new
   net of one pin.
 * The binding cases pick their cells by name and place on the layout they
