@@ -65,8 +65,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # pair alone, one 0.12 um strap carried all of a file's current and the
 # selector file saw a 4% drop. The straps are 0.408 um wide, the widest
 # that the grid tool offers under the 0.48 um limit on M5 width (M5.W.2).
+#
+# Six straps rather than four give every row of stacks that pdn_finish.tcl
+# keeps three stacks of each net. At 1.1 GHz most of the selector file's
+# drop lay in the stacks and in M8 above them, not in the file straps, and
+# the added stacks land on rows whose M6 tracks are closed already.
 set file_strap_width 0.408
-set file_straps 4
+set file_straps 6
 set band_margin 0.02
 set files 0
 foreach inst [$block getInsts] {
