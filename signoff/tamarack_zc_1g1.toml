@@ -113,3 +113,10 @@ max = 18.6
 [[goal]]
 figure = "cell_area_um2"
 max = 8774
+
+# The static drop of release 1.4 at the 909 ps activity, so that the level
+# above keeps its share. The figure is the worse rail's; the VSS bar of
+# 2.13% is read from the ir check's items.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.49
