@@ -14,8 +14,8 @@ functional change of release 1.2, and the section below the table works its
 cases through the patched RTL. Row R29 comes from the testbench of the
 functional change of release 1.4, and row R30 from folding that change into
 the RTL for release 2.0. The last sections hold the review of the
-plan of release 1.3 and the cases that the metal-only change of release 1.4
-failed, with their fixes. Test names are runs of the testbench
+plan of release 1.3, the cases that the metal-only change of release 1.4
+failed, with their fixes, and the review of the plan of release 2.0. Test names are runs of the testbench
 (``+test=NAME``). A run that is not yet written or not yet passing is named as
 such in the last column.
 
@@ -186,7 +186,8 @@ such in the last column.
        straps and dropped 4.1%.
      - high
      - No M6 straps. M8 straps of 0.384 um with stacks of at most two cut
-       rows. A grid of four 0.408 um M5 straps over each register file.
+       rows. A grid of four 0.408 um M5 straps over each register file
+       (six from release 2.0, row U3).
      - Sign-off drc (no marker beyond a stock block's) and ir (1.5% VDD,
        1.3% VSS) on the routed block.
    * - R18
@@ -557,8 +558,10 @@ with the fix and the case or run that covers it. Row R29 above holds the
 testbench's case. The M rows' cases of the cone finder run in ``make
 eco-test``. The route, binding and apply cases (``make eco-route-test`` and
 ``make eco-metal-test``) and the sign-off's frozen check need a built ECO,
-so they ran in ``make signoff`` of release 1.4 and run on HEAD only with an
-ECO named. The SC rows' cases run in ``make final-checks``.
+so they ran in ``make signoff`` of release 1.4. On HEAD the route, binding
+and apply cases run on the probe ECO of ``make eco-probe``, which is one of
+the steps of ``make signoff``. Row M7 was found by that probe on the layout
+of release 2.0. The SC rows' cases run in ``make final-checks``.
 
 .. list-table::
    :header-rows: 1
@@ -638,6 +641,18 @@ ECO named. The SC rows' cases run in ``make final-checks``.
        the start. The spare check (SC1) holds the result.
      - ``eco_bind_faults`` in ``make eco-metal-test``,
        ``spare_used_dont_touch_lost``
+   * - M7
+     - A changed net whose last load moves to the new logic keeps its
+       driver alone. The held-net route cuts its whole wire away, and the
+       apply step stopped on it as a net with no routed wiring. The probe
+       ECO, which moves the only load of one register's D net, failed
+       there. No change of release 1.4 had such a net.
+     - medium
+     - The apply step removes the wire of a changed net that is left with
+       its driver alone, and still stops on any net of two pins or more
+       without wire.
+     - ``wire_stripped`` in ``make eco-metal-test``, and the probe ECO of
+       ``make eco-probe``
 
 The spare check of release 1.3 expected every spare unused. The SC rows
 are cases that it passed or could not judge once an ECO connects spares,
@@ -692,3 +707,83 @@ with the fix in the check and the case that covers it.
        (``spare_patch_table``).
      - ``spare_register_past_reach`` (ERRORS bit 0 and a packer register
        moved past the reach inside the die), ``spare_patch_table``
+
+Release 2.0 plan review
+-----------------------
+
+Release 2.0 is a 1.1 GHz grade of the hard macro on a new layout of the
+RTL of release 1.4 (specification, section Budgets). Its plan was read once
+against the requirements and the project at release 1.4. The rows below are
+the cases that failed the plan as written, with the fix now in the plan and
+the check or run that covers each. U4 gathers the minor cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - One layout serves both grades, so it must meet the cell area goal in
+       the 1.0 GHz configuration too. Setup repair at 1.0 GHz already took
+       458.8 um2, and a few hundred duplicated flip-flops or part of that
+       repair again for 909 ps would break the 8,356 um2 goal of release
+       1.4.
+     - high
+     - The cell area goal of the 2.0 layout is 8,774 um2 (5% over) in both
+       configurations, and the 8,356 um2 goal stays with the layout of
+       release 1.4. Faster flavours and restructured logic come before
+       upsizing and duplicated registers.
+     - The goals check of both configurations (``cell_area_um2``), and the
+       SLVT share in ``make final-checks``.
+   * - U2
+     - With one SDC and one design file, the 1.0 GHz configuration's
+       workload runs 10% off the period of its SDC, which the power check
+       refuses, or the 1.1 GHz configuration's SDC check fails.
+     - medium
+     - ``constraints/func.sdc`` takes its period from ``CORE_PERIOD_PS``,
+       which each configuration's functional mode sets (909 and 1000), and
+       the 1.1 GHz configuration names its own design file with a 0.909 ns
+       clock.
+     - The ``sdc`` and ``power`` checks of both configurations. The SDC
+       stops when the variable is unset.
+   * - U3
+     - The drop estimate of the plan left out the register files' clock
+       power, which rises with the clock. At 909 ps the drop would reach
+       about 2.65% on VDD at the selector file, and a level above built to
+       the integration notes of release 1.4 about 3.16%.
+     - medium
+     - Six M5 straps over each file in place of four, on the same rows of
+       stacks, so that each row has three stacks of each net and no further
+       M6 track is closed. The M8 and M9 straps and the M7 bands are
+       unchanged. The drop at 909 ps is 2.14% on VDD and 1.85% on VSS
+       (run ``signoff_2_0_1g1``), so the level above keeps its share.
+     - The ir check and the drop goal of ``signoff/tamarack_zc_1g1.toml``
+       (at most 2.49%, the worse rail), the share table of the integration
+       notes, and record Power grid at 1.1 GHz.
+   * - U4
+     - Minor cases. (a) ECO 2's fault patched a patch that the fold
+       retires. (b) A compare on a carry-save sum cannot decide the clamp
+       ends, since a sample of 0 or 0xFFFFFF matches every evaluation
+       beyond the clamp. (c) The plan proposed placement regions for the
+       tile state and the packer, which lost in release 1.0. (d) The worst
+       path of run ``signoff_outline`` is the matcher's S1 term, not S2 to
+       S3. (e) The abstract's obstructions follow the new layout. (f) The
+       allocator's family is its one-cycle tile-state update. (g) The
+       integration notes lacked the port shares at 909 ps.
+     - low
+     - (a) Row R30. (b) A carry-save compare keeps the carry at the clamp
+       ends, and any such change is shown equal on its unit by an
+       exhaustive or formal check. The trial called for no RTL change, so
+       none was made. (c) No region is tried without a new reason, and the
+       trial gave none. (d), (f) The trial record names the families as
+       they were measured. (e) The abstract is written from the final
+       layout. (g) The integration notes give the block's share of each
+       port at both periods.
+     - (a) The faults check of both configurations. (b), (c) Nothing to
+       cover, since no such change was made (record Trial at 909 ps).
+       (e) ``make final-checks`` (abstract checks on the 2.0 layout).
+       (g) Integration notes, section Port budgets.

@@ -6,20 +6,19 @@ Tamarack-ZC is delivered as one hard macro, placed once per memory partition
 level above it and what it guarantees. The behaviour at the ports is in the
 interface description, and the block's plan is in the specification.
 
-Release 1.4 hands off the layout of ECO 2: the base layout of release 1.3,
-built from the RTL with status code 7 in it and with the spare cells placed
-(specification, section Spare cells), changed in the metal layers alone so
-that a read of ERRORS clears it (record ECO 2). Its base layers, outline,
-pins, M7 bands and clock tree are those of release 1.3, and its abstract's
-outline and pins are identical to release 1.3's. The outline, pin, supply
-and band tables are those that ``make pin-table`` wrote for the layouts of
-releases 1.1 and 1.2, which are equal. The target writes them for the
-hand-off layout to ``build/views/pins.rst`` and fails until this page holds
-the same tables. The other figures come from run ``signoff_1_3``, the whole
-sign-off of the layout of release 1.3 (built from commit ``919a3d3``), and
-its flow report, unless the text names another run (record Release 1.3
-layout); ECO 2 changed 15 nets near the configuration unit and none of
-those figures by more than the record check's 2% (run ``signoff_1_4``).
+Release 2.0 hands off one new layout in two speed grades: the 1.1 GHz grade,
+closed at 909 ps, and the 1.0 GHz grade, the same layout judged at 1000 ps.
+Its function is that of release 1.4, with the clear of ERRORS on a read in
+the RTL, and it takes the same number of cycles at every port. Its outline,
+pins, supply pins and M7 bands are those of release 1.4, so it drops into
+the same place. The outline, pin, supply and band tables are those that
+``make pin-table`` wrote for the layouts of releases 1.1 to 1.4, which are
+equal. The target writes them for the hand-off layout to
+``build/views/pins.rst`` and fails until this page holds the same tables.
+The other figures come from run ``signoff_2_0_1g1``, the whole sign-off of the
+1.1 GHz grade on the layout of release 2.0, and from run ``signoff_2_0_1g0``, that
+of the 1.0 GHz grade, with the flow's report of that layout, unless the
+text names another run (record Release 2.0 layout).
 
 Outline and orientation
 -----------------------
@@ -118,29 +117,36 @@ Port    Layer Direction Straps Width Pitch  First centre Last centre Length
 ``VSS`` M9    vertical  9      1.600 12.288 13.680       111.984     2.151 to 173.619
 ======= ===== ========= ====== ===== ====== ============ =========== ================
 
-The specification allows a static drop of 3% on each rail. The block's own
-grid takes its measured drop out of that, and the rest is the share of the
-level above, from your supply to the straps::
+The specification allows a static drop of 3% on each rail. The block keeps
+its own drop within the budget of release 1.4, and the rest is the share of
+the level above, from your supply to the straps::
 
-    share of the level above = 3% - drop inside the block
+    share of the level above = 3% - budget inside the block
 
-==== ================== ===================
-Rail Drop inside block  Share of the level
-                        above
-==== ================== ===================
-VDD  2.49% (17.4 mV)    0.51% (3.6 mV)
-VSS  2.13% (14.9 mV)    0.87% (6.1 mV)
-==== ================== ===================
+==== ================== =================== ============= =============
+Rail Budget inside      Share of the level  Drop at       Drop at
+     block              above               909 ps        1000 ps
+==== ================== =================== ============= =============
+VDD  2.49% (17.4 mV)    0.51% (3.6 mV)      2.14% (15.0   2.00% (14.0
+                                            mV)           mV)
+VSS  2.13% (14.9 mV)    0.87% (6.1 mV)      1.85% (13.0   1.73% (12.1
+                                            mV)           mV)
+==== ================== =================== ============= =============
 
-The drop inside the block comes from the sign-off of run ``signoff_1_3``,
-on the activity of the testbench workload with 2 mW added to each register
-file. The percentages are of 0.70 V. The block drew 58.6 mW on that
-workload, so 16 instances draw about 0.94 W.
+The budget and the share are those of release 1.4, so a level above built
+to its notes needs no change. The drops come from the sign-off runs of both
+grades on the activity of the testbench workload at each period, with 2 mW
+added to each register file, and the worst point of both rails lies at the
+selector file. The percentages are of 0.70 V. The block drew 62.1 mW on the
+workload at 909 ps and 58.4 mW at 1000 ps, so 16 instances draw about
+0.99 W and 0.93 W.
 
 Clock
 -----
 
-``clk`` carries ``core_clk`` at 1000 ps. The clock tree is built inside the
+``clk`` carries ``core_clk`` at 909 ps in the 1.1 GHz grade and at 1000 ps
+in the 1.0 GHz grade. Both grades are the same layout with the same clock
+tree, so the figures below hold for both. The tree is built inside the
 block from the pin, and its insertion delay is the mean arrival of the clock
 at the block's registers, counted from the edge at the ``clk`` pin with the
 constraints' ``BUFx4_ASAP7_75t_L`` driver on it.
@@ -148,10 +154,10 @@ constraints' ``BUFx4_ASAP7_75t_L`` driver on it.
 =================================== ========= =========
 Figure (routed report)              SS        FF
 =================================== ========= =========
-mean arrival at the registers       240.6 ps  144.9 ps
-port registers, farthest from mean  17.0 ps   12.4 ps
-register-file lead on the mean      46.9 ps   25.4 ps
-``clk`` pin capacitance (Liberty)   12.96 fF  13.88 fF
+mean arrival at the registers       247.6 ps  147.5 ps
+port registers, farthest from mean  15.4 ps   9.8 ps
+register-file lead on the mean      45.5 ps   22.5 ps
+``clk`` pin capacitance (Liberty)   15.17 fF  16.09 fF
 =================================== ========= =========
 
 The registers on port paths must stay within 30 ps of the mean, which keeps
@@ -161,7 +167,7 @@ paths and their 50 ps hold. Both the skew and the lead are inside the macro
 and need nothing from you.
 
 The Liberty views give the tree as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of ``clk`` (141 to 297 ps at SS over the slew
+``max_clock_tree_path`` arcs of ``clk`` (143 to 293 ps at SS over the slew
 range), so a tree builder that reads them can balance the macro's registers
 with yours.
 
@@ -170,34 +176,37 @@ Port budgets
 
 Port delays count from the mean arrival of the clock at the block's
 registers, in both directions. The level above has the port delay of each
-interface, and the block has the rest of the 1000 ps cycle, before the
-30 ps of setup uncertainty.
+interface, and the block has the rest of the cycle, before the 30 ps of
+setup uncertainty. The port delays are the same in both grades, because the
+neighbouring units keep their own paths to and from the pins, so the
+block's share of each port is 91 ps smaller at 909 ps.
 
-============== ========= =========== ======= ================================
-Ports          Direction Level above Block   Note
-============== ========= =========== ======= ================================
-``dw_*``       in        400 ps      600 ps  from the depth-test unit
-``rst_n``      in        400 ps      600 ps
-``l2_ready``   in        500 ps      500 ps  loads only the skid buffer
-``dw_ready``   out       400 ps      600 ps  from a register
-``l2_*``       out       500 ps      500 ps  from registers
-``st_*``       out       450 ps      550 ps  from registers
-============== ========= =========== ======= ================================
+============== ========= =========== ============ =========== ================================
+Ports          Direction Level above Block at     Block at    Note
+                                     1000 ps      909 ps
+============== ========= =========== ============ =========== ================================
+``dw_*``       in        400 ps      600 ps       509 ps      from the depth-test unit
+``rst_n``      in        400 ps      600 ps       509 ps
+``l2_ready``   in        500 ps      500 ps       409 ps      loads only the skid buffer
+``dw_ready``   out       400 ps      600 ps       509 ps      from a register
+``l2_*``       out       500 ps      500 ps       409 ps      from registers
+``st_*``       out       450 ps      550 ps       459 ps      from registers
+============== ========= =========== ============ =========== ================================
 
-The depth-test unit has 40% of each cycle on ``dw_*``, the L2 link is split
-evenly, and the status cache has 45% on ``st_*``.
+At 1000 ps the depth-test unit has 40% of each cycle on ``dw_*``, the L2
+link is split evenly, and the status cache has 45% on ``st_*``.
 
 Because the delays count from the registers' clock rather than from the
-pin, an input with a 400 ps budget may reach its pin up to 640 ps after the
-edge at the ``clk`` pin at SS (400 ps plus the 240.6 ps insertion delay).
+pin, an input with a 400 ps budget may reach its pin up to 648 ps after the
+edge at the ``clk`` pin at SS (400 ps plus the 247.6 ps insertion delay).
 The minimum port delays are 0, so an input must not change before the clock
 reaches the block's registers. The hold arcs of the FF view ask ``dw_valid``
-to stay stable 40 to 94 ps after the edge at the ``clk`` pin, depending on
+to stay stable 49 to 99 ps after the edge at the ``clk`` pin, depending on
 the slews.
 
 Plan the level above to the budgets. The Liberty views hold the block as it
 was built, and on most ports it needs less than its share (the SS view asks
-``dw_valid`` to be set up at most 186 ps before the edge at the ``clk``
+``dw_valid`` to be set up at most 137 ps before the edge at the ``clk``
 pin). Timing with the views therefore shows slack at the ports that a later
 layout of the block need not keep.
 
@@ -208,7 +217,7 @@ Hold margin for flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every path of the block, ports included, keeps at least 10 ps of hold slack
-at FF (12.7 ps in run ``signoff_1_3``, 13.2 ps in the routed report).
+at FF (11.7 ps in run ``signoff_2_0_1g1``, 12.7 ps in the routed report).
 The margin is there for flat timing at the level above, which the
 specification expects to read hold 4 to 6 ps worse than the block alone.
 Your own hold fixing must not count on more than these 10 ps. A flat run
@@ -292,8 +301,9 @@ Chains                              Flip-flops  ``scan_out``
 0 to 6 and 8 to 14                  647 each    inverted
 =================================== =========== ===============
 
-The counts come from the stitching record of the layout of release 1.3
-(10,354 flip-flops in all, the 76 spare flip-flops among them). ``make
+The counts come from the stitching record of the layout of release 2.0
+(10,354 flip-flops in all, the 76 spare flip-flops among them), and are
+those of release 1.3. ``make
 scan-test`` shifted a random stream through that final netlist and found
 each chain's length and polarity as listed. The layout of release 1.2 had
 642 or 643 flip-flops a chain.
@@ -425,7 +435,7 @@ the pulse width. Keep these points in mind when you time the macro:
   are.
 * The output tables are indexed by the total capacitance of the net at the
   pin, the block's own wire to the pin included. The pin's capacitance
-  gives that wire (1.40 fF on ``dw_ready`` at SS). Read the tables at your
+  gives that wire (0.92 fF on ``dw_ready`` at SS). Read the tables at your
   load plus that wire.
 * No port's worst path starts or ends at a register file, so no compared
   arc rests on the files' typical-only view.
@@ -470,7 +480,8 @@ from their pins, and the cause was not found. With every input's registers
 beside its pin (run ``signoff_outline``), the largest difference of any arc
 was 1.1 ps at SS and 0.4 ps at FF, and on the layout of release 1.1 (run
 ``signoff_recovery``) it was 1.3 ps at SS and 0.9 ps at FF. The views of
-release 1.3 give 1.0 ps at SS and 1.2 ps at FF.
+release 1.3 give 1.0 ps at SS and 1.2 ps at FF, and those of release 2.0
+1.3 ps at SS and 1.1 ps at FF.
 
 The faults that the check must show are larger than 5 ps. Hold uncertainty
 left in an arc moves it by 8 ps, and derates left out of the setup and hold
@@ -569,20 +580,18 @@ Column          Contents
 
 The list's generator also prints the count of free cells of each type by
 the unit of their group, ties left out. The table below is that summary for
-the list of release 1.4, printed by ``make build/views/tamarack_zc_spares.tsv``
-(a part of ``make views``) on the layout of ECO 2 with its used list. ECO 2
-took one INVx1, one NAND2x1, one AND2x2 and one OR3x1 of group g00, a
-matcher group in the north-west corner; every other spare is free. Before
-ECO 2 each unit had 4 (matcher), 6, 4 and 5 groups' worth of each type, as
-the groups' contents in the specification give.
+the list of release 2.0, printed by ``make build/views/tamarack_zc_spares.tsv``
+(a part of ``make views``) on the base layout, where every spare is free.
+Each unit has 4 (matcher), 6, 4 and 5 groups' worth of each type, as the
+groups' contents in the specification give.
 
 =========== ======= ========= ======= ====== =====
 Cell        matcher allocator evictor packer total
 =========== ======= ========= ======= ====== =====
-INVx1       15      24        16      20     75
-NAND2x1     3       6         4       5      18
-AND2x2      3       6         4       5      18
-OR3x1       3       6         4       5      18
+INVx1       16      24        16      20     76
+NAND2x1     4       6         4       5      19
+AND2x2      4       6         4       5      19
+OR3x1       4       6         4       5      19
 OR4x1       8       12        8       10     38
 AO21x1      12      18        12      15     57
 OA21x2      4       6         4       5      19
@@ -624,6 +633,8 @@ What was not checked
 * The register files have a typical Liberty view only, which the sign-off
   derates by 10%, and no layout.
 * No view models shift mode.
-* No change has been made with the spare cells.
+* No change of the hand-off layout has been made with the spare cells. The
+  probe ECO of ``make eco-probe`` uses two of group g00 in a copy of the
+  layout in its own build folder, and is not handed off.
 * The reset figures come from the RTL testbench. The hold margin at the top
   rests on the specification's estimate of 4 to 6 ps, not on a flat run.

@@ -5,7 +5,8 @@ Tamarack-ZC is the depth-tile compressor of one memory partition of a desktop
 GPU's depth backend. It accepts one depth write per cycle from the depth-test
 unit, keeps 32 resident 8x8 tiles in SRAM, and writes each evicted tile to L2
 as one, two or six 256-bit atoms. It is one flat hard macro on ASAP7, closed
-at 1.0 GHz at the SS corner (0.63 V, 100 C) with hold met at FF. The GPU
+at 1.1 GHz (909 ps) at the SS corner (0.63 V, 100 C) with hold met at FF,
+and the same layout is the 1.0 GHz grade (section Budgets). The GPU
 carries 16 instances.
 
 What you can see at the ports, the packet and atom formats and the exact
@@ -55,6 +56,10 @@ S6    store writes; tile state written; status register at the east edge;
 
 The status of a packet accepted at edge *n* is loaded at edge *n+6* and
 sampled by the status cache at edge *n+7*, one inside the limit of eight.
+
+The stages are those of release 1.4 in both speed grades. The trial at
+909 ps called for no change to the RTL, so no logic moved between stages
+and every count in cycles is as before (record Trial at 909 ps).
 
 No accepted packet ever waits. ``dw_ready`` is a register. When the packet
 being accepted is an evict or a configuration packet, ``dw_ready`` is low in
@@ -418,7 +423,9 @@ Size
 ^^^^
 
 The standard-cell area goal of 8,356 um2 stands with the spares in, and is
-not raised for them. Release 1.2 used 8,269.6 um2 (run ``signoff_eco1``),
+not raised for them. It belongs to the layouts of releases 1.3 and 1.4. The
+layout of release 2.0 has a goal of 8,774 um2 in both grades (section
+Budgets), with the same spares. Release 1.2 used 8,269.6 um2 (run ``signoff_eco1``),
 and the spares are held to about 60 um2 of what is left:
 
 =================================== ========
@@ -617,7 +624,7 @@ are the block's supply pins. The grid is built from these layers:
   two rows of cuts, so that their landing on M6 stays 0.132 um tall under the
   640 nm limit on M6 height;
 * M9 straps of 1.6 um, a VDD and VSS pair in every reserve period;
-* over each register file, a grid of its own: four M5 straps of 0.408 um,
+* over each register file, a grid of its own: six M5 straps of 0.408 um,
   VSS and VDD in turn, between two M7 bands, taking the files' M4 supply pins
   and stacked to M8 at every other M8 strap of each net, 10.8 um apart.
 
@@ -634,6 +641,12 @@ current and the static drop reached 4.1%. With the files' own straps and a
 stack at every M8 strap it was 1.5% on VDD and 1.3% on VSS (run
 ``signoff_first``), and with the stacks thinned it is 2.5% on VDD and 2.1%
 on VSS at the 1.5 : 1 outline (run ``signoff_outline``), under the 3% limit.
+At 909 ps the files' clock power rises with the clock, and with four straps
+a file the drop at the selector file reached 2.66% on VDD and 2.27% on VSS.
+Six straps on the same rows of stacks give each row three stacks of each
+net instead of two and close no further M6 track, and the drop is 2.14% on
+VDD and 1.85% on VSS at the 909 ps activity (run ``signoff_2_0_1g1``,
+record Power grid at 1.1 GHz).
 
 Budgets
 -------
@@ -671,7 +684,7 @@ throughput       LANES samples a cycle, at least 95%     statement of work
 cells            100,000 at most, 50,000 planned         statement of work
 SLVT share       at most 35% of the standard cells       statement of work
 utilization      48% at the start, outline fixed         statement of work
-static IR drop   3% per rail, with 2 mW added per macro;  statement of work;
+static IR drop   3% per rail, with 2 mW added per macro; statement of work;
                  at most 2.49% VDD and 2.13% VSS at the  release 1.4's drop
                  909 ps activity                         kept for the level
                                                          above

@@ -78,8 +78,10 @@ Runs 1 and 2 are ``make final`` from the trial's build, followed by
 comes from a second clone of ``dde4ee8`` with a copy of the same build.
 
 Before the flow runs, the selector file's straps were redrawn in a copy of
-the trial's database, and the IR step of run ``so_ir_trial`` was run again
-by hand on it, for the selector file alone. Six straps in either order, and
+the trial's database, and a copy of the sign-off's generated IR script of
+run ``so_ir_trial`` was run again by hand on it, for the selector file
+alone, as an estimate. Nothing of it is kept in the project, and the
+sign-off's own ir check on the flow runs below is the figure. Six straps in either order, and
 eight straps, each met both bars there. A VDD strap at the file's west end,
 in the stretch beside the VDD M9 strap, cut the selector file's VDD drop to
 12.5 mV. That strap was not tried in the flow because it would stand 0.1 to

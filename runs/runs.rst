@@ -151,6 +151,29 @@ setup repair                 setup repair after placement's sizing      WNS from
                              ``5fea08a``                                (record: Release 1.4)
 ``ci_1_4``                   ``.ci/run``, commit ``d65d164``, the last  all 9 steps in 906 s (record CI time)
                              7 minutes of a ``make signoff`` beside it
+``trial_2_0``                the RTL of release 1.4 at 909 ps on the    placed +17.7 ps after repair, RTL
+                             floorplan and settings of release 1.3      frozen; routed +29.4 ps, 44 tracks over;
+                                                                        cell power 18.74 and 17.06 mW, over both
+                                                                        goals (records Trial at 909 ps, Release
+                                                                        2.0 layout)
+``inflation_coef``           stronger cell inflation in the placer's    61 tracks over on 61 edges; dropped
+                             congestion rounds, on the trial            (record Release 2.0 layout)
+``check_overflow``           congestion rounds from a placement         4 tracks over, 39 router violations at the
+                             overflow of 0.4, on the trial              east file column's pins; dropped
+                                                                        (record Release 2.0 layout)
+``recover_power``            power recovery on the global routes, on    no cell changed; dropped
+                             the trial                                  (record Release 2.0 layout)
+``leaf_slew``                the tree's slew aim at 70 ps, on the       17.82 mW at 909 ps, setup +10.7 ps;
+                             trial                                      not kept (record Release 2.0 layout)
+grid runs 1 and 2            six M5 straps over each file, VDD or VSS   run 2 kept: 2.14% VDD, 1.85% VSS,
+                             first                                      17.91 mW, 49 tracks over
+                                                                        (record Power grid at 1.1 GHz)
+``eco_probe_2_0``            ``make eco-probe`` on the trial's layout   all steps PASS in 545 s (verification,
+                                                                        section ECO stage tests)
+``signoff_2_0_1g1``,         ``signoff run --record`` of both grades    PASS, 29 checks each; setup +28.1 and
+``signoff_2_0_1g0``          on the layout of ``92cfbfd``               +119.1 ps, hold +11.7 ps, 17.91 and
+                                                                        16.30 mW, 8,310.8 um2 (record Release
+                                                                        2.0 layout)
 ============================ ========================================== ===========================================
 
 Figures by run
@@ -189,4 +212,9 @@ clock_spacing     global route --        --        --        1          --    --
 signoff_1_3       sign-off     +37.6     0         +12.7     2          0     8,302.6
 eco2_layout       routed       +34.1     --        +13.1     --         --    --
 signoff_1_4       sign-off     +37.6     0         +12.7     2          0     8,302.6
+trial_2_0         routed       +29.4     0         +13.5     44         0     8,439.4
+check_overflow    global route +15.7     --        +14.1     4          --    --
+leaf_slew         routed       +10.7     0         +12.9     36         0     8,412.7
+signoff_2_0_1g1   sign-off     +28.1     0         +11.7     49         0     8,310.8
+signoff_2_0_1g0   sign-off     +119.1    0         +11.7     49         0     8,310.8
 ================= ============ ========= ========= ========= ========== ===== ===========
