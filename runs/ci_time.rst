@@ -134,3 +134,32 @@ equiv        29 s   equivalence of the placed netlist
 early        211 s  early sign-off of the placement
 total        906 s
 ============ ====== ==================================================
+
+Release 2.0
+-----------
+
+Release 2.0 keeps CI's steps, on the configuration of the 1.1 GHz grade.
+``.ci/run`` ran twice on commit ``56ac9f0``, each time from a clean clone
+with an empty ``HOME``. Beside the two release runs (``make signoff`` and
+the ``--release`` run, four threads each), it passed all 9 steps in
+1,417 s, 23.6 minutes. Run again alone on the idle machine after them, it
+passed all 9 steps in 907 s, 15.1 minutes:
+
+============ ====== ==================================================
+Step         Time   Work
+============ ====== ==================================================
+ci-function  502 s  sign-off checks lock, design, bench, coverage and
+                    mutants, four threads
+check-lanes  6 s    lane-count elaboration
+bench-lanes  7 s    every testbench run with LANES = 4
+four-state   1 s    reset and ops runs in four states
+eco-test     9 s    the cone finder's cases in both modes
+place        124 s  synthesis, floorplan and placement at 909 ps
+test         51 s   the layout checks on damaged copies
+equiv        29 s   equivalence of the placed netlist
+early        178 s  early sign-off of the placement
+total        907 s
+============ ====== ==================================================
+
+Beside the release runs the same steps took 572, 9, 30, 4, 17, 343, 132,
+52 and 258 s.

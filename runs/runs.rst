@@ -174,6 +174,14 @@ grid runs 1 and 2            six M5 straps over each file, VDD or VSS   run 2 ke
 ``signoff_2_0_1g0``          on the layout of ``92cfbfd``               +119.1 ps, hold +11.7 ps, 17.91 and
                                                                         16.30 mW, 8,310.8 um2 (record Release
                                                                         2.0 layout)
+``rel_1_4_at_909``           the routed base layout of release 1.4      setup -56.9 ps at SS on 398 endpoints,
+                             (``5fea08a``) in the flow's report with    against +34.1 ps at 1000 ps (record
+                             the constraints of 2.0 at 909 ps           Release 2.0)
+``release_2_0``              ``make signoff`` from a clean clone and    both grades PASS with 30 checks, lock and
+                             ``signoff run --release`` of the 1.1 GHz   record included; all 13 steps; release
+                             grade, ``56ac9f0``                         bars PASS (record: Release 2.0)
+``ci_2_0``                   ``.ci/run``, commit ``56ac9f0``, beside    all 9 steps in 1,417 s; alone afterwards
+                             the two release runs                       in 907 s (record CI time)
 ============================ ========================================== ===========================================
 
 Figures by run
@@ -217,4 +225,5 @@ check_overflow    global route +15.7     --        +14.1     4          --    --
 leaf_slew         routed       +10.7     0         +12.9     36         0     8,412.7
 signoff_2_0_1g1   sign-off     +28.1     0         +11.7     49         0     8,310.8
 signoff_2_0_1g0   sign-off     +119.1    0         +11.7     49         0     8,310.8
+rel_1_4_at_909    routed       -56.9     -7,614.4  +13.2     --         0     8,395.5
 ================= ============ ========= ========= ========= ========== ===== ===========
