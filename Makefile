@@ -3,15 +3,32 @@
 include tools/tools.mk
 
 DESIGN := tamarack_zc
-BUILD := build/flow
 THREADS ?= 4
 VARIANT ?= base
 
-# Functional period of the flow in ps, which constraints/func.sdc reads. The
-# one layout of both grades is built at the 1.1 GHz grade's period; each
-# sign-off configuration sets its own in its functional mode. Every stage's
-# stamp holds it.
-export CORE_PERIOD_PS := 909
+# Outline: base (1.5 tall to 1 wide, the layout of both speed grades) or
+# wide (the derivative tamarack_zc_wide, 1 tall to 1.5 wide). Its settings
+# file gives the build folder, the flow's functional period, the views'
+# cell name and every figure of the floorplan that differs. Each outline
+# builds in a folder of its own.
+OUTLINE ?= base
+export OUTLINE
+OUTLINE_SETTINGS := flow/outline_$(OUTLINE).mk
+ifeq ($(wildcard $(OUTLINE_SETTINGS)),)
+$(error OUTLINE=$(OUTLINE) has no settings file $(OUTLINE_SETTINGS))
+endif
+include $(OUTLINE_SETTINGS)
+
+# A trial of another setting, such as MACRO_ARRANGEMENT, builds beside the
+# outline's own folder, named by TRIAL
+TRIAL ?=
+BUILD := $(OUTLINE_BUILD)$(if $(TRIAL),_$(TRIAL))
+
+# Functional period of the flow in ps, which constraints/func.sdc reads: the
+# base layout of both grades is built at the 1.1 GHz grade's period, the
+# derivative at 1000 ps. Each sign-off configuration sets its own in its
+# functional mode. Every stage's stamp holds it.
+export CORE_PERIOD_PS := $(OUTLINE_PERIOD_PS)
 
 # Sign-off configurations of the 1.0 GHz and the 1.1 GHz grade, which judge
 # that same layout
@@ -20,9 +37,9 @@ CONFIG_1G1 := signoff/$(DESIGN)_1g1.toml
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
-FLOORPLAN_SCRIPTS := $(addprefix flow/,config.mk plan.tcl floorplan.tcl pin_place.tcl scan_swap.tcl \
+FLOORPLAN_SCRIPTS := $(OUTLINE_SETTINGS) $(addprefix flow/,config.mk plan.tcl floorplan.tcl pin_place.tcl pin_groups.tcl scan_swap.tcl \
   macro_place.tcl tapcell.tcl pdn.tcl pdn_finish.tcl check_reserve.tcl)
-PLACE_SCRIPTS := $(addprefix flow/,bit_slice_place.tcl spare_place.tcl settings.tcl place_repair.tcl bit_slice_release.tcl bit_slice_check.tcl)
+PLACE_SCRIPTS := $(OUTLINE_SETTINGS) $(addprefix flow/,bit_slice_place.tcl spare_place.tcl settings.tcl place_repair.tcl bit_slice_release.tcl bit_slice_check.tcl)
 PLACE_SCRIPTS += flow/port_register_place.tcl flow/global_place_finish.tcl flow/clock_gate_place.tcl flow/scan_stitch.tcl
 
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
@@ -150,7 +167,7 @@ $(LAYOUT_CHECK): $(PLACE_DEF) $(STAMPS)/layout_check.sha256
 	@grep -h "^Layout check" $@
 
 # Floorplan and scan targets of the placed layout and the settings
-$(eval $(call stamp,floorplan_check,flow/check_floorplan.tcl flow/settings.tcl flow/config.mk,$(PNR_CMD)))
+$(eval $(call stamp,floorplan_check,flow/check_floorplan.tcl flow/settings.tcl flow/config.mk $(OUTLINE_SETTINGS),$(PNR_CMD)))
 $(FLOORPLAN_CHECK): $(PLACE_DEF) $(STAMPS)/floorplan_check.sha256
 	IN_DB=$(RESULTS)/3_place.odb $(PNR_CMD) flow/check_floorplan.tcl > $@ 2>&1 || { tail -30 $@; exit 1; }
 	@grep -h "^[A-Z][a-z -]*: " $@ | grep -v "^Error:"
@@ -163,6 +180,16 @@ $(ROUTE_PROBE): $(PLACE_DEF) $(STAMPS)/route_probe.sha256
 	IN_DB=$(RESULTS)/3_place.odb SDC=constraints/func.sdc OUT_REPORT=$(BUILD)/place/congestion.rpt \
 	  $(PNR_CMD) flow/route_probe.tcl > $@
 	@grep -h "Total \|GRT-0018\|Tightest\|Global route timing" $@
+
+# Nets that cross each register file's west edge, middle and east edge on
+# the global placement, against 60% of the horizontal tracks that they can
+# use there, reported without a verdict to compare arrangements
+CROSSINGS := $(BUILD)/place/crossings.txt
+.PHONY: crossings
+crossings: $(PLACE_DEF)
+	IN_DB=$(RESULTS)/3_3_place_gp.odb OUT_TSV=$(BUILD)/place/crossings.tsv CROSSING_REPORT_ONLY=1 \
+	  $(PNR_CMD) flow/count_crossings.tcl > $(CROSSINGS) 2>&1 || { tail -20 $(CROSSINGS); exit 1; }
+	@grep -h "^Crossings: worst" $(CROSSINGS)
 
 # Static IR drop of the placed layout at the typical corner
 IR_REPORT := $(BUILD)/place/ir.txt
@@ -185,12 +212,13 @@ $(eval $(call stamp,equiv,$(RTL_FILES) $(EQUIV_SCRIPT),$(EQUIV_CMD) $(SYNTH_HINT
 $(EQUIV_RESULT): $(PLACE_NETLIST) $(SYNTH_NETLIST) $(STAMPS)/equiv.sha256
 	$(EQUIV_CMD) $(dir $@) $(PLACE_NETLIST) $(SYNTH_HINTS) $(THREADS) $(EQUIV_BUDGET) $(DESIGN) $(RTL_FILES)
 
-# Early sign-off of the placed layout at the 1.1 GHz grade's period, whose
-# best verdict is PARTIAL
+# Early sign-off of the placed layout, whose best verdict is PARTIAL: the
+# base at the 1.1 GHz grade's period, the derivative on its own
+# configuration
 EARLY_OUT ?= $(BUILD)/early
 early: $(PLACE_DEF)
 	@mkdir -p $(BUILD)
-	signoff run $(CONFIG_1G1) --early $(PLACE_DEF) --out $(EARLY_OUT) -j $(THREADS) 2>&1 \
+	signoff run $(OUTLINE_EARLY_CONFIG) --early $(PLACE_DEF) --out $(EARLY_OUT) -j $(THREADS) 2>&1 \
 	  | tee $(BUILD)/early.log
 	@grep -q "^SIGNOFF PARTIAL" $(BUILD)/early.log
 
@@ -340,7 +368,8 @@ LAYOUT_CASES := bit_slice_moved reserve_violation scan_swap_latch pin_place_extr
   constraints_unmatched_port constraints_unconstrained \
   layout_macro_overlap layout_supply_pin layout_macro_unfed layout_cell_overlap layout_grid_cut \
   floorplan_utilization floorplan_keep_out floorplan_pin_side floorplan_macro_flipped \
-  floorplan_plain_flop floorplan_scan_port floorplan_layer_setting floorplan_layer_pin floorplan_die_ratio
+  floorplan_plain_flop floorplan_scan_port floorplan_layer_setting floorplan_layer_pin floorplan_die_ratio \
+  pin_place_overlap count_crossings_overfull
 TEST_DIR := $(BUILD)/place/test
 test: $(PLACE_DEF) $(PLACE_NETLIST) $(SYNTH_NETLIST)
 	@mkdir -p $(TEST_DIR)
@@ -375,19 +404,34 @@ ci-function:
 	@grep -q "^SIGNOFF PARTIAL" $(BUILD)/function.log
 
 # Continuous integration: each step in turn, timed, all run whatever fails.
-# Routing, GDS, the views and their checks run in make signoff.
+# The derivative's placement with its floorplan check, equivalence and
+# early sign-off run beside the base's steps. Routing, GDS, the views and
+# their checks run in make signoff.
 CI_STEPS := ci-function check-lanes bench-lanes four-state eco-test place test equiv early
+CI_WIDE_STEPS := place equiv early
+CI_WIDE_LOGS := build/ci_wide
 ci:
-	@mkdir -p $(BUILD); rm -f $(BUILD)/ci_times.txt; \
-	pass=0; fail=0; \
+	@mkdir -p $(BUILD) $(CI_WIDE_LOGS); rm -f $(BUILD)/ci_times.txt $(CI_WIDE_LOGS)/*; \
+	( for step in $(CI_WIDE_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory OUTLINE=wide $$step > $(CI_WIDE_LOGS)/$$step.log 2>&1; \
+	    then result=PASS; else result=FAIL; fi; \
+	    echo "wide:$$step $$result $$(( $$(date +%s) - start )) s" >> $(CI_WIDE_LOGS)/times.txt; \
+	  done ) & wide=$$!; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=PASS; pass=$$((pass + 1)); \
-	  else result=FAIL; fail=$$((fail + 1)); fi; \
+	  if $(MAKE) --no-print-directory $$step; then result=PASS; \
+	  else result=FAIL; fi; \
 	  echo "$$step $$result $$(( $$(date +%s) - start )) s" >> $(BUILD)/ci_times.txt; \
 	done; \
-	echo "== times"; awk '{ printf "%-12s %-5s %6d s\n", $$1, $$2, $$3 }' $(BUILD)/ci_times.txt; \
-	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+	wait $$wide; \
+	for step in $(CI_WIDE_STEPS); do \
+	  echo "== wide:$$step"; cat $(CI_WIDE_LOGS)/$$step.log 2>/dev/null || echo "wide:$$step: no log"; \
+	  grep -q "^wide:$$step " $(CI_WIDE_LOGS)/times.txt 2>/dev/null || echo "wide:$$step FAIL 0 s" >> $(CI_WIDE_LOGS)/times.txt; \
+	done; \
+	cat $(CI_WIDE_LOGS)/times.txt >> $(BUILD)/ci_times.txt; \
+	echo "== times"; awk '{ printf "%-12s %-5s %6d s\n", $$1, $$2, $$3 } $$2 == "PASS" { pass++ } $$2 != "PASS" { fail++ } \
+	  END { printf "%d passed, %d failed\n", pass, fail; exit fail > 0 }' $(BUILD)/ci_times.txt
 
 clean:
 	rm -rf $(BUILD)
@@ -447,11 +491,16 @@ bench-lanes:
 	@mkdir -p $(BENCH_LANES_DIR)
 	$(BENCH_LANES_CMD) $(BENCH_LANES_DIR) 4
 
-# Hand-off views of the hand-off layout, under build/views
-VIEWS := build/views
+# Hand-off views of the hand-off layout, under the outline's views folder,
+# named by the cell name that they carry. The base's views hold the
+# constraints of both grades, the 1.0 GHz grade's named _1g0_.
+VIEWS := $(OUTLINE_VIEWS)$(if $(TRIAL),_$(TRIAL))
+export VIEW_CELL := $(OUTLINE_CELL)
 VIEW_WORK := $(VIEWS)/work
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _pg.v _ss.lib _ff.lib _slow.spef _fast.spef _func.sdc _shift.sdc \
-  _1g0_func.sdc _1g0_shift.sdc .gds _spares.tsv)
+GRADE_SDC := $(if $(filter base,$(OUTLINE)),_1g0_func.sdc _1g0_shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/$(VIEW_CELL),.lef .v _pg.v _ss.lib _ff.lib _slow.spef _fast.spef _func.sdc _shift.sdc \
+  $(GRADE_SDC) .gds _spares.tsv)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: views
 views: $(VIEW_FILES)
 	@cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > SHA256SUMS
@@ -459,11 +508,11 @@ views: $(VIEW_FILES)
 
 # Abstract with the M7 reserve bands left open, and the netlist without and
 # with supply pins
-$(eval $(call stamp,abstract,flow/write_abstract.tcl,$(PNR_CMD)))
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v &: $(HANDOFF_DEF) $(STAMPS)/abstract.sha256
+$(eval $(call stamp,abstract,flow/write_abstract.tcl flow/view_cell.tcl,$(PNR_CMD) cell=$(VIEW_CELL)))
+$(VIEWS)/$(VIEW_CELL).lef $(VIEWS)/$(VIEW_CELL).v $(VIEWS)/$(VIEW_CELL)_pg.v &: $(HANDOFF_DEF) $(STAMPS)/abstract.sha256
 	@mkdir -p $(VIEW_WORK)
-	IN_DB=$(HANDOFF_DB) OUT_LEF=$(VIEWS)/$(DESIGN).lef OUT_NETLIST=$(VIEWS)/$(DESIGN).v \
-	  OUT_SUPPLY_NETLIST=$(VIEWS)/$(DESIGN)_pg.v \
+	IN_DB=$(HANDOFF_DB) OUT_LEF=$(VIEWS)/$(VIEW_CELL).lef OUT_NETLIST=$(VIEWS)/$(VIEW_CELL).v \
+	  OUT_SUPPLY_NETLIST=$(VIEWS)/$(VIEW_CELL)_pg.v \
 	  $(PNR_CMD) flow/write_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
 	@grep -h "^Abstract" $(VIEW_WORK)/abstract.log
 
@@ -483,15 +532,15 @@ $(VIEW_WORK)/timing_view.sdc: $(STAMPS)/timing_view_sdc.sha256
 # platform does.
 VIEW_FF_LIBS := $(foreach vt,L SL R,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_FF_nldm_*)))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-$(eval $(call stamp,timing_view,flow/write_timing_view.tcl,$(PNR_CMD) $(VIEW_FF_LIBS)))
-$(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_slow.spef &: $(HANDOFF_DEF) $(VIEW_WORK)/timing_view.sdc $(STAMPS)/timing_view.sha256
+$(eval $(call stamp,timing_view,flow/write_timing_view.tcl flow/view_cell.tcl,$(PNR_CMD) $(VIEW_FF_LIBS) cell=$(VIEW_CELL)))
+$(VIEWS)/$(VIEW_CELL)_ss.lib $(VIEWS)/$(VIEW_CELL)_slow.spef &: $(HANDOFF_DEF) $(VIEW_WORK)/timing_view.sdc $(STAMPS)/timing_view.sha256
 	IN_DB=$(HANDOFF_DB) SDC=$(VIEW_WORK)/timing_view.sdc CORNER_NAME=ss \
-	  OUT_LIB=$(VIEWS)/$(DESIGN)_ss.lib OUT_SPEF=$(VIEWS)/$(DESIGN)_slow.spef \
+	  OUT_LIB=$(VIEWS)/$(VIEW_CELL)_ss.lib OUT_SPEF=$(VIEWS)/$(VIEW_CELL)_slow.spef \
 	  $(PNR_CMD) flow/write_timing_view.tcl > $(VIEW_WORK)/ss.log 2>&1 || { tail -20 $(VIEW_WORK)/ss.log; exit 1; }
 	@grep -h "^Timing view" $(VIEW_WORK)/ss.log
-$(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_fast.spef &: $(HANDOFF_DEF) $(VIEW_WORK)/timing_view.sdc $(STAMPS)/timing_view.sha256
+$(VIEWS)/$(VIEW_CELL)_ff.lib $(VIEWS)/$(VIEW_CELL)_fast.spef &: $(HANDOFF_DEF) $(VIEW_WORK)/timing_view.sdc $(STAMPS)/timing_view.sha256
 	IN_DB=$(HANDOFF_DB) SDC=$(VIEW_WORK)/timing_view.sdc CORNER_NAME=ff VIEW_LIBS="$(VIEW_FF_LIBS)" \
-	  OUT_LIB=$(VIEWS)/$(DESIGN)_ff.lib OUT_SPEF=$(VIEWS)/$(DESIGN)_fast.spef \
+	  OUT_LIB=$(VIEWS)/$(VIEW_CELL)_ff.lib OUT_SPEF=$(VIEWS)/$(VIEW_CELL)_fast.spef \
 	  $(PNR_CMD) flow/write_timing_view.tcl > $(VIEW_WORK)/ff.log 2>&1 || { tail -20 $(VIEW_WORK)/ff.log; exit 1; }
 	@grep -h "^Timing view" $(VIEW_WORK)/ff.log
 
@@ -506,23 +555,24 @@ PERIOD_1G0_PS := $(shell python3 -c 'import sys, tomllib; \
 $(foreach mode,$(basename $(notdir $(CONSTRAINTS))),\
   $(eval $(call stamp,mode_$(mode),constraints/$(mode).sdc flow/write_mode_sdc.tcl,$(PNR_CMD)))\
   $(eval $(call stamp,mode_1g0_$(mode),constraints/$(mode).sdc flow/write_mode_sdc.tcl,$(PNR_CMD) period_1g0=$(PERIOD_1G0_PS))))
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(STAMPS)/mode_%.sha256
-	IN_DB=$(HANDOFF_DB) IN_SPEF=$(VIEWS)/$(DESIGN)_slow.spef SDC=constraints/$*.sdc OUT_SDC=$@ \
+$(VIEWS)/$(VIEW_CELL)_%.sdc: $(VIEWS)/$(VIEW_CELL)_slow.spef $(STAMPS)/mode_%.sha256
+	IN_DB=$(HANDOFF_DB) IN_SPEF=$(VIEWS)/$(VIEW_CELL)_slow.spef SDC=constraints/$*.sdc OUT_SDC=$@ \
 	  $(PNR_CMD) flow/write_mode_sdc.tcl > $(VIEW_WORK)/$*_sdc.log 2>&1 || { tail -20 $(VIEW_WORK)/$*_sdc.log; exit 1; }
 	@grep -h "^Constraints" $(VIEW_WORK)/$*_sdc.log
-$(VIEWS)/$(DESIGN)_1g0_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(STAMPS)/mode_1g0_%.sha256
+$(VIEWS)/$(VIEW_CELL)_1g0_%.sdc: $(VIEWS)/$(VIEW_CELL)_slow.spef $(STAMPS)/mode_1g0_%.sha256
 	@test -n "$(PERIOD_1G0_PS)" || { echo "views: no functional period read from $(CONFIG_1G0)"; exit 1; }
-	IN_DB=$(HANDOFF_DB) IN_SPEF=$(VIEWS)/$(DESIGN)_slow.spef SDC=constraints/$*.sdc OUT_SDC=$@ CORE_PERIOD_PS=$(PERIOD_1G0_PS) \
+	IN_DB=$(HANDOFF_DB) IN_SPEF=$(VIEWS)/$(VIEW_CELL)_slow.spef SDC=constraints/$*.sdc OUT_SDC=$@ CORE_PERIOD_PS=$(PERIOD_1G0_PS) \
 	  $(PNR_CMD) flow/write_mode_sdc.tcl > $(VIEW_WORK)/1g0_$*_sdc.log 2>&1 || { tail -20 $(VIEW_WORK)/1g0_$*_sdc.log; exit 1; }
 	@grep -h "^Constraints" $(VIEW_WORK)/1g0_$*_sdc.log
 
-$(VIEWS)/$(DESIGN).gds: $(HANDOFF_DEF)
+$(VIEWS)/$(VIEW_CELL).gds: $(HANDOFF_DEF) scripts/rename_gds_cell.py
 	@mkdir -p $(dir $@)
-	cp $(HANDOFF_DIR)/$(DESIGN).gds $@
+	$(if $(filter $(DESIGN),$(VIEW_CELL)),cp $(HANDOFF_DIR)/$(DESIGN).gds $@,\
+	  $(KLAYOUT_PYTHON) scripts/rename_gds_cell.py $(HANDOFF_DIR)/$(DESIGN).gds $@ --cell $(VIEW_CELL))
 
 # Spare cells of the final layout, for changes in the metal layers alone
-$(eval $(call stamp,spare_list,flow/report_spares.tcl flow/read_used_spares.tcl flow/settings.tcl flow/config.mk,$(PNR_CMD)))
-$(VIEWS)/$(DESIGN)_spares.tsv: $(HANDOFF_DEF) $(STAMPS)/spare_list.sha256
+$(eval $(call stamp,spare_list,flow/report_spares.tcl flow/read_used_spares.tcl flow/settings.tcl flow/config.mk $(OUTLINE_SETTINGS),$(PNR_CMD)))
+$(VIEWS)/$(VIEW_CELL)_spares.tsv: $(HANDOFF_DEF) $(STAMPS)/spare_list.sha256
 	@mkdir -p $(VIEW_WORK)
 	IN_DB=$(HANDOFF_DB) SPARE_SITES=$(FINAL_DIR)/spare_sites.tsv OUT_TSV=$@ \
 	  $(PNR_CMD) flow/report_spares.tcl > $(VIEW_WORK)/spares.log 2>&1 || { tail -20 $(VIEW_WORK)/spares.log; rm -f $@; exit 1; }
@@ -544,7 +594,8 @@ $(PIN_TABLE): $(HANDOFF_DEF) $(STAMPS)/pin_table.sha256
 pin-table: $(PIN_TABLE) scripts/check_pin_table.py
 	@pass=0; fail=0; \
 	echo "== check_pin_table"; \
-	if python3 scripts/check_pin_table.py --generated $(PIN_TABLE) --doc doc/integration.rst; \
+	if python3 scripts/check_pin_table.py --generated $(PIN_TABLE) --doc doc/integration.rst \
+	     $(if $(PIN_TABLE_SECTION),--section "$(PIN_TABLE_SECTION)"); \
 	then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	for case in $(PIN_TABLE_CASES); do \
 	  echo "== $$case"; \
@@ -555,6 +606,7 @@ pin-table: $(PIN_TABLE) scripts/check_pin_table.py
 	done; \
 	echo "== pin_table_stale_doc"; \
 	if python3 tests/cases/pin_table_stale_doc.py $(PIN_TABLE) doc/integration.rst $(PIN_TABLE_DIR)/stale.rst \
+	     $(if $(PIN_TABLE_SECTION),"$(PIN_TABLE_SECTION)") \
 	     > $(PIN_TABLE_DIR)/stale.log 2>&1; \
 	then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	grep -h "^pin_table_stale_doc:" $(PIN_TABLE_DIR)/stale.log || echo "pin_table_stale_doc: FAIL, no result line"; \
@@ -566,16 +618,16 @@ pin-table: $(PIN_TABLE) scripts/check_pin_table.py
 VIEW_CHECK_DIR := $(VIEW_WORK)/checks
 VIEW_CHECK_ENV = IN_DB=$(HANDOFF_DB) SDC=constraints/func.sdc RTL_TOP=rtl/$(DESIGN).sv \
   CASE_DIR=$(abspath $(VIEW_CHECK_DIR))
-VIEW_CASES := views_arc_scaled views_pin_flipped
+VIEW_CASES := views_arc_scaled views_pin_flipped views_cell_name
 .PHONY: check-views
-check-views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib flow/check_timing_views.tcl
+check-views: $(VIEWS)/$(VIEW_CELL)_ss.lib $(VIEWS)/$(VIEW_CELL)_ff.lib flow/check_timing_views.tcl
 	@mkdir -p $(VIEW_CHECK_DIR); rm -f $(VIEW_CHECK_DIR)/results.txt; \
 	for entry in ss:slow ff:fast; do \
 	  corner=$${entry%%:*}; spef=$${entry#*:}; \
 	  if [ $$corner = ff ]; then libs="$(VIEW_FF_LIBS)"; else libs="$(VIEW_LIBS)"; fi; \
 	  echo "== check_timing_views $$corner"; \
-	  if $(VIEW_CHECK_ENV) CORNER_NAME=$$corner VIEW_LIBS="$$libs" VIEW_LIB=$(VIEWS)/$(DESIGN)_$$corner.lib \
-	       IN_SPEF=$(VIEWS)/$(DESIGN)_$$spef.spef $(PNR_CMD) flow/check_timing_views.tcl \
+	  if $(VIEW_CHECK_ENV) CORNER_NAME=$$corner VIEW_LIBS="$$libs" VIEW_LIB=$(VIEWS)/$(VIEW_CELL)_$$corner.lib \
+	       IN_SPEF=$(VIEWS)/$(VIEW_CELL)_$$spef.spef $(PNR_CMD) flow/check_timing_views.tcl \
 	       > $(VIEW_CHECK_DIR)/$$corner.log 2>&1; \
 	  then echo "check_timing_views_$$corner PASS" >> $(VIEW_CHECK_DIR)/results.txt; \
 	  else echo "check_timing_views_$$corner FAIL" >> $(VIEW_CHECK_DIR)/results.txt; fi; \
@@ -583,7 +635,7 @@ check-views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib flow/check_timi
 	done; \
 	for case in $(VIEW_CASES); do \
 	  echo "== $$case"; \
-	  if $(VIEW_CHECK_ENV) CORNER_NAME=ss VIEW_LIB=$(VIEWS)/$(DESIGN)_ss.lib IN_SPEF=$(VIEWS)/$(DESIGN)_slow.spef \
+	  if $(VIEW_CHECK_ENV) CORNER_NAME=ss VIEW_LIB=$(VIEWS)/$(VIEW_CELL)_ss.lib IN_SPEF=$(VIEWS)/$(VIEW_CELL)_slow.spef \
 	       $(PNR_CMD) tests/cases/$$case.tcl > $(VIEW_CHECK_DIR)/$$case.log 2>&1; \
 	  then echo "$$case PASS" >> $(VIEW_CHECK_DIR)/results.txt; \
 	  else echo "$$case FAIL" >> $(VIEW_CHECK_DIR)/results.txt; fi; \
@@ -597,7 +649,7 @@ check-views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib flow/check_timi
 # each, all run whatever fails
 FINAL_CHECK_DIR := $(HANDOFF_DIR)/checks
 FINAL_CHECK_ENV = IN_DB=$(HANDOFF_DB) SITES=$(RESULTS)/bit_slice_sites.tsv \
-  ABSTRACT_LEF=$(abspath $(VIEWS)/$(DESIGN).lef) SUPPLY_NETLIST=$(abspath $(VIEWS)/$(DESIGN)_pg.v) \
+  ABSTRACT_LEF=$(abspath $(VIEWS)/$(VIEW_CELL).lef) SUPPLY_NETLIST=$(abspath $(VIEWS)/$(VIEW_CELL)_pg.v) \
   SPARE_SITES=$(FINAL_DIR)/spare_sites.tsv SCAN_CHAINS=$(HANDOFF_DIR)/scan_chains.tsv \
   CASE_DIR=$(abspath $(FINAL_CHECK_DIR))
 FINAL_CHECKS := check_reserve_routed check_abstract check_final_floorplan check_final_slices check_input_reach \
@@ -610,7 +662,7 @@ FINAL_CASES := reserve_violation reserve_routed_wire reserve_band_narrowed abstr
   spare_register_far spare_cell_firm spare_cell_unplanned spare_sites_disagree spare_register_past_reach \
   spare_used_miswired spare_used_dont_touch_lost spare_used_list_bad spare_patch_table
 .PHONY: final-checks
-final-checks: $(HANDOFF_DEF) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pg.v scripts/check_slvt_share.py tests/cases/slvt_share_over.py
+final-checks: $(HANDOFF_DEF) $(VIEWS)/$(VIEW_CELL).lef $(VIEWS)/$(VIEW_CELL)_pg.v scripts/check_slvt_share.py tests/cases/slvt_share_over.py
 	@mkdir -p $(FINAL_CHECK_DIR); rm -f $(FINAL_CHECK_DIR)/results.txt; \
 	for check in $(FINAL_CHECKS); do \
 	  echo "== $$check"; \
@@ -666,24 +718,39 @@ account:
 	  > $(ACCOUNT_DIR)/truncated.log 2>&1; status=$$?; grep -h "^account_power_truncated:" $(ACCOUNT_DIR)/truncated.log \
 	  || echo "account_power_truncated: FAIL, no result line"; exit $$status
 
-# Sign-off from a clean build: the layout to GDS and the views, the sign-off
-# command on the configurations of both grades side by side, then the own
-# checks of the hand-off layout, each run whatever failed before it. The
-# count at the end takes each verdict as one more item, which passes only as
-# SIGNOFF PASS.
+# Sign-off from a clean build: both layouts to GDS and their views, side by
+# side, the sign-off command on the three configurations side by side (the
+# base layout's two grades and the derivative), then the own checks of
+# both hand-off layouts and of the function, each run whatever failed
+# before it. The count at the end takes each verdict as one more item,
+# which passes only as SIGNOFF PASS.
+CONFIG_WIDE := signoff/$(DESIGN)_wide.toml
 SIGNOFF_OUT ?= build/signoff_run
 SIGNOFF_1G1_OUT ?= build/signoff_run_1g1
-SIGNOFF_LOGS := build/signoff.log build/signoff_1g1.log
-SIGNOFF_STEPS := final-checks check-views pin-table scan-test equiv-final four-state check-lanes bench-lanes eco-probe
-.PHONY: signoff signoff-run signoff-run-1g1
+SIGNOFF_WIDE_OUT ?= build/signoff_run_wide
+SIGNOFF_LOGS := build/signoff.log build/signoff_1g1.log build/signoff_wide.log
+LAYOUT_STEPS := final-checks check-views pin-table scan-test equiv-final
+SIGNOFF_STEPS := $(LAYOUT_STEPS) $(addprefix wide:,$(LAYOUT_STEPS)) four-state check-lanes bench-lanes eco-probe
+.PHONY: signoff signoff-run signoff-run-1g1 signoff-run-wide
 signoff:
-	rm -rf $(BUILD) $(VIEWS) $(SIGNOFF_OUT) $(SIGNOFF_1G1_OUT) $(SIGNOFF_LOGS)
+	rm -rf build/flow build/wide build/views build/views_wide $(SIGNOFF_OUT) $(SIGNOFF_1G1_OUT) $(SIGNOFF_WIDE_OUT) \
+	  $(SIGNOFF_LOGS)
 	@mkdir -p build; rm -f build/signoff_times.txt; \
 	for step in build signoff-runs $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; start=$$(date +%s); \
-	  if [ $$step = build ]; then targets="final views"; \
-	  elif [ $$step = signoff-runs ]; then targets="-j 2 signoff-run signoff-run-1g1"; else targets=$$step; fi; \
-	  if $(MAKE) --no-print-directory $$targets; then result=PASS; else result=FAIL; fi; \
+	  if [ $$step = build ]; then \
+	    $(MAKE) --no-print-directory OUTLINE=wide final views > build/build_wide.log 2>&1 & wide=$$!; \
+	    $(MAKE) --no-print-directory final views; base=$$?; \
+	    wait $$wide; status=$$?; cat build/build_wide.log; \
+	    if [ $$base -eq 0 ] && [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+	  else \
+	    case $$step in \
+	      signoff-runs) targets="-j 3 signoff-run signoff-run-1g1 signoff-run-wide" ;; \
+	      wide:*) targets="OUTLINE=wide $${step#wide:}" ;; \
+	      *) targets=$$step ;; \
+	    esac; \
+	    if $(MAKE) --no-print-directory $$targets; then result=PASS; else result=FAIL; fi; \
+	  fi; \
 	  echo "$$step $$result $$(( $$(date +%s) - start ))" >> build/signoff_times.txt; \
 	done; \
 	echo "== summary"; missed=0; \
@@ -691,12 +758,12 @@ signoff:
 	  verdict=$$(grep -h "^SIGNOFF " $$log 2>/dev/null | tail -1); echo "$$log: $${verdict:-no sign-off verdict}"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) missed=$$((missed + 1)) ;; esac; \
 	done; \
-	awk -v missed=$$missed '{ printf "%-15s %-5s %6d s\n", $$1, $$2, $$3 } $$2 == "PASS" { pass++ } $$2 != "PASS" { fail++ } \
+	awk -v missed=$$missed '{ printf "%-20s %-5s %6d s\n", $$1, $$2, $$3 } $$2 == "PASS" { pass++ } $$2 != "PASS" { fail++ } \
 	  END { pass += $(words $(SIGNOFF_LOGS)) - missed; fail += missed; printf "%d passed, %d failed\n", pass, fail; exit fail > 0 }' \
 	  build/signoff_times.txt
 
-# The sign-off command on the built layout, one target for each grade; only
-# a full pass counts
+# The sign-off command on the built layouts, one target for each
+# configuration; only a full pass counts
 signoff-run:
 	@mkdir -p build
 	signoff run $(CONFIG_1G0) --out $(SIGNOFF_OUT) -j $(THREADS) > build/signoff.log 2>&1; \
@@ -708,3 +775,9 @@ signoff-run-1g1:
 	signoff run $(CONFIG_1G1) --out $(SIGNOFF_1G1_OUT) -j $(THREADS) > build/signoff_1g1.log 2>&1; \
 	  cat build/signoff_1g1.log
 	@grep -q "^SIGNOFF PASS" build/signoff_1g1.log
+
+signoff-run-wide:
+	@mkdir -p build
+	signoff run $(CONFIG_WIDE) --out $(SIGNOFF_WIDE_OUT) -j $(THREADS) > build/signoff_wide.log 2>&1; \
+	  cat build/signoff_wide.log
+	@grep -q "^SIGNOFF PASS" build/signoff_wide.log

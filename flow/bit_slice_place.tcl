@@ -200,42 +200,127 @@ set sites_file $::env(RESULTS_DIR)/bit_slice_sites.tsv
 set sites_channel [open $sites_file w]
 
 # Matcher lanes from north to south, lane 0 north, stages west to east,
-# registers in every other row like the evictor's below
+# registers in every other row like the evictor's below. The band's ends
+# come from the outline's settings.
+lassign [outline_setting MATCHER_BAND] matcher_west matcher_east
 set matcher [slice_registers u_matcher gen_lane]
 set matcher_count 0
 dict for {lane registers} $matcher {
   set lane_top [expr {$core_uy - $lane * $lane_height}]
-  incr matcher_count [place_slice $registers $lane_top [plan_x 10] [plan_x 58] west $sites_channel 2]
+  incr matcher_count [place_slice $registers $lane_top [plan_x $matcher_west] [plan_x $matcher_east] west $sites_channel 2]
 }
 
-# Evictor column lanes in the same bands, their first stage against the
-# macro band, so that columns 0 to 3 face the group 0 sample files in the
-# north half. Their registers take every other row: the last two stages
-# filled whole columns, whose registers close M2, and global routing
-# overflowed along them. The band is 20 um of the plan wide, against 52 for
-# the matcher, although the evictor has more registers: at 16 um the plane
-# files' read nets overflowed M2 and M4 where they cross it to the matcher.
-set row_east $core_ux
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMin] <= [dbu [plan_x 40]] && [$box xMax] > [dbu [plan_x 40]]} {
-    set row_east [expr {min($row_east, [microns [$box xMax]])}]
+# Evictor column lanes, their registers in every other row: the last two
+# stages filled whole columns, whose registers close M2, and global routing
+# overflowed along them. The outline's settings give the band's ends on the
+# plan and where its lanes lie:
+# - matcher (base): in the matcher's lane bands, first stage against the
+#   macro band, so that columns 0 to 3 face the group 0 sample files in the
+#   north half. The band ends at the first row that crosses the row probe.
+#   It is 20 um of the plan wide, against 52 for the matcher, although the
+#   evictor has more registers: at 16 um the plane files' read nets
+#   overflowed M2 and M4 where they cross it to the matcher.
+# - channel: eight lanes stacked north to south in the tallest span of the
+#   band that no register file or its halo covers, so that columns 0 to 3
+#   face the north files and 4 to 7 the south ones.
+lassign [outline_setting EVICTOR_BAND] evictor_plan_west evictor_plan_east
+set evictor_lanes [outline_setting EVICTOR_LANES]
+set evictor_side [outline_setting EVICTOR_FIRST_SIDE]
+set evictor_height $lane_height
+set evictor_top $core_uy
+if {$evictor_lanes eq "matcher"} {
+  set probe [plan_x [outline_setting EVICTOR_ROW_PROBE]]
+  set row_east $core_ux
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= [dbu $probe] && [$box xMax] > [dbu $probe]} {
+      set row_east [expr {min($row_east, [microns [$box xMax]])}]
+    }
   }
+  set evictor_east [expr {min([plan_x $evictor_plan_east], $row_east) - 0.5}]
+  set evictor_west [expr {$evictor_east - ([plan_x $evictor_plan_east] - [plan_x $evictor_plan_west])}]
+} elseif {$evictor_lanes eq "channel"} {
+  set evictor_west [plan_x $evictor_plan_west]
+  set evictor_east [plan_x $evictor_plan_east]
+  # Spans of y that a register file or its halo covers within the band
+  namespace eval :: { source $::env(LAYOUT_SCRIPTS)/settings.tcl }
+  set halo_y [setting MACRO_ROWS_HALO_Y]
+  set covered {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[microns [$box xMax]] > $evictor_west && [microns [$box xMin]] < $evictor_east} {
+      lappend covered [list [expr {[microns [$box yMin]] - $halo_y}] [expr {[microns [$box yMax]] + $halo_y}]]
+    }
+  }
+  set best {0 0}
+  set y $core_ly
+  foreach span [concat [lsort -real -index 0 $covered] [list [list $core_uy $core_uy]]] {
+    lassign $span span_ly span_uy
+    if {$span_ly - $y > [lindex $best 1] - [lindex $best 0]} {
+      set best [list $y $span_ly]
+    }
+    set y [expr {max($y, $span_uy)}]
+  }
+  lassign $best channel_ly channel_uy
+  set evictor_top [expr {$core_ly + floor(($channel_uy - $core_ly) / $::slice(row_height) + 1e-6) * $::slice(row_height)}]
+  set evictor_height [expr {($evictor_top - $channel_ly) / 8}]
+  puts [format "Bit slices: evictor channel from y = %.2f to %.2f um between x = %.2f and %.2f um, lanes %.2f um tall" \
+          $channel_ly $channel_uy $evictor_west $evictor_east $evictor_height]
+} else {
+  utl::error FLW 945 "EVICTOR_LANES is matcher or channel, not $evictor_lanes"
 }
-set evictor_east [expr {min([plan_x 80], $row_east) - 0.5}]
-set evictor_west [expr {$evictor_east - ([plan_x 80] - [plan_x 60])}]
 set evictor [slice_registers u_evictor gen_column]
 set evictor_count 0
+set matcher_lane_height $::slice(lane_height)
+set ::slice(lane_height) $evictor_height
 dict for {column registers} $evictor {
-  set lane_top [expr {$core_uy - $column * $lane_height}]
-  incr evictor_count [place_slice $registers $lane_top $evictor_west $evictor_east east $sites_channel 2]
+  set lane_top [expr {$evictor_top - $column * $evictor_height}]
+  incr evictor_count [place_slice $registers $lane_top $evictor_west $evictor_east $evictor_side $sites_channel 2]
 }
+set ::slice(lane_height) $matcher_lane_height
 close $sites_channel
 
 puts "Bit slices: [dict size $matcher] matcher lanes with $matcher_count registers,\
       [dict size $evictor] evictor lanes with $evictor_count registers, sites in $sites_file"
 if {[dict size $matcher] != 8 || [dict size $evictor] != 8} {
   utl::error FLW 941 "expected 8 matcher lanes and 8 evictor column lanes"
+}
+
+# Keep cells out of the mouth of the channel between the rows of register
+# files, a strip MACRO_CHANNEL_MOUTH um wide from the westmost files' west
+# edge, so that the traffic into the channel has the strip's tracks. With
+# cells there, global routing overflowed on the horizontal edges at the
+# mouth (record Wide outline trial).
+set mouth [outline_setting MACRO_CHANNEL_MOUTH]
+if {$mouth > 0} {
+  set files_west $core_ux
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set files_west [expr {min($files_west, [microns [[$inst getBBox] xMin]])}]
+    }
+  }
+  set channel_ly $core_ly
+  set channel_uy $core_uy
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[microns [$box xMin]] < $files_west + $mouth} {
+        if {[microns [$box yMin]] > ($core_ly + $core_uy) / 2} {
+          set channel_uy [expr {min($channel_uy, [microns [$box yMin]])}]
+        } else {
+          set channel_ly [expr {max($channel_ly, [microns [$box yMax]])}]
+        }
+      }
+    }
+  }
+  set blockage [odb::dbBlockage_create $block [dbu [expr {$files_west - 3.24}]] [dbu $channel_ly] \
+                  [dbu [expr {$files_west + $mouth}]] [dbu $channel_uy]]
+  $blockage setSoft
+  puts [format "Bit slices: channel mouth kept free of cells from x = %.2f to %.2f um, y = %.2f to %.2f um" \
+          [expr {$files_west - 3.24}] [expr {$files_west + $mouth}] $channel_ly $channel_uy]
 }
 
 # Hold the input registers beside their pins as well

@@ -25,15 +25,19 @@ if {$failed || [llength $reader_faults] > 0} {
   puts $reader
   utl::error FLW 1211 "the abstract does not read cleanly: [expr {$failed ? $message : [lindex $reader_faults 0]}]"
 }
+if {![info exists ::env(VIEW_CELL)] || $::env(VIEW_CELL) eq ""} {
+  utl::error FLW 1215 "VIEW_CELL names no cell for the views"
+}
+set view_cell $::env(VIEW_CELL)
 set master ""
 foreach lib [[ord::get_db] getLibs] {
-  set candidate [$lib findMaster [$block getName]]
+  set candidate [$lib findMaster $view_cell]
   if {$candidate ne "NULL" && [file rootname [file tail $::env(ABSTRACT_LEF)]] eq [$lib getName]} {
     set master $candidate
   }
 }
 if {$master eq ""} {
-  utl::error FLW 1212 "the abstract has no macro [$block getName]"
+  utl::error FLW 1212 "the abstract has no macro $view_cell"
 }
 
 # Compare the outline with the die
@@ -175,8 +179,8 @@ foreach inst [$block getInsts] {
     incr kept
   }
 }
-if {![regexp "module [$block getName] \\((\[^)\]*)\\);" $text whole header]} {
-  fault netlist "the netlist with supply pins has no module [$block getName]"
+if {![regexp "module $view_cell \\((\[^)\]*)\\);" $text whole header]} {
+  fault netlist "the netlist with supply pins has no module $view_cell"
   set header ""
 }
 set header [regsub -all {[\s,]+} $header " "]

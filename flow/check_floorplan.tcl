@@ -34,18 +34,23 @@ foreach setting_edge $core_setting placed_edge $core_placed step [list [$site ge
   }
 }
 
-# Hold the die at 1.5 tall to 1 wide within one row. The core is left out,
-# because equal margins on all sides keep it from the same ratio.
+# Hold the die to the outline's height to width (DIE_ASPECT: 3 2 for the
+# base, 1.5 tall to 1 wide, and 2 3 for the wide derivative) within one
+# row of height or one site of width. The core is left out, because equal
+# margins on all sides keep it from the same ratio.
+lassign [setting DIE_ASPECT] aspect_height aspect_width
 set row_height [$site getHeight]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
-set ratio_error [expr {abs(2 * [$die dy] - 3 * [$die dx]) / 2.0}]
-puts [format "Outline: die %.3f by %.3f um, %.4f tall to 1 wide, height %.3f um from 1.5 times the width (limit %.3f um)" \
-        $die_width $die_height [expr {$die_height / $die_width}] [expr {$ratio_error / $dbu}] \
-        [expr {double($row_height) / $dbu}]]
-if {$ratio_error > $row_height} {
-  fault outline [format "the die is %.3f by %.3f um, %.4f tall to 1 wide, not 1.5" \
-                   $die_width $die_height [expr {$die_height / $die_width}]]
+set ratio_error [expr {abs($aspect_width * [$die dy] - $aspect_height * [$die dx]) / double($aspect_width)}]
+set width_error [expr {abs($aspect_width * [$die dy] - $aspect_height * [$die dx]) / double($aspect_height)}]
+set aspect [expr {double($aspect_height) / $aspect_width}]
+puts [format "Outline: die %.3f by %.3f um, %.4f tall to 1 wide, height %.3f um from %.4f times the width (limit %.3f um), width %.3f um from its share (limit %.3f um)" \
+        $die_width $die_height [expr {$die_height / $die_width}] [expr {$ratio_error / $dbu}] $aspect \
+        [expr {double($row_height) / $dbu}] [expr {$width_error / $dbu}] [expr {double([$site getWidth]) / $dbu}]]
+if {$ratio_error > $row_height && $width_error > [$site getWidth]} {
+  fault outline [format "the die is %.3f by %.3f um, %.4f tall to 1 wide, not %.4f" \
+                   $die_width $die_height [expr {$die_height / $die_width}] $aspect]
 }
 
 # Hold utilization between the 48% of the outline and the placement density
@@ -184,15 +189,15 @@ proc pin_side {inst} {
   return [expr {$y < 0 ? "south" : "north"}]
 }
 
-# Check orientation against the arrangement, with the pins facing the logic
-# in columns and the channel in a ladder
+# Check orientation against the arrangement, with the pins facing west in
+# columns, rows and stacks, and facing the channel in a ladder
 set arrangement [setting MACRO_ARRANGEMENT]
-if {$arrangement eq "columns"} {
+if {$arrangement in {columns rows stacks}} {
   set intended {R0 west}
 } elseif {$arrangement eq "ladder"} {
   set intended {R90 south R270 north}
 } else {
-  utl::error FLW 1031 "MACRO_ARRANGEMENT is columns or ladder, not $arrangement"
+  utl::error FLW 1031 "MACRO_ARRANGEMENT is columns, ladder, rows or stacks, not $arrangement"
 }
 set orientations {}
 foreach inst $macros {

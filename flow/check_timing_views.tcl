@@ -53,6 +53,9 @@ if {$cell_at < 0 || [dict size $templates] == 0} {
   utl::error FLW 1230 "$::env(VIEW_LIB) has no cell or no table templates"
 }
 set cell [string range $view $cell_at end]
+if {![regexp {^cell \("([^"]+)"\)} $cell -> cell_name] || $cell_name ne $::env(VIEW_CELL)} {
+  fault cell_name "the view's cell is [expr {[info exists cell_name] ? $cell_name : "unnamed"}], not $::env(VIEW_CELL)"
+}
 set marks {}
 foreach {whole kind name} [regexp -all -inline -indices {\n\s*(pin|bus|pg_pin)\("([^"]+)"\)\s*\{} $cell] {
   lappend marks [list [string range $cell {*}$kind] [string range $cell {*}$name] [lindex $whole 0] [lindex $whole 1]]

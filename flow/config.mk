@@ -7,7 +7,7 @@ export LAYOUT_SCRIPTS = $(PROJECT_DIR)/flow
 export DESIGN_NAME = tamarack_zc
 export DESIGN_NICKNAME = tamarack_zc
 export PLATFORM = asap7
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/tamarack_zc.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/$(OUTLINE_BUILD)/synth/tamarack_zc.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
@@ -21,10 +21,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
-# Floorplan: a die of 2,170 sites by 651 rows, 1.5 tall to 1 wide, whose
-# core puts the first synthesis (9,318.6 um2 of cells and macros) at 48%
-export DIE_AREA = 0 0 117.18 175.77
-export CORE_AREA = 2.16 2.16 115.02 173.61
+# Floorplan: the outline, its register-file arrangement and the regions of
+# the placement scripts come from the outline's settings file, which
+# OUTLINE names (base or wide)
+ifeq ($(OUTLINE),)
+$(error OUTLINE names no outline settings file)
+endif
+include $(LAYOUT_SCRIPTS)/outline_$(OUTLINE).mk
 
 # Every register, clock gate or register file that an input reaches through
 # logic alone lies within INPUT_REACH um of its pin, where the placement
@@ -41,7 +44,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Macros
-export MACRO_ARRANGEMENT ?= columns
 export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 3.24
 # Rows stay 1.62 um clear of the files above and below, which leaves no row

@@ -31,26 +31,38 @@ proc macro_size {inst} {
   return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
 
-# Step the west column east by whole sites until an M3 track crosses the
-# files' pins, which are 24 nm wide at the west edge. The column's nets come
-# from the logic on the low layers and reach the pins through M3. With the
-# pins between two M3 tracks, detailed routing left 678 violations along
-# the column's west edge (record Outline and input registers).
+# Step a file east by whole sites until an M3 track crosses its pins, which
+# are 24 nm wide at the west edge, and no M5 track runs inside them. The
+# file's nets come from the logic on the low layers and reach the pins
+# through M3. With the pins between two M3 tracks, detailed routing left 678
+# violations along the column's west edge (record Outline and input
+# registers). With an M5 track through a pin's middle, the router reached
+# the pins of the wide outline's first sample files through V4 instead,
+# whose M4 landing came within spacing of the file's M4 supply stripes
+# 24 nm east of the pins: 635 violations (record Wide outline trial).
 proc align_to_m3 {x inst} {
   set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
   set pin_box [lindex [[lindex [[[$inst getMaster] findMTerm wclk] getMPins] 0] getGeometry] 0]
-  set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M3]] getGridX]
+  set tracks [[$block findTrackGrid [$tech findLayer M3]] getGridX]
   set origin [lindex $tracks 0]
   set pitch [expr {[lindex $tracks 1] - $origin}]
+  set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+  set m5_origin [lindex $m5_tracks 0]
+  set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_origin}]
   set x [dbu [snap $x 0.054]]
   for {set step 0} {$step < 40} {incr step} {
+    set pin_lx [expr {$x + [$pin_box xMin]}]
     set pin_ux [expr {$x + [$pin_box xMax]}]
-    if {$origin + (($pin_ux - $origin) / $pitch) * $pitch >= $x + [$pin_box xMin]} {
+    set m3_through [expr {$origin + (($pin_ux - $origin) / $pitch) * $pitch >= $pin_lx}]
+    set m5_next [expr {$m5_origin + (($pin_lx - $m5_origin + $m5_pitch - 1) / $m5_pitch) * $m5_pitch}]
+    set m5_inside [expr {$m5_next > $pin_lx && $m5_next < $pin_ux}]
+    if {$m3_through && !$m5_inside} {
       return [microns $x]
     }
     incr x [dbu 0.054]
   }
-  utl::error FLW 925 "no site within 40 of x = [microns $x] um puts an M3 track through the file pins"
+  utl::error FLW 925 "no site within 40 of x = [microns $x] um puts an M3 track through the file pins and no M5 track inside them"
 }
 
 # Place one column from north to south with even gaps, pins facing west
@@ -72,6 +84,39 @@ proc place_column {stores x} {
     set y [snap [expr {$top - $height}] 0.27]
     place_macro -macro_name [$inst getName] -location [list [snap $x 0.054] $y] -orientation R0
     set top [expr {$y - $gap}]
+  }
+}
+
+# Place one row of files from west to east with a channel west of each, the
+# last ending at x_east, flush with the core's north or south edge
+proc place_row {stores x_east channel edge} {
+  lassign [core_box] core_lx core_ly core_ux core_uy
+  set x $x_east
+  foreach store [lreverse $stores] {
+    set inst [dict get $::macros $store]
+    lassign [macro_size $inst] width height
+    set x [align_to_m3 [expr {$x - $width}] $inst]
+    if {$edge eq "north"} {
+      set y [expr {$core_uy - $height}]
+    } else {
+      set y $core_ly
+    }
+    place_macro -macro_name [$inst getName] -location [list $x [snap $y 0.27]] -orientation R0
+    set x [expr {$x - $channel}]
+  }
+}
+
+# Place a column of files at x from the core's north edge down, 1.08 um
+# apart
+proc place_stack {stores x} {
+  lassign [core_box] core_lx core_ly core_ux core_uy
+  set top $core_uy
+  foreach store $stores {
+    set inst [dict get $::macros $store]
+    lassign [macro_size $inst] width height
+    set y [snap [expr {$top - $height}] 0.27]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    set top [expr {$y - 1.08}]
   }
 }
 
@@ -109,9 +154,10 @@ proc place_rung {upper lower x y channel} {
   align_to_straps $upper_inst
 }
 
-# Both arrangements end at the east edge of the plan's macro band, so the
-# packer strip against the east pins keeps its width
-set band_east [plan_x 99]
+# Every arrangement ends at the east edge of the macro band that the
+# outline's settings give, so the packer strip against the east pins keeps
+# its width
+set band_east [plan_x [outline_setting MACRO_BAND_EAST]]
 set arrangement $::env(MACRO_ARRANGEMENT)
 puts "Macro placement: $arrangement, band ends at x = [format %.2f $band_east] um"
 
@@ -144,8 +190,33 @@ if {$arrangement eq "columns"} {
     place_rung {*}$rung $x $y $channel
     set y [expr {$y - $gap - $rung_height}]
   }
+} elseif {$arrangement eq "rows"} {
+  # Two rows of five files facing west, flush with the north and south
+  # edges of the core, each file's pins opening into a channel west of it:
+  # the plane files west, next to the matcher that reads them, and the
+  # sample files east. The band between the rows stays free of files, for
+  # the traffic to the packer and the east pins.
+  set channel 4.32
+  place_row {"plane 0" "plane 1" "sample 0 0" "sample 0 1" "sample 0 2"} $band_east $channel north
+  place_row {"plane 2" "selector" "sample 1 0" "sample 1 1" "sample 1 2"} $band_east $channel south
+} elseif {$arrangement eq "stacks"} {
+  # The sample files in three columns of two and the plane and selector
+  # files in two columns of two west of them, beside the matcher stages
+  # that read the stored planes, every column flush with the north edge of
+  # the core and its pins opening into a channel west of it. The band south
+  # of the columns stays free of files.
+  set channel 4.32
+  set macro_width [lindex [macro_size [dict get $::macros "sample 0 0"]] 0]
+  set x [expr {$band_east - $macro_width}]
+  foreach stack {
+    {"sample 1 1" "sample 1 2"} {"sample 0 2" "sample 1 0"} {"sample 0 0" "sample 0 1"}
+    {"plane 2" "selector"} {"plane 0" "plane 1"}
+  } {
+    place_stack $stack [align_to_m3 $x [dict get $::macros [lindex $stack 0]]]
+    set x [expr {$x - $channel - $macro_width}]
+  }
 } else {
-  utl::error FLW 924 "MACRO_ARRANGEMENT is columns or ladder, not $arrangement"
+  utl::error FLW 924 "MACRO_ARRANGEMENT is columns, ladder, rows or stacks, not $arrangement"
 }
 
 # Report where each file went

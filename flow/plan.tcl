@@ -1,8 +1,20 @@
 # Floorplan plan
 
-# The plan gives x positions for a core 115 um wide. Scale them to the
-# measured core so that the bands keep their share of the width.
-set ::plan_width 115.0
+# The outline's settings give x positions on a plan of a core PLAN_WIDTH um
+# wide. Scale them to the measured core so that the bands keep their share
+# of the width.
+if {![info exists ::env(PLAN_WIDTH)]} {
+  utl::error FLW 1035 "PLAN_WIDTH is not set: the outline's settings file was not read"
+}
+set ::plan_width [expr {double($::env(PLAN_WIDTH))}]
+
+# A setting of the outline, which the flow exports
+proc outline_setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    utl::error FLW 1035 "the outline's settings lack $name"
+  }
+  return $::env($name)
+}
 
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]

@@ -95,40 +95,126 @@ proc lattice {region columns rows {inset ""}} {
   }
   return $points
 }
-set west_units {}
-set east_units [lrepeat [dict get $shares packer] packer]
-set west_count [expr {$group_count - [llength $east_units]}]
-set column_rows [expr {($west_count + 1) / 2}]
-foreach {side first} {0 matcher 1 evictor} {
-  set column {}
-  set others [dict get $shares allocator]
-  set own [dict get $shares $first]
-  set column_count [expr {$side == 0 ? $column_rows : $west_count - $column_rows}]
-  set allocator_here [expr {$column_count - $own}]
-  for {set k 0} {$k < $column_count} {incr k} {
-    if {($k % 2 == 0 && $own > 0) || $allocator_here == 0} {
-      lappend column $first
-      incr own -1
-    } else {
-      lappend column allocator
-      incr allocator_here -1
+set lattice_kind [lindex $::env(SPARE_LATTICE) 0]
+set plan {}
+if {$lattice_kind eq "columns"} {
+  set west_units {}
+  set east_units [lrepeat [dict get $shares packer] packer]
+  set west_count [expr {$group_count - [llength $east_units]}]
+  set column_rows [expr {($west_count + 1) / 2}]
+  foreach {side first} {0 matcher 1 evictor} {
+    set column {}
+    set others [dict get $shares allocator]
+    set own [dict get $shares $first]
+    set column_count [expr {$side == 0 ? $column_rows : $west_count - $column_rows}]
+    set allocator_here [expr {$column_count - $own}]
+    for {set k 0} {$k < $column_count} {incr k} {
+      if {($k % 2 == 0 && $own > 0) || $allocator_here == 0} {
+        lappend column $first
+        incr own -1
+      } else {
+        lappend column allocator
+        incr allocator_here -1
+      }
+    }
+    dict set west_units $side $column
+  }
+  set plan {}
+  set index 0
+  foreach point [lattice $west_region 2 $column_rows] {
+    set side [expr {$index % 2}]
+    set row [expr {$index / 2}]
+    set column [dict get $west_units $side]
+    if {$row < [llength $column]} {
+      lappend plan [list [lindex $column $row] {*}$point]
+    }
+    incr index
+  }
+  foreach point [lattice $east_region 1 [llength $east_units] 6.0] unit $east_units {
+    lappend plan [list $unit {*}$point]
+  }
+} elseif {$lattice_kind eq "grid"} {
+  # The packer's groups down the east strip as in the columns lattice; the
+  # others in rows of points west of the strip, as many rows as the setting
+  # lists counts. A point on a register file or its halo
+  # moves to the nearest rows north or south of it, so that every gap
+  # between the files' sites that holds rows gets its own point.
+  set row_counts [lrange $::env(SPARE_LATTICE) 1 end]
+  set east_units [lrepeat [dict get $shares packer] packer]
+  set west_count [expr {$group_count - [llength $east_units]}]
+  if {[tcl::mathop::+ {*}$row_counts] != $west_count} {
+    utl::error FLW 985 "SPARE_LATTICE rows hold [tcl::mathop::+ {*}$row_counts] points, not the $west_count groups west of the east strip"
+  }
+  set halo_y [setting MACRO_ROWS_HALO_Y]
+  set keep_outs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keep_outs [list [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box yMin]] - $halo_y}] \
+                           [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo_y}]]
     }
   }
-  dict set west_units $side $column
-}
-set plan {}
-set index 0
-foreach point [lattice $west_region 2 $column_rows] {
-  set side [expr {$index % 2}]
-  set row [expr {$index / 2}]
-  set column [dict get $west_units $side]
-  if {$row < [llength $column]} {
-    lappend plan [list [lindex $column $row] {*}$point]
+  proc covered {x y keep_outs} {
+    foreach keep_out $keep_outs {
+      lassign $keep_out kx1 ky1 kx2 ky2
+      if {$x > $kx1 && $x < $kx2 && $y > $ky1 && $y < $ky2} {
+        return 1
+      }
+    }
+    return 0
   }
-  incr index
-}
-foreach point [lattice $east_region 1 [llength $east_units] 6.0] unit $east_units {
-  lappend plan [list $unit {*}$point]
+  lassign $west_region x_west x_east
+  set x_east [lindex $east_region 0]
+  # Every row's end points stand half the fullest row's spacing in from the
+  # region's ends, so that a row of fewer points still serves the edges
+  set rows [llength $row_counts]
+  set inset [expr {($x_east - $x_west) / (2.0 * [tcl::mathfunc::max {*}$row_counts])}]
+  set points {}
+  set row 0
+  foreach count $row_counts {
+    set y [expr {$core_uy - ($row + 0.5) * ($core_uy - $core_ly) / $rows}]
+    for {set column 0} {$column < $count} {incr column} {
+      if {$count == 1} {
+        set x [expr {($x_west + $x_east) / 2}]
+      } else {
+        set x [expr {$x_west + $inset + $column * ($x_east - $x_west - 2 * $inset) / ($count - 1)}]
+      }
+      set moved $y
+      for {set step 1} {[covered $x $moved $keep_outs] && $step < 1000} {incr step} {
+        set offset [expr {(($step + 1) / 2) * 0.27 * ($step % 2 ? -1 : 1)}]
+        if {$y + $offset > $core_ly + 1.0 && $y + $offset < $core_uy - 1.0} {
+          set moved [expr {$y + $offset}]
+        }
+      }
+      if {[covered $x $moved $keep_outs]} {
+        utl::error FLW 986 [format "no rows north or south of the lattice point (%.2f, %.2f)" $x $y]
+      }
+      lappend points [list $x $moved]
+    }
+    incr row
+  }
+  # The matcher's groups take the westmost points and the evictor's the
+  # eastmost, the allocator's those between
+  set points [lsort -real -index 0 $points]
+  set matcher_groups [dict get $shares matcher]
+  set evictor_groups [dict get $shares evictor]
+  set index 0
+  foreach point $points {
+    if {$index < $matcher_groups} {
+      set unit matcher
+    } elseif {$index >= [llength $points] - $evictor_groups} {
+      set unit evictor
+    } else {
+      set unit allocator
+    }
+    lappend plan [list $unit {*}$point]
+    incr index
+  }
+  foreach point [lattice $east_region 1 [llength $east_units] 6.0] unit $east_units {
+    lappend plan [list $unit {*}$point]
+  }
+} else {
+  utl::error FLW 985 "SPARE_LATTICE is columns or grid, not $lattice_kind"
 }
 
 # Build each group: its logic cells with every input on a tie cell of

@@ -3,6 +3,7 @@
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
+source $::env(LAYOUT_SCRIPTS)/view_cell.tcl
 read_db $::env(IN_DB)
 
 # Extract with the platform's rules and keep the SPEF of this corner
@@ -22,5 +23,8 @@ puts [format "Timing view %s: setup WNS %.1f ps, hold WNS %.1f ps" $::env(CORNER
         [worst_slack -max] [worst_slack -min]]
 
 # Write the block as one Liberty cell
-write_timing_model -library_name tamarack_zc_$::env(CORNER_NAME) -cell_name tamarack_zc $::env(OUT_LIB)
+write_timing_model -library_name [view_cell]_$::env(CORNER_NAME) -cell_name [view_cell] $::env(OUT_LIB)
+
+# Rename the design in the kept SPEF only now, after the timer has read it
+rename_view_cell $::env(OUT_SPEF) {^(\*DESIGN ")NAME(")$} 1
 puts "Timing view $::env(CORNER_NAME): wrote $::env(OUT_LIB) and $::env(OUT_SPEF)"

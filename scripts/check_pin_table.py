@@ -42,10 +42,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--generated", required=True)
     parser.add_argument("--doc", required=True)
+    parser.add_argument("--section", help="compare with the tables from this section heading to the end")
     args = parser.parse_args()
 
     generated = tables(Path(args.generated).read_text())
-    written = tables(Path(args.doc).read_text())
+    text = Path(args.doc).read_text()
+    if args.section:
+        heading = re.search(rf"^{re.escape(args.section)}\n[-=~^]+$", text, re.M)
+        if heading is None:
+            print(f"pin table check: FAIL, {args.doc} has no section {args.section}")
+            sys.exit(1)
+        text = text[heading.start():]
+    written = tables(text)
     if len(generated) != TABLES:
         print(f"pin table check: FAIL, {args.generated} has {len(generated)} tables, not {TABLES}")
         sys.exit(1)

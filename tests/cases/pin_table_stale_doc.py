@@ -9,10 +9,18 @@ from pathlib import Path
 
 def main():
     generated, doc, copy = sys.argv[1:4]
+    section = sys.argv[4] if len(sys.argv) > 4 else ""
     text = Path(doc).read_text()
+    start = 0
+    if section:
+        heading = re.search(rf"^{re.escape(section)}\n[-=~^]+$", text, re.M)
+        if heading is None:
+            print(f"pin_table_stale_doc: FAIL, the document has no section {section}")
+            sys.exit(1)
+        start = heading.start()
 
     # Move the west end of band 1 by one nanometre
-    header = re.search(r"^Band +x from +x to", text, re.M)
+    header = re.compile(r"^Band +x from +x to", re.M).search(text, start)
     match = re.compile(r"^(1 +)(\d+\.\d{3})( .*)$", re.M).search(text, header.end()) if header else None
     if match is None:
         print("pin_table_stale_doc: FAIL, the document has no row for band 1")
@@ -22,7 +30,8 @@ def main():
     print(f"pin_table_stale_doc: band 1 starts at {moved} in place of {match.group(2)} um")
 
     result = subprocess.run([sys.executable, str(Path(__file__).parents[2] / "scripts/check_pin_table.py"),
-                             "--generated", generated, "--doc", copy], capture_output=True, text=True)
+                             "--generated", generated, "--doc", copy] + (["--section", section] if section else []),
+                            capture_output=True, text=True)
     print(result.stdout, end="")
     if result.returncode != 0 and moved in result.stdout:
         print("pin_table_stale_doc: PASS, the check failed on the moved band")
