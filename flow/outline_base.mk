@@ -20,7 +20,7 @@ export CORE_AREA = 2.16 2.16 115.02 173.61
 export DIE_ASPECT = 3 2
 
 # Register files: two columns of five, facing west
-export MACRO_ARRANGEMENT ?= columns
+export MACRO_ARRANGEMENT = columns
 
 # Regions of the placement scripts, as x on a plan of a core PLAN_WIDTH um
 # wide, scaled to the measured core: the east end of the register files,

@@ -19,7 +19,7 @@ export DIE_ASPECT = 2 3
 # Register files: two rows of five along the north and south edges, with a
 # channel free of files between them (rows), or the sample files in
 # columns of two with the plane and selector files west of them (stacks)
-export MACRO_ARRANGEMENT ?= rows
+export MACRO_ARRANGEMENT = rows
 
 # Regions of the placement scripts, as x in um from the core's west edge
 # (PLAN_WIDTH is the core's width): the east end of the register files,
