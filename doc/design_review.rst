@@ -787,3 +787,92 @@ the check or run that covers each. U4 gathers the minor cases.
        cover, since no such change was made (record Trial at 909 ps).
        (e) ``make final-checks`` (abstract checks on the 2.0 layout).
        (g) Integration notes, section Port budgets.
+
+Release 2.1 plan review
+-----------------------
+
+Release 2.1 adds the derivative ``tamarack_zc_wide``, the RTL of release
+2.0 in an outline 1 tall to 1.5 wide, signed off at 1.0 GHz
+(specification, section Derivative with a wide outline). Its plan was read
+once against the requirements and the project at release 2.0. The rows
+below are the cases that failed the plan as written, with the fix now in
+the plan and the check or run that covers each. V5 gathers the minor cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - M6 is the only signal layer that crosses an R0 file from west to
+       east. Over a column of three 128x64 files (100.8 um) it has about
+       1,500 tracks after straps, so 60% of them carry about 900 nets. A
+       wall of four file columns puts about 1,200 nets over the first
+       column, and two sample columns with the 785 other nets that crossed
+       release 2.0's columns put 1,140 to 1,200 there.
+     - high
+     - No wall of columns. The band keeps a channel with no file in it from
+       west to east, and two such arrangements are counted and globally
+       routed before one is kept: two rows of five R0 files along the
+       north and south edges, and the sample files in columns of two with
+       the plane and selector files west of them.
+     - The crossing count of each arrangement and its global route
+       (record Wide outline trial, ``make crossings OUTLINE=wide``). The
+       rows kept 0 overflowing edges before detailed routing after three
+       further changes, the columns of two overflowed by 1,297 tracks.
+   * - V2
+     - With only the 3% limit, a derivative at 2.8% on VDD passes, and a
+       chip built to the base's notes, which leave 0.51% to the level
+       above, reaches 3.31%.
+     - medium
+     - The derivative's drop is held to release 1.4's figures, 2.49% on
+       VDD and 2.13% on VSS, as a goal of its configuration. The limit
+       stays 3%.
+     - The ir check and the drop goal of ``signoff/tamarack_zc_wide.toml``
+       (the worse rail; VSS read from the check's items), and the share
+       table of the integration notes.
+   * - V3
+     - Regions taken from the base's plan positions misplace the
+       derivative's logic: with the plane and selector files between the
+       matcher and the allocator, the slice script ends the evictor's band
+       at the row found at plan x 40, so its lanes land on the matcher,
+       and the spare script's two lattices leave a row 44 um from a group,
+       over the 36 um reach, which stops the flow.
+     - medium
+     - Every region that a placement script uses comes from the outline's
+       settings file: the matcher's and the evictor's bands, the channel's
+       mouth, the macro band's east end and a spare lattice of rows of
+       points, each point moved off the files to the nearest rows.
+     - The bit-slice and spare reach checks of ``make final-checks
+       OUTLINE=wide``, and the base's DEF, equal to release 2.0's at every
+       stage (record Wide outline trial).
+   * - V4
+     - Centred on lanes 14.1 um tall, lane 3's 26 pins span y 63.8 to
+       67.4 um and lane 4's 49.7 to 53.3 um, inside the 111-pin middle
+       group at 50.5 to 66.4 um, so 38 lane pins interleave with it one M4
+       track apart and the order is no longer release 2.0's.
+     - medium
+     - The pin script moves a lane group that would meet the middle group
+       clear of it by whole pin pitches, keeps the order, and stops before
+       placing any pin when two groups of an edge overlap.
+     - ``tests/cases/pin_place_overlap.tcl`` in ``make test`` (centred
+       groups fail, moved ones pass), and the derivative's pin table in
+       the integration notes.
+   * - V5
+     - Minor cases. (a) The requirements fix the outline at 1.5 tall to 1
+       wide. (b) The derivative's placement, early sign-off and
+       equivalence add about 330 s to CI's 907 s. (c) Zero global-route
+       overflow has not been reached on the base since release 1.1, and
+       the wide band has less M6 over the files.
+     - low
+     - (a) The base keeps that outline, and the specification states the
+       wide outline as the derivative's own requirement. (b) The
+       derivative's steps run beside the base's in CI. (c) A miss after
+       three attempts is listed with its figure.
+     - (a) Specification, section Derivative with a wide outline. (b) The
+       CI times in record CI time. (c) The derivative reached no overflow
+       (record Wide outline trial), so no row was needed.

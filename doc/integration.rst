@@ -622,6 +622,163 @@ check the used list and patch table of ECO 2. The hand-off layout of HEAD
 holds no change, so ``make final-checks`` gives it neither, and the check
 expects every spare free.
 
+Derivative with a wide outline
+------------------------------
+
+Release 2.1 adds ``tamarack_zc_wide``, the same function as release 2.0 in
+an outline 1 tall to 1.5 wide, for partitions that sit in a wide slot. It
+runs at 1.0 GHz only. Its pins keep the base's names, order and edges, so
+the depth-test unit abuts the west edge and the L2 crossbar the east edge,
+and its views carry the cell name ``tamarack_zc_wide``, so one library can
+hold both macros. Build it with ``make final views OUTLINE=wide``, which
+writes the views to ``build/views_wide``. The sections above hold for the
+derivative except where this section gives its own figures. The tables
+below are those that ``make pin-table OUTLINE=wide`` writes to
+``build/views_wide/pins.rst``, and the target fails until this section
+holds the same tables. The other figures come from run ``signoff_2_1_wide``, the sign-off
+of the derivative, and the flow's report of its layout.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+============= ===========================================================
+Item          Value
+============= ===========================================================
+die           175.770 by 117.180 um, lower left corner at (0.000, 0.000)
+core          (2.160, 2.160) to (173.610, 115.020), 171.450 by 112.860 um
+signal pins   639 of 0.240 by 0.024 um on M4
+on tracks     639 pin centres on a track of their layer
+M4 tracks     y from 0.012 um, pitch 0.048 um
+M4 tracks, MX y from 0.048 um
+M7 tracks     x from 0.016 um, pitch 0.064 um
+M7 tracks, MY x from 0.074 um
+============= ===========================================================
+
+The west edge is 117.18 um long, so the middle group of the depth-write
+port (y 50.5 to 66.3 um) would meet the lane groups of lanes 3 and 4 if
+they were centred on their lanes. Those two groups stand moved clear of it,
+one pin pitch away. Every other group is centred on its lane or slice as in
+the base.
+
+=========== ===================== ========= ==== ===== ====== ======= ===== ======
+Interface   Ports                 Direction Edge Layer y from y to    Pitch Groups
+=========== ===================== ========= ==== ===== ====== ======= ===== ======
+depth write ``dw_depth[191:0]``   input     west M4    7.692  109.788 0.144 8
+depth write ``dw_plane_z[31:0]``  input     west M4    61.884 66.348  0.144 1
+depth write ``dw_op[1:0]``        input     west M4    61.596 61.740  0.144 1
+depth write ``dw_valid``          input     west M4    61.452 61.452  --    1
+depth write ``dw_ready``          output    west M4    61.308 61.308  --    1
+depth write ``dw_slot[4:0]``      input     west M4    60.300 60.876  0.144 1
+depth write ``dw_block[2:0]``     input     west M4    59.868 60.156  0.144 1
+depth write ``dw_mask[7:0]``      input     west M4    58.716 59.724  0.144 1
+depth write ``dw_plane_dx[27:0]`` input     west M4    54.540 58.428  0.144 1
+depth write ``dw_plane_dy[27:0]`` input     west M4    50.508 54.396  0.144 1
+L2 atoms    ``l2_data[255:0]``    output    east M4    7.116  110.364 0.144 8
+L2 atoms    ``l2_valid``          output    east M4    61.980 61.980  --    1
+L2 atoms    ``l2_ready``          input     east M4    61.836 61.836  --    1
+L2 atoms    ``l2_last``           output    east M4    61.692 61.692  --    1
+L2 atoms    ``l2_reply``          output    east M4    61.548 61.548  --    1
+L2 atoms    ``l2_atom[2:0]``      output    east M4    61.116 61.404  0.144 1
+L2 atoms    ``l2_tile[31:0]``     output    east M4    56.508 60.972  0.144 1
+status      ``st_valid``          output    east M4    56.364 56.364  --    1
+status      ``st_slot[4:0]``      output    east M4    55.644 56.220  0.144 1
+status      ``st_code[2:0]``      output    east M4    55.212 55.500  0.144 1
+clock       ``clk``               input     west M4    58.572 58.572  --    1
+reset       ``rst_n``             input     west M4    61.164 61.164  --    1
+scan        ``scan_in[15:0]``     input     west M4    7.404  106.332 0.144 8
+scan        ``scan_out[15:0]``    output    east M4    6.828  105.756 0.144 8
+scan        ``scan_en``           input     west M4    61.020 61.020  --    1
+=========== ===================== ========= ==== ===== ====== ======= ===== ======
+
+Supply pins and M7 bands
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The M9 straps run over the whole height and are the supply pins. The wider
+die holds more of them than the base. Connect every strap to your grid.
+
+======= ===== ========= ====== ===== ====== ============ =========== ================
+Port    Layer Direction Straps Width Pitch  First centre Last centre Length
+======= ===== ========= ====== ===== ====== ============ =========== ================
+``VDD`` M9    vertical  13     1.600 12.288 16.280       163.736     2.151 to 115.029
+``VSS`` M9    vertical  14     1.600 12.288 13.680       173.424     2.151 to 115.029
+======= ===== ========= ====== ===== ====== ============ =========== ================
+
+The M7 reserve keeps the base's rule over the 175.77 um width: 32 tracks in
+every 96 from the first M7 track of the die, left free in the abstract.
+
+==== ======= ======= ===== ======
+Band x from  x to    Width Tracks
+==== ======= ======= ===== ======
+0    0.000   2.032   2.032 32
+1    6.128   8.176   2.048 32
+2    12.272  14.320  2.048 32
+3    18.416  20.464  2.048 32
+4    24.560  26.608  2.048 32
+5    30.704  32.752  2.048 32
+6    36.848  38.896  2.048 32
+7    42.992  45.040  2.048 32
+8    49.136  51.184  2.048 32
+9    55.280  57.328  2.048 32
+10   61.424  63.472  2.048 32
+11   67.568  69.616  2.048 32
+12   73.712  75.760  2.048 32
+13   79.856  81.904  2.048 32
+14   86.000  88.048  2.048 32
+15   92.144  94.192  2.048 32
+16   98.288  100.336 2.048 32
+17   104.432 106.480 2.048 32
+18   110.576 112.624 2.048 32
+19   116.720 118.768 2.048 32
+20   122.864 124.912 2.048 32
+21   129.008 131.056 2.048 32
+22   135.152 137.200 2.048 32
+23   141.296 143.344 2.048 32
+24   147.440 149.488 2.048 32
+25   153.584 155.632 2.048 32
+26   159.728 161.776 2.048 32
+27   165.872 167.920 2.048 32
+28   172.016 174.064 2.048 32
+==== ======= ======= ===== ======
+
+Static drop, clock and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the base's drop budget, so a level above built to the
+base's notes keeps its share:
+
+==== ================== =================== ================
+Rail Budget inside      Share of the level  Drop at 1000 ps
+     block              above
+==== ================== =================== ================
+VDD  2.49% (17.4 mV)    0.51% (3.6 mV)      1.48% (10.3 mV)
+VSS  2.13% (14.9 mV)    0.87% (6.1 mV)      1.40% (9.8 mV)
+==== ================== =================== ================
+
+The drops come from the sign-off run on the testbench workload at 1000 ps,
+with 2 mW added to each register file. The block drew 57.9 mW on the
+workload.
+
+``clk`` carries ``core_clk`` at 1000 ps. The east port registers stand
+171 um from the ``clk`` pin:
+
+=================================== ========= =========
+Figure (routed report)              SS        FF
+=================================== ========= =========
+mean arrival at the registers       256.6 ps  155.3 ps
+port registers, farthest from mean  19.4 ps   13.8 ps
+register-file lead on the mean      42.2 ps   20.8 ps
+=================================== ========= =========
+
+The drop is lower than the base's, with 27 M9 straps of 117 um against 18
+of 175 um, but no run separated the causes. The worst point of VDD lies in
+the logic at the west edge, that of VSS at the selector file.
+
+The port budgets are those of the 1.0 GHz grade (section Port budgets,
+column 1000 ps), counted from the mean arrival at the block's registers:
+600 ps for the block on ``dw_*``, ``rst_n`` and ``dw_ready``, 500 ps on
+``l2_ready`` and ``l2_*``, and 550 ps on ``st_*``. Every path keeps at
+least 10 ps of hold slack at FF (11.8 ps in run ``signoff_2_1_wide``).
+
 What was not checked
 --------------------
 

@@ -704,3 +704,159 @@ rate, against the 95% floor, which allows 3.4 lost cycles per 64 writes.
 
 With LANES = 4 a write takes two cycles and an evict three, so the same
 workload takes 131.25 cycles for 64 x 8 samples, 97.5% of the lane rate.
+
+Derivative with a wide outline
+------------------------------
+
+Release 2.1 adds a second hard macro, ``tamarack_zc_wide``, for chips whose
+depth backends sit in a wide slot. Its outline is 1 tall to 1.5 wide, with
+the area and the pin sides of the base: the depth-test unit still abuts
+the west edge and the L2 crossbar port the east edge. The wide outline is a
+requirement of this derivative alone. The base keeps the outline of the
+statement of work, 1.5 tall to 1 wide, and its targets and sign-off do not
+change.
+
+The derivative is built from the RTL of release 2.0 (LANES = 8), so the
+locked testbench judges it unchanged, and it is closed and signed off at
+1.0 GHz (1000 ps) at SS with hold at FF. Its sign-off configuration is
+``signoff/tamarack_zc_wide.toml``, which includes its locked limits, a copy
+of the 1.0 GHz limits with the outline's words. The design top stays
+``tamarack_zc``. The hand-off views carry the cell name
+``tamarack_zc_wide``, given when they are written, so that one chip library
+can hold both macros.
+
+One set of flow scripts builds both outlines. ``OUTLINE=wide`` on make's
+command line selects the settings file ``flow/outline_wide.mk``, which
+gives the build folder (``build/wide``), the flow's period and every figure
+of the floorplan that differs: die and core, the register-file arrangement,
+the matcher's and the evictor's bands, the cell-free mouth of the channel
+and the spare lattice. The M7 bands, the strap offsets and the slice sites
+follow from these by query. The base's own settings file holds the figures
+that the flow used before, and the base rebuilds with the same DEF at every
+stage.
+
+Outline
+~~~~~~~
+
+The first synthesis needs the same 19,414 um2 of core at 48%. With the core
+2.16 um inside the die on every side and the die 1 tall to 1.5 wide, a die
+H tall holds a core of (1.5 H - 4.32) by (H - 4.32) um, which gives
+H = 117.4 um. A die of 3,255 sites by 434 rows is exactly 1.5 : 1:
+
+============ ===================== =====================
+Item         Die                   Core
+============ ===================== =====================
+size         175.77 by 117.18 um   171.45 by 112.86 um
+area         20,596.7 um2          19,349.9 um2
+utilization                        48.2% at the first synthesis
+============ ===================== =====================
+
+The floorplan check holds the die's height within one row, or its width
+within one site, of the outline's ratio (``DIE_ASPECT``).
+
+Pins
+~~~~
+
+The derivative has the base's 639 signal pins on M4, by name and in the
+base's order along each edge. The west edge is 117.18 um long, so each lane
+group of 26 pins is centred on a lane 14.1 um tall. Lanes 3 and 4 would
+then overlap the 111-pin middle group of the depth-write port (y 50.5 to
+66.4 um), so the pin script moves them clear of it, by whole pin pitches
+and one pitch apart, as the east edge's middle slices already are. The
+script stops before placing any pin if two groups of an edge overlap. The
+pin table of the integration notes gives every group's span.
+
+Floorplan
+~~~~~~~~~
+
+Data flows west to east over 171 um. The ten register files stand in two
+rows of five, R0, pins facing west, flush with the core's north and south
+edges, and each file's pins open into a channel of about 4.2 um west of it:
+
+======= ========================================================== =========
+Row     Files from west to east                                    y (um)
+======= ========================================================== =========
+north   plane 0, plane 1, sample 0 0, sample 0 1, sample 0 2       81.3 to
+                                                                   115.0
+south   plane 2, selector, sample 1 0, sample 1 1, sample 1 2      2.2 to
+                                                                   35.8
+======= ========================================================== =========
+
+The plane files stand west, next to the matcher that reads them. Between
+the rows runs a channel about 45 um tall with no file in it, for the
+traffic to the packer and the east pins. The x positions below are die
+coordinates:
+
+=============== =========================================================
+x (um)          Contents
+=============== =========================================================
+2 to 12         input registers and decoder, against the west pins
+12 to 62        matcher, eight lane slices of 14.1 um stacked north to
+                south, lane 0 north, stages west to east
+64 to 94        the evictor's eight column lanes in the matcher's lane
+                bands, first stage east, facing the files
+96 to 124       the channel's mouth, kept free of cells by a soft
+                placement blockage
+99 to 158       the register files in their two rows; the allocator, tile
+                state and repair cells fill the channel between them
+158 to 174      packer buffer and the ``l2_`` and ``st_`` registers,
+                against the east pins
+=============== =========================================================
+
+A wall of file columns across the band was not tried: it would leave about
+900 M6 nets over the first column for 1,140 to 1,200 that must cross it
+(design review, row V1). In the trial (record Wide outline trial), the
+sample files in columns of two, with the plane and selector files west of
+them, overflowed global routing by 1,297 tracks, and the two rows by 361,
+both with the evictor's lanes stacked in the channel, 5.3 um tall and 61 um
+long. The evictor therefore sits west of the files as in the base, in a
+band 30 um wide, so that each lane of 14.1 um holds its registers as
+sparsely as the base's lanes of 21.4 um in 20 um. The mouth of the channel
+takes the nets of the files' west pins and the traffic to the packer, and
+a soft placement blockage keeps cells out of its first 25 um, which takes
+in the gap between the first and second file of each row. With these,
+global routing ends with no edge over capacity.
+
+Every file is stepped east by whole sites until an M3 track crosses its
+pins and no M5 track runs inside them. With an M5 track through the middle
+of a pin, the router reached the pins through V4, whose M4 landing came
+within spacing of the file's M4 supply stripes 24 nm east of the pins.
+
+The spare lattice keeps the reach of 36 um. The packer's five groups stand
+down the east strip as in the base. The other fourteen stand in rows of 5,
+4 and 5 points west of it, the end points of each row half the fullest
+row's spacing in from the region's ends, and a point that falls on a file
+or its halo moves to the nearest rows. The input registers lie within
+12 um of their pins, the 16 scan chains are stitched by location, and the
+register-file clock branch keeps its lead of 40 to 60 ps. The east port
+registers are 171 um from ``clk``.
+
+Budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's period, ports, uncertainty, derates and limits are those
+of the 1.0 GHz grade (section Budgets). Its own goals stand in its
+sign-off configuration:
+
+================ ======================================= ===================
+Item             Value                                   Source
+================ ======================================= ===================
+standard-cell    at most 16.9 mW at 1000 ps on the       the 1.0 GHz goal
+power            workload                                of release 2.0
+standard-cell    at most 8,774 um2, spares included      release 2.0's goal
+area
+static IR drop   3% per rail; at most 2.49% VDD and      release 1.4's drop,
+                 2.13% VSS                               so the level above
+                                                         keeps 0.51% and
+                                                         0.87%
+hold slack       at least 10 ps at FF in both modes      as the base
+insertion delay  under 300 ps at SS, port registers      as the base
+                 within 30 ps of the mean
+global route     no overflow before detailed routing,    as the base
+                 no router violation
+outline          1 tall to 1.5 wide within one row or    locked limits
+                 site, die 20,400 to 21,100 um2
+================ ======================================= ===================
+
+The sign-off's goal on the drop reads the worse rail. The VSS figure is
+read from the ir check's items.

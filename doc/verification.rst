@@ -103,12 +103,13 @@ faults        eleven deliberate bugs in twelve entries (section         whole ru
 
 Two configurations judge the one layout of release 2.0,
 ``signoff/tamarack_zc_1g1.toml`` for the 1.1 GHz grade and
-``signoff/tamarack_zc.toml`` for the 1.0 GHz grade. They share the RTL,
-testbench and fault list. Their design files differ in the clock period
+``signoff/tamarack_zc.toml`` for the 1.0 GHz grade, and a third,
+``signoff/tamarack_zc_wide.toml``, the wide derivative of release 2.1 at
+1000 ps. They share the RTL, testbench and fault list. Their design files differ in the clock period
 alone (``designs/tamarack_zc_1g1.json`` gives 0.909 ns), so that the
 workload's power is taken at each grade's period. CI runs bench, coverage
 and mutants with the 1.1 GHz grade's configuration, and ``make signoff``
-runs every check with both. Release 1.1 had moved the mutants check out of
+runs every check with all three. Release 1.1 had moved the mutants check out of
 CI to save its 465 s; release 1.2 puts it back and keeps CI near
 20 minutes by leaving the clock tree, routing, GDS and views to ``make
 signoff`` (record CI time). The faults check runs in the whole sign-off
@@ -429,6 +430,12 @@ Check (``make`` target)        What it holds                                  Fa
                                                                               such as
                                                                               ``floorplan_``
                                                                               ``die_ratio``
+``place`` (pin groups)         no two pin groups of an edge overlap, and the  ``pin_place_``
+                               wide outline's lane groups move clear of the   ``overlap``
+                               middle group
+``crossings``                  nets across each register file against 60% of  ``count_crossings_``
+                               the tracks that they can use (a report, with   ``overfull``
+                               a verdict when asked)
 ``final-checks``               M7 bands in the layout and the abstract, SLVT  one case each in
                                share, utilization, die ratio, pin sides, bit  ``tests/cases``,
                                slices, input reach, abstract pins against the such as ``input_``
@@ -472,8 +479,10 @@ Check (``make`` target)        What it holds                                  Fa
                                targets above pass on it; the base layout's
                                files are unchanged
 ``check-views``                each Liberty view against the block's own      ``views_arc_scaled``,
-                               timing at its corner, within 5 ps; pin         ``views_pin_flipped``
-                               directions against the RTL
+                               timing at its corner, within 5 ps; pin         ``views_pin_flipped``,
+                               directions against the RTL; the view's cell    ``views_cell_name``
+                               name is the outline's (``tamarack_zc`` or
+                               ``tamarack_zc_wide``)
 ``pin-table``                  every port has a pin on an edge of the die;    ``pin_table_``
                                the integration notes hold the tables of the   ``missing_pin``,
                                final layout                                   ``pin_table_``
@@ -481,6 +490,11 @@ Check (``make`` target)        What it holds                                  Fa
                                                                               ``pin_table_``
                                                                               ``stale_doc``
 ============================== ============================================== ==================
+
+The layout checks run on each outline's own layout with ``OUTLINE=wide``
+for the derivative. ``make signoff`` runs ``final-checks``,
+``check-views``, ``pin-table``, ``scan-test`` and ``equiv-final`` on both
+layouts, and CI runs ``place``, ``equiv`` and ``early`` on both.
 
 Both checks were first run on the layout of the old outline, where they
 failed as they should: the die was 1.482 tall to 1 wide, 2.155 um short of

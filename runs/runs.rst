@@ -182,6 +182,24 @@ grid runs 1 and 2            six M5 straps over each file, VDD or VSS   run 2 ke
                              grade, ``56ac9f0``                         bars PASS (record: Release 2.0)
 ``ci_2_0``                   ``.ci/run``, commit ``56ac9f0``, beside    all 9 steps in 1,417 s; alone afterwards
                              the two release runs                       in 907 s (record CI time)
+``wide_rows``                the derivative's files in two rows of      361 tracks of overflow on 316 edges in
+                             five, evictor lanes in the channel         the evictor's lanes; rows kept over
+                                                                        stacks (record Wide outline trial)
+``wide_stacks``              sample files in columns of two, plane and  1,297 tracks on 872 edges, 6 failing
+                             selector files west of them                endpoints at global route; dropped
+                                                                        (record Wide outline trial)
+``wide_evictor_west``        the evictor west of the files in the       15 tracks on 15 edges; 642 router
+                             matcher's bands, 20 um band                violations at the first sample files'
+                                                                        pins (record Wide outline trial)
+``wide_mouth_15``            a 15 um cell-free strip at the channel's   18 tracks on 18 edges, all in the
+                             mouth                                      evictor's band; not kept alone
+``wide_evictor_30``          the evictor's band 30 um wide, with the    3 tracks on 3 edges; 635 router
+                             15 um mouth                                violations at the same pins
+``wide_m5_clear``            files stepped until no M5 track runs       1 track on 1 edge, no router violation
+                             inside their pins                          (record Wide outline trial)
+``wide_mouth_25``            the mouth 25 um wide; kept                 no overflow before detailed routing, no
+                                                                        router violation (record Wide outline
+                                                                        trial)
 ============================ ========================================== ===========================================
 
 Figures by run
@@ -226,4 +244,11 @@ leaf_slew         routed       +10.7     0         +12.9     36         0     8,
 signoff_2_0_1g1   sign-off     +28.1     0         +11.7     49         0     8,310.8
 signoff_2_0_1g0   sign-off     +119.1    0         +11.7     49         0     8,310.8
 rel_1_4_at_909    routed       -56.9     -7,614.4  +13.2     --         0     8,395.5
+wide_rows         global route +12.3     --        +14.0     361        --    --
+wide_stacks       global route -28.8     --        +14.0     1,297      --    --
+wide_evictor_west routed       --        --        --        15         642   --
+wide_mouth_15     global route +12.5     --        +14.0     18         --    --
+wide_evictor_30   routed       --        --        --        3          635   --
+wide_m5_clear     routed       +31.4     0         +13.1     1          0     8,324.3
+wide_mouth_25     routed       +28.5     0         +12.4     0          0     8,299.4
 ================= ============ ========= ========= ========= ========== ===== ===========

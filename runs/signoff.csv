@@ -31,3 +31,19 @@ tamarack_zc_1g1,setup_slack_ns,0.028106
 tamarack_zc_1g1,synth_cells,41535
 tamarack_zc_1g1,timed_endpoints,47766
 tamarack_zc_1g1,wire_length_um,627370
+tamarack_zc_wide,bench_lanes,8
+tamarack_zc_wide,bench_samples_per_kcycle,7675
+tamarack_zc_wide,cell_area_um2,8233.65
+tamarack_zc_wide,cell_power_mw,15.8241
+tamarack_zc_wide,core_area_um2,19349.8
+tamarack_zc_wide,die_area_um2,20596.7
+tamarack_zc_wide,excepted_endpoints,0
+tamarack_zc_wide,exceptions,2
+tamarack_zc_wide,hold_slack_ns,0.011787
+tamarack_zc_wide,lane_throughput_pct,95.9375
+tamarack_zc_wide,period_ns,1
+tamarack_zc_wide,power_mw,57.9428
+tamarack_zc_wide,setup_slack_ns,0.035309
+tamarack_zc_wide,synth_cells,40989
+tamarack_zc_wide,timed_endpoints,47766
+tamarack_zc_wide,wire_length_um,608820
