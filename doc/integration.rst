@@ -6,6 +6,10 @@ Tamarack-ZC is delivered as one hard macro, placed once per memory partition
 level above it and what it guarantees. The behaviour at the ports is in the
 interface description, and the block's plan is in the specification.
 
+Release 2.1 adds a second macro, ``tamarack_zc_wide``, in an outline 1 tall
+to 1.5 wide, whose own figures are in section Derivative with a wide
+outline. Everything else on this page is the base's.
+
 Release 2.0 hands off one new layout in two speed grades: the 1.1 GHz grade,
 closed at 909 ps, and the 1.0 GHz grade, the same layout judged at 1000 ps.
 Its function is that of release 1.4, with the clear of ERRORS on a read in

@@ -163,3 +163,40 @@ total        907 s
 
 Beside the release runs the same steps took 572, 9, 30, 4, 17, 343, 132,
 52 and 258 s.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the wide derivative's placement with its floorplan check,
+the equivalence of its placed netlist and its early sign-off, run by a
+second make beside the base's steps (``CI_WIDE_STEPS``). The function
+checks stay on the 1.1 GHz grade's configuration. ``.ci/run`` ran from a
+clean clone of ``991f045`` with an empty ``HOME`` on the idle machine and
+passed all 12 steps in 883 s, 14.7 minutes:
+
+============ ====== ==================================================
+Step         Time   Work
+============ ====== ==================================================
+ci-function  450 s  sign-off checks lock, design, bench, coverage and
+                    mutants, four threads
+check-lanes  5 s    lane-count elaboration
+bench-lanes  7 s    every testbench run with LANES = 4
+four-state   1 s    reset and ops runs in four states
+eco-test     10 s   the cone finder's cases in both modes
+place        136 s  synthesis, floorplan and placement at 909 ps
+test         55 s   the layout checks on damaged copies
+equiv        28 s   equivalence of the placed netlist
+early        190 s  early sign-off of the placement
+wide:place   129 s  the derivative's synthesis, floorplan and placement
+                    at 1000 ps, beside ci-function
+wide:equiv   31 s   equivalence of its placed netlist
+wide:early   207 s  its early sign-off
+total        883 s
+============ ====== ==================================================
+
+The derivative's three steps took 367 s together and ended inside the
+base's first step. An earlier run of the same steps on ``1b71c87``, beside
+a sign-off run, failed the derivative's three steps: started from the
+base's make, the derivative inherited the base's register-file arrangement
+through the environment (fixed in ``5277ac0``). Its nine base steps passed
+in that run.

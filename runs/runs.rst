@@ -200,6 +200,10 @@ grid runs 1 and 2            six M5 straps over each file, VDD or VSS   run 2 ke
 ``wide_mouth_25``            the mouth 25 um wide; kept                 no overflow before detailed routing, no
                                                                         router violation (record Wide outline
                                                                         trial)
+``signoff_2_1_wide``         ``signoff run --record`` of the            PASS, 29 checks; setup +35.3 ps, hold
+                             derivative's configuration on the layout   +11.8 ps, 15.82 mW, 8,233.6 um2, drop
+                             of ``ac56d9b``'s flow                      1.48% (record Wide outline trial)
+``ci_2_1``                   ``.ci/run``, commit ``991f045``, idle      all 12 steps in 883 s (record CI time)
 ============================ ========================================== ===========================================
 
 Figures by run
@@ -251,4 +255,5 @@ wide_mouth_15     global route +12.5     --        +14.0     18         --    --
 wide_evictor_30   routed       --        --        --        3          635   --
 wide_m5_clear     routed       +31.4     0         +13.1     1          0     8,324.3
 wide_mouth_25     routed       +28.5     0         +12.4     0          0     8,299.4
+signoff_2_1_wide  sign-off     +35.3     0         +11.8     0          0     8,233.6
 ================= ============ ========= ========= ========= ========== ===== ===========
