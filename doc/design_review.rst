@@ -822,8 +822,9 @@ the plan and the check or run that covers each. V5 gathers the minor cases.
        the plane and selector files west of them.
      - The crossing count of each arrangement and its global route
        (record Wide outline trial, ``make crossings OUTLINE=wide``). The
-       rows kept 0 overflowing edges before detailed routing after three
-       further changes, the columns of two overflowed by 1,297 tracks.
+       columns of two overflowed by 1,297 tracks and the rows by 361, and
+       the rows reached no overflowing edge after the changes that the
+       record gives.
    * - V2
      - With only the 3% limit, a derivative at 2.8% on VDD passes, and a
        chip built to the base's notes, which leave 0.51% to the level

@@ -204,6 +204,9 @@ grid runs 1 and 2            six M5 straps over each file, VDD or VSS   run 2 ke
                              derivative's configuration on the layout   +11.8 ps, 15.82 mW, 8,233.6 um2, drop
                              of ``ac56d9b``'s flow                      1.48% (record Wide outline trial)
 ``ci_2_1``                   ``.ci/run``, commit ``991f045``, idle      all 12 steps in 883 s (record CI time)
+``release_2_1``              ``make signoff`` from a clean clone and    all three configurations PASS with 30
+                             ``signoff run --release`` of the           checks; all 19 steps; release bars PASS
+                             derivative, ``02e527d``                    (record: Release 2.1)
 ============================ ========================================== ===========================================
 
 Figures by run
