@@ -91,6 +91,22 @@ Run                         Hot spots (x, y in um: tracks)
                             100-110, 20-30: 76; 120-130, 10-20: 72
 =========================== ===========================================
 
+Endpoints within 50 ps of failing after the tree, on a fresh global route
+before the route stage's repair (``make paths``, point ``cts_grt``), by
+slack:
+
+================= ========== ===========
+Slack (ps)        ``rows``   ``stacks``
+================= ========== ===========
+-100 to -50       0          8
+-50 to -30        5          18
+-30 to -10        7          36
+-10 to 0          13         8
+0 to 10           7          24
+10 to 30          88         104
+30 to 50          126        241
+================= ========== ===========
+
 In both, the overflow lies in the evictor's lanes in the channel, and in
 ``stacks`` also at the channel's narrow west end under the plane and
 selector columns. ``rows`` overflowed less and its macro paths were
