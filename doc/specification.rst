@@ -818,9 +818,10 @@ in the gap between the first and second file of each row. With these,
 global routing ends with no edge over capacity.
 
 Every file is stepped east by whole sites until an M3 track crosses its
-pins and no M5 track runs inside them. With an M5 track through the middle
-of a pin, the router reached the pins through V4, whose M4 landing came
-within spacing of the file's M4 supply stripes 24 nm east of the pins.
+pins and no M5 track runs inside them. Where an M5 track ran through the
+middle of the pins, detailed routing left violations on M4 between the
+pins and the file's M4 supply stripes 24 nm east of them, and none once
+the files were stepped clear.
 
 The spare lattice keeps the reach of 36 um. The packer's five groups stand
 down the east strip as in the base. The other fourteen stand in rows of 5,

@@ -36,10 +36,10 @@ proc macro_size {inst} {
 # file's nets come from the logic on the low layers and reach the pins
 # through M3. With the pins between two M3 tracks, detailed routing left 678
 # violations along the column's west edge (record Outline and input
-# registers). With an M5 track through a pin's middle, the router reached
-# the pins of the wide outline's first sample files through V4 instead,
-# whose M4 landing came within spacing of the file's M4 supply stripes
-# 24 nm east of the pins: 635 violations (record Wide outline trial).
+# registers). With an M5 track through the pins' middle, it left 635
+# violations on M4 between the wide outline's first sample files' pins
+# and the files' M4 supply stripes 24 nm east of them, and none once the
+# files were stepped clear (record Wide outline trial).
 proc align_to_m3 {x inst} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]

@@ -164,9 +164,10 @@ sample files 0 0 and 1 0. The file's signal pins are 24 nm wide at its west
 edge, and its M4 supply stripes start 48 nm in. Every file had an M3 track
 9 nm into its pins, but at those two files an M5 track ran through the
 middle of the pins (12 nm in), while at the others M5 tracks fell on a pin
-edge or outside. The router then reached those pins through V4 from M5,
-and the via's M4 landing came within spacing of the supply stripes. The
-macro script now steps each file east by whole sites until an M3 track
+edge or outside. The markers lie on the router's M4 between those pins and
+the supply stripes, and V5 cuts above them, which fits an access from M5
+through V4 whose M4 landing reaches toward the stripes; the router's
+access choice itself was not read. The macro script now steps each file east by whole sites until an M3 track
 crosses its pins and no M5 track runs inside them. Three of the five file
 x positions moved east, by 0.11 to 0.33 um, and the base's west column,
 already clear, stays where it was.
