@@ -605,19 +605,24 @@ module tamarack_zc_allocator
 
   assign st_valid = st_valid_register && !port_reset;
 
+  // Checks. Each is off while reset is high, and passes at an edge that
+  // samples reset high: the values sampled there are from before the reset
+  // acted at that edge.
+
   // matcher and control pipeline in step
-  match_aligned: assert property (@(posedge clk) disable iff (reset !== 1'b0) match_valid == s5_valid);
+  match_aligned: assert property (@(posedge clk) disable iff (reset !== 1'b0) reset || match_valid == s5_valid);
 
   // S5 sees the slot as it stands after the S6 write of the packet ahead
   state_open_read: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !s5_valid || state_open == ((s6_open_load && writeback_slot == s5_slot) ? s6_open : tile_open[s5_slot]));
+    reset || !s5_valid || state_open == ((s6_open_load && writeback_slot == s5_slot) ? s6_open : tile_open[s5_slot]));
 
   state_ahead_read: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !(s5_valid && s6_tile_load && writeback_slot == s5_slot)
+    reset || !(s5_valid && s6_tile_load && writeback_slot == s5_slot)
     || {state_written, state_clear_ref, state_slot0_ref, state_slot1_ref, state_raw_ref, state_clear_depth}
        == {s6_written, s6_clear_ref, s6_slot0_ref, s6_slot1_ref, s6_raw_ref, s6_clear_depth});
 
   // an evict's format arrives while its slot is still held
-  format_in_bubble: assert property (@(posedge clk) disable iff (reset !== 1'b0) !format_valid || (!s6_valid && s6_op == OP_EVICT));
+  format_in_bubble: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    reset || !format_valid || (!s6_valid && s6_op == OP_EVICT));
 
 endmodule

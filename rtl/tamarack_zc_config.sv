@@ -157,7 +157,9 @@ module tamarack_zc_config
   // An evict's format arrives in the S6 cycle of the bubble behind it, and a
   // configuration packet leaves S1 only with the evictor idle, so no error
   // evict is counted while a read of ERRORS clears it.
+  // The check is off while reset is high, and passes at an edge that samples
+  // reset high: the values sampled there are from before the reset acted.
   read_clear_alone: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !(read_clear && counting[REGISTER_ERRORS]));
+    reset || !(read_clear && counting[REGISTER_ERRORS]));
 
 endmodule

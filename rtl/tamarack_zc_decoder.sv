@@ -131,12 +131,17 @@ module tamarack_zc_decoder
     stall_event <= stall_sample && !port_reset;
   end
 
+  // Checks. Each is off while either reset is high, and passes at an edge
+  // that samples either reset high: the values sampled there are from before
+  // the reset acted at that edge. Each looks back one edge, and leaves out a
+  // look back at such an edge.
+
   // a write or clear reaches S1 at once
   accepted_moves_on: assert property (@(posedge clk) disable iff ((reset || port_reset) !== 1'b0)
-    !$past(accept && !dw_op[1]) || issue_valid);
+    reset || port_reset || !$past(accept && !dw_op[1] && !reset && !port_reset) || issue_valid);
 
   // an evict or configuration packet leaves an empty S1 cycle behind it
   ordered_gap: assert property (@(posedge clk) disable iff ((reset || port_reset) !== 1'b0)
-    !$past(issue_valid && ordered) || !issue_valid);
+    reset || port_reset || !$past(issue_valid && ordered && !reset && !port_reset) || !issue_valid);
 
 endmodule

@@ -367,17 +367,23 @@ module tamarack_zc_evictor
     endcase
   end
 
+  // Checks. Each is off while reset is high, and passes at an edge that
+  // samples reset high: the values sampled there are from before the reset
+  // acted at that edge. The last two look back one edge, and leave out a
+  // look back at such an edge.
+
   // one eviction at a time
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !start || idle);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) reset || !start || idle);
 
   // tile state arrives in the evict's S5
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) state_valid == step[STATE_STEP]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) reset || state_valid == step[STATE_STEP]);
 
   // format held while atoms leave
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !($past(atom_valid) && atom_valid) || format == $past(format));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    reset || !($past(atom_valid && !reset) && atom_valid) || format == $past(format));
 
   // atom held until taken
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !$past(atom_valid && !atom_ready) || (atom_valid && atom_index == $past(atom_index)));
+    reset || !$past(atom_valid && !atom_ready && !reset) || (atom_valid && atom_index == $past(atom_index)));
 
 endmodule

@@ -119,8 +119,10 @@ module tamarack_zc_matcher
     // has no second half and would otherwise leave them unloaded since reset.
     assign result_load = {valid[3] || second_half_s4, valid[3]};
 
-    // Check the gap after writes
-    write_gap: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_s2 && issue_valid));
+    // Check the gap after writes. The check is off while reset is high, and
+    // passes at an edge that samples reset high: the values sampled there
+    // are from before the reset acted.
+    write_gap: assert property (@(posedge clk) disable iff (reset !== 1'b0) reset || !(write_s2 && issue_valid));
   end else begin : gen_whole
     assign second_half_s2 = 1'b0;
     assign second_half_s3 = 1'b0;

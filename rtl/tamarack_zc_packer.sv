@@ -173,11 +173,17 @@ module tamarack_zc_packer
   assign l2_last = out_entry.last;
   assign l2_reply = out_entry.reply;
 
+  // Checks. Each is off while its resets are high, and passes at an edge
+  // that samples one of them high: the values sampled there are from before
+  // the reset acted at that edge. The second looks back one edge, and leaves
+  // out a look back at such an edge.
+
   // replies only into an empty atom buffer, never beside an atom
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !reply_valid || (empty && !atom_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) reset || !reply_valid || (empty && !atom_valid));
 
   // l2_* held while offered and not taken
   assert property (@(posedge clk) disable iff ((reset || port_reset) !== 1'b0)
-    !$past(l2_valid && !l2_ready) || (l2_valid && out_entry == $past(out_entry)));
+    reset || port_reset || !$past(l2_valid && !l2_ready && !reset && !port_reset)
+    || (l2_valid && out_entry == $past(out_entry)));
 
 endmodule

@@ -1665,6 +1665,30 @@ module tamarack_zc_tb;
     burst(4);
     wait_edges(15);
     apply_reset(1, 0);
+
+    // One-cycle reset while l2_ready is held low and an evict's atom waits
+    // for a full atom buffer: with every format disabled each evict leaves
+    // as six raw atoms, so two evicts fill the atom buffer and its skid
+    // buffer, the next atom waits in the evictor and the third evict waits
+    // in S0 with dw_ready low.
+    note("one-cycle reset while l2_ready is held low and an evict's atom waits for the atom buffer");
+    drain("before the reset with an atom held");
+    l2_ready_percent = 0;
+    set_enables(3'b000);
+    for (int slot = 0; slot < 3; slot++) begin
+      random_plane(source, plane);
+      write_on_plane(slot, 0, 8'hFF, plane);
+    end
+    for (int slot = 0; slot < 3; slot++) begin
+      evict_slot(slot);
+    end
+    wait_sent();
+    wait_edges(12);
+    if (l2_valid !== 1'b1 || dw_ready !== 1'b0) begin
+      fail($sformatf("reset with an atom held: l2_valid %b and dw_ready %b before the reset, not 1 and 0",
+                     l2_valid, dw_ready));
+    end
+    apply_reset(1, 0);
     finish_test();
   endtask
 
