@@ -21,20 +21,21 @@ fi
 files=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' "$design")
 models="tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_64x64.sv $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
-# copy of the bench with a one-edge power-up reset
+# copy of the bench that the design file names, with a one-edge power-up reset
+bench=$(tr ' ' '\n' <<< "$files" | grep -m 1 '\(^\|/\)tamarack_zc_tb\.sv$' || true)
+if [[ -z $bench ]]; then
+  echo "four-state: FAIL, $design names no tamarack_zc_tb.sv"
+  exit 1
+fi
 one_edge=$work/power_up_one_edge
 rm -rf "$one_edge"
 mkdir -p "$one_edge/tb"
-cp tb/tamarack_zc_tb.sv "$one_edge/tb/"
+cp "$bench" "$one_edge/tb/tamarack_zc_tb.sv"
 if ! patch -d "$one_edge" -p1 --no-backup-if-mismatch --forward --quiet < tests/cases/bench_power_up_one_edge.patch; then
-  echo "four-state: FAIL, tests/cases/bench_power_up_one_edge.patch did not apply"
+  echo "four-state: FAIL, tests/cases/bench_power_up_one_edge.patch did not apply to $bench"
   exit 1
 fi
-one_edge_files=$(echo " $files " | sed "s| tb/tamarack_zc_tb.sv | $one_edge/tb/tamarack_zc_tb.sv |")
-if [[ $one_edge_files == " $files " ]]; then
-  echo "four-state: FAIL, $design names no tb/tamarack_zc_tb.sv"
-  exit 1
-fi
+one_edge_files=$(tr ' ' '\n' <<< "$files" | sed "s|^$bench\$|$one_edge/tb/tamarack_zc_tb.sv|" | tr '\n' ' ')
 
 # run each test and read its last line
 failed=0
