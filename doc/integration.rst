@@ -261,8 +261,22 @@ One cycle of ``rst_n`` low is enough. The reset state is given in the
 interface description (section Reset). The testbench run ``reset`` (seed 1,
 eight lanes) applies resets of one to four cycles in mid-traffic and
 mid-tile, and ``dw_ready`` was sampled high at the third edge after each of
-its eight resets. In one of them the waiting packet was first offered in the
+its nine resets. In one of them the waiting packet was first offered in the
 cycle after the reset ended.
+
+The RTL holds assertions, and a simulation of the RTL runs them. Each one
+is off while the reset of its unit is high and passes at an edge that
+samples that reset high, so it holds after a reset of any length, one
+cycle included. Before the first edge that samples ``rst_n`` low, the
+block's state is not defined. In four states the reset registers are
+unknown from the start and keep the assertions off, as long as ``rst_n`` is
+low at the first edge. In two states with a random start, an assertion can
+fire at that first edge, before the reset has reached its unit: 115 of 400
+random starts did so in the simulator with a reset of one edge, and none
+did with the assertions turned off until just after that edge
+(``$assertoff`` at time 0, ``$asserton`` after the edge; record Assertions
+after a one-cycle reset). Keep them off until the first edge that samples
+``rst_n`` low has passed.
 
 Status codes
 ------------

@@ -60,10 +60,13 @@ Run                          Adds
                              held ``l2_ready``, a reset while the fourth one
                              waits, and six more offered from the first cycle
                              after the reset
-``reset``                    eight resets in mid-traffic and mid-tile, with a
+``reset``                    resets in mid-traffic and mid-tile, with a
                              packet offered in the first cycle after the
                              reset, and after each an evict of an empty slot
-                             and a read of ERRORS as ``dw_ready`` rises
+                             and a read of ERRORS as ``dw_ready`` rises; last
+                             a one-cycle reset with ``l2_ready`` held low,
+                             while an evict's atom waits for a full atom
+                             buffer and the next evict waits in S0
 ``reopen``                   the three tiles that must leave as one plane atom
 ``directed``                 writes and configuration packets queued behind
                              evicts that wait for ``l2_ready``, evicts
@@ -229,7 +232,9 @@ Patch                            Must fail                        Result (run ``
                                                                   moved on with 3 earlier atoms
                                                                   or replies owed
 ``four_state_unreset_offer``     ``make four-state``, printing    ``l2_valid`` unknown in both
-                                 ``unknown control output``       runs
+                                 ``unknown control output``       runs (in all three of
+                                                                  ``ab29cf5``'s ``make
+                                                                  signoff``)
 ``lanes4_no_write_gap``          ``make bench-lanes``, printing   all ten runs fail
                                  ``status of packet``
 ``empty_evict_code_zero``        ``directed`` run                 edge 384, evict status code 0
@@ -288,9 +293,9 @@ code 0`` in ``directed``. The ECO's configuration is gone, and the bug that
 undoes the change, ``empty_evict_code_zero``, is a fault of the base
 configuration.
 
-The testbench has three weaknesses here. One of the eight resets of the
+The testbench has three weaknesses here. One of the nine resets of the
 ``reset`` run ends on the edge where the next one begins, so its evict is
-discarded as the reset rules say, and only seven are checked. Held packets
+discarded as the reset rules say, and only eight are checked. Held packets
 follow that evict and read, so the ``reset`` run's later stimulus differs
 from that of release 1.1. No check of its own says that code 0 never
 appears, which rests on every status being compared with the model.
@@ -383,7 +388,7 @@ lanes the sign-off's bench stops there on ``read_clear_alone`` (at 16 ns
 in release 1.4), and the entry must fail ``run/test=reset``. The other nine
 runs fail on the testbench's bubble check or the packer's assertion. With
 four lanes ``make bench-lanes`` fails all ten runs, and in the ``reset``
-run the first failed assertion is at ``tamarack_zc_config.sv`` line 160,
+run the first failed assertion is at ``tamarack_zc_config.sv`` line 162,
 which is ``read_clear_alone``. The reply of that read is 0 where the
 testbench counts 1, because the zeroing select wins over the evict.
 
@@ -415,9 +420,11 @@ Check (``make`` target)        What it holds                                  Fa
 ``bench-lanes``                every testbench run passes with LANES = 4      ``lanes4_no_``
                                                                               ``write_gap``, a
                                                                               sign-off fault
-``four-state``                 no unknown control output after reset, in the  ``four_state_``
-                               testbench's reset and ops runs                 ``unreset_offer``,
-                                                                              a sign-off fault
+``four-state``                 no unknown control output after reset and no   ``four_state_``
+                               failed assertion, in the testbench's reset and ``unreset_offer``,
+                               ops runs, and in the reset run with a power-up a sign-off fault
+                               reset of one edge (``bench_power_up_one_``
+                               ``edge``, a test input)
 ``mutant-proofs``              each surviving mutant of the mutants check     ``mutant_plane_``
                                equals the RTL at every register and port;     ``slot_zero``, a
                                fails, since two of the four are not proved    caught mutant
@@ -680,6 +687,15 @@ Not covered
 * The sign-off's bench runs keep the RTL assertions (run ``faults`` saw
   the decoder's ``ordered_gap`` fire), but the mutants check reads the RTL
   without its assertions.
+* Each RTL assertion passes at an edge that samples its reset high, and a
+  look back with ``$past`` leaves out such an edge. The ``reset`` run's last
+  step and the four-state run with a power-up reset of one edge fail
+  without that; no run fails without the look-back part in the decoder's
+  two checks and the packer's ``l2_*`` check, whose looked-back terms the
+  port reset already holds low there. A two-state simulation with a random
+  start can fire an assertion at the first edge, before the reset has
+  reached its unit (115 of 400 random starts, record Assertions after a
+  one-cycle reset); no own target runs two states with a random start.
 * That an evict of an empty slot never meets a clearing read of ERRORS
   rests on the reasoning in the specification and on ``read_clear_alone``
   in simulation. No proof covers it. ``errors_clear_order_broken`` takes out two

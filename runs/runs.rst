@@ -207,6 +207,19 @@ grid runs 1 and 2            six M5 straps over each file, VDD or VSS   run 2 ke
 ``release_2_1``              ``make signoff`` from a clean clone and    all three configurations PASS with 30
                              ``signoff run --release`` of the           checks; all 19 steps; release bars PASS
                              derivative, ``02e527d``                    (record: Release 2.1)
+``reset_assertions``         the reset run's one-cycle reset with an    fails on release 2.1's RTL at the
+                             atom held, a one-edge power-up reset in    evictor's "atom held" and at seven checks
+                             four states and 400 random two-state       at power-up; passes on the mended RTL;
+                             starts, on the RTL before and after the    115 of 400 random starts fire at the
+                             mended assertions                          first edge (record Assertions after a
+                                                                        one-cycle reset)
+``equiv_2_1_mended``         the mended RTL of ``ab61cfa`` against the  EQUIVALENT for both outlines (record
+                             final netlists of ``02e527d``, rebuilt     Assertions after a one-cycle reset)
+``signoff_ab29cf5``          ``make signoff`` from a clean clone of     all three configurations PASS with 30
+                             ``ab29cf5``                                checks, all 19 steps, release 2.1's
+                                                                        figures, every stage's DEF unchanged
+                                                                        (record Assertions after a one-cycle
+                                                                        reset)
 ============================ ========================================== ===========================================
 
 Figures by run
