@@ -200,3 +200,32 @@ a sign-off run, failed the derivative's three steps: started from the
 base's make, the derivative inherited the base's register-file arrangement
 through the environment (fixed in ``5277ac0``). Its nine base steps passed
 in that run.
+
+``.ci/run`` ran from a clean clone of ``b81261d`` under ``/work`` with an
+empty ``HOME`` and a bare environment (``HOME`` and ``PATH`` alone), on an
+idle machine that was not the one of the runs above (its build cache was
+gone), and passed all 12 steps in 470 s, 7.8 minutes:
+
+============ ====== ==================================================
+Step         Time   Work
+============ ====== ==================================================
+ci-function  268 s  sign-off checks lock, design, bench, coverage and
+                    mutants, four threads
+check-lanes  3 s    lane-count elaboration
+bench-lanes  3 s    every testbench run with LANES = 4
+four-state   1 s    reset and ops runs in four states, and the reset
+                    run with a power-up reset of one edge
+eco-test     5 s    the cone finder's cases in both modes
+place        55 s   synthesis, floorplan and placement at 909 ps
+test         26 s   the layout checks on damaged copies
+equiv        16 s   equivalence of the placed netlist
+early        92 s   early sign-off of the placement
+wide:place   57 s   the derivative's synthesis, floorplan and placement
+                    at 1000 ps, beside ci-function
+wide:equiv   15 s   equivalence of its placed netlist
+wide:early   103 s  its early sign-off
+total        470 s
+============ ====== ==================================================
+
+Each step of some length took 0.4 to 0.6 of its time on ``991f045``, so the two
+machines differ; the times compare only within one machine.

@@ -215,6 +215,8 @@ grid runs 1 and 2            six M5 straps over each file, VDD or VSS   run 2 ke
                                                                         one-cycle reset)
 ``equiv_2_1_mended``         the mended RTL of ``ab61cfa`` against the  EQUIVALENT for both outlines (record
                              final netlists of ``02e527d``, rebuilt     Assertions after a one-cycle reset)
+``ci_b81261d``               ``.ci/run``, commit ``b81261d``, idle,     all 12 steps in 470 s (record CI time)
+                             another machine
 ``signoff_ab29cf5``          ``make signoff`` from a clean clone of     all three configurations PASS with 30
                              ``ab29cf5``                                checks, all 19 steps, release 2.1's
                                                                         figures, every stage's DEF unchanged
