@@ -118,6 +118,8 @@ always comes before the status of a packet that reopens the slot.
 Packets
 -------
 
+Bits that a packet does not use are ignored.
+
 Write (``dw_op`` = 0)
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -184,8 +186,7 @@ Configuration (``dw_op`` = 3)
 
 A configuration packet acts once every earlier packet has taken effect,
 including the format choice of every earlier evict. It gives no status and
-exactly one reply, after the atoms of every earlier evict. ``dw_slot`` and
-the write fields are ignored.
+exactly one reply, after the atoms of every earlier evict.
 
 ===================== ============= ==========================================
 Field                 Bits          Meaning
@@ -197,8 +198,8 @@ enables               ``[10:8]``    new enables (command 1)
 clear depth           ``[47:24]``   new CLEAR_DEPTH (command 2)
 ===================== ============= ==========================================
 
-Other bits are ignored. The reply carries, in ``l2_data[31:0]``, the register
-read, the new enables, the new CLEAR_DEPTH, or 0 after clearing the counters.
+The reply carries, in ``l2_data[31:0]``, the register read, the new
+enables, the new CLEAR_DEPTH, or 0 after clearing the counters.
 ``l2_data[255:32]``, ``l2_tile`` and ``l2_atom`` are 0, and ``l2_last`` and
 ``l2_reply`` are 1.
 
@@ -226,7 +227,8 @@ sets ERRORS to 0 (release 1.4 on).
 == ================== ====== ===================================================
 
 Registers 10 to 15 read as 0. STALLS counts at the port and is the only
-figure that depends on timing. A read of it returns at least the count when
+figure that depends on timing. After a reset, STALLS counts from the first
+edge that samples ``rst_n`` high. A read of it returns at least the count when
 the configuration packet was accepted, and at most the count when its reply
 left on ``l2_*``.
 
@@ -307,7 +309,10 @@ Ordering and timing
 =================================== ===========================================
 Event                               Rule
 =================================== ===========================================
-acceptance                          ``dw_valid`` and ``dw_ready`` high at an edge
+acceptance                          ``dw_valid`` and ``dw_ready`` high at an edge;
+                                    until it is accepted, a packet may change
+                                    or be withdrawn, and only the packet at
+                                    the accepting edge takes effect
 status of a write or clear          ``st_valid`` sampled high at most 8 edges
                                     after the packet's acceptance edge
 status of an evict                  ``st_valid`` sampled high at most 6 edges
@@ -325,10 +330,11 @@ order on ``l2_*``                   stream order of evicts and configuration
 ``dw_ready``                        from a register; it is low in the cycle
                                     after an evict or configuration packet is
                                     accepted, and stays low while that packet
-                                    waits: an evict for the atoms of the
-                                    previous evict to be handed to the atom
-                                    buffer, a configuration packet also for
-                                    that buffer to empty
+                                    waits: an evict for the eviction unit to
+                                    finish the previous evict (its format
+                                    chosen and its atoms, if any, handed to
+                                    the atom buffer), a configuration packet
+                                    also for that buffer to empty
 =================================== ===========================================
 
 Where requests meet
